@@ -260,16 +260,13 @@ The sign of R is 1 when R is negative. A subnormal scale is treated as zero.
 Responses leave one at a time on the ``hrsp`` port. Their kinds are listed
 below.
 
-========= ================== ================ ========= ===========================
-hrsp_kind Response           hrsp_tag         hrsp_last hrsp_data
-========= ================== ================ ========= ===========================
-0         result flit        job TAG          1 on the  16 FP32 results
-                                              job's last
-                                              flit
-1         register data      register address 0         bits 31:0, value
-                             bits 7:0
-2         job status         job TAG          1         bits 1:0, status code
-========= ================== ================ ========= ===========================
+========= ================== ================ ========== ======================
+hrsp_kind Response           hrsp_tag         hrsp_last  hrsp_data
+========= ================== ================ ========== ======================
+0         result flit        job TAG          last flit  16 FP32 results
+1         register data      address bits 7:0 0          bits 31:0, value
+2         job status         job TAG          1          bits 1:0, status code
+========= ================== ================ ========== ======================
 
 Bits of ``hrsp_data`` outside the listed fields are 0.
 
@@ -341,7 +338,8 @@ ERROR
   same cycle leave the bit set.
 
 BEATS
-  Beats taken from the lanes, scale and pad beats included.
+  Beats taken from the lanes by jobs, scale and pad beats included. Words
+  discarded in the drain after a core reset are not counted.
 
 7. Ordering and resets
 ======================
@@ -429,8 +427,10 @@ may carry any request, which is held until accepted.
 8. Performance
 ==============
 
-With the response port ready, a job's last response leaves the east pins at
-most 13 clk_core cycles after its last beat is consumed. With the lanes
+With ``hrsp_ready`` high, a job's last response is presented at the east
+pins (``hrsp_valid`` and ``hrsp_last`` high in the output register) no later
+than the 13th clk_core edge after the edge at which its last row beat is
+consumed. With the lanes
 delivering one word each per rck cycle and both request ports ready, the
 block consumes one beat per 1.41 clk_core cycles or faster (51.2 GB/s),
 scale beats included.
