@@ -136,8 +136,8 @@ sequence, for g from 0 to ceil(ROWS/64) - 1:
    row *r*. Beat *j* of row *r* holds weights W[r][64j] to W[r][64j+63],
    weight W[r][64j+k] in byte *k*.
 
-In a scale beat, the BF16 scale of the group's *i*-th row occupies bytes 2i
-(low byte) and 2i+1. Scales of rows at or beyond ``ROWS`` are ignored. When
+In scale beat S0 the BF16 scale of row 64g+i occupies bytes 2i (low byte)
+and 2i+1, and in S1 the scale of row 64g+32+i does, for *i* from 0 to 31. Scales of rows at or beyond ``ROWS`` are ignored. When
 the number of beats in the stream is odd, one pad beat follows the last row.
 Its content is ignored. First and middle passes carry scale beats too, and
 ignore them.
@@ -308,7 +308,7 @@ reset by ``rst_core_n``. The map is given below.
 Address Name      Access Reset        Fields
 ======= ========= ====== ============ ===========================================
 0x0000  ID        RO     0x54470040   bits 7:0 are MAC_COLUMNS (64)
-0x0001  CONTROL   RW     0x00000000   bit 0 PAUSE
+0x0001  CONTROL   RW     0x00000000   bit 0 PAUSE, bits 31:1 read as 0
 0x0002  STATUS    RO     0x00000000   bits 7:0 PENDING
 0x0003  JOBS_DONE RO     0x00000000   jobs completed, modulo 2\ :sup:`32`
 0x0004  ERROR     RW1C   0x00000000   bit 0 INVALID, bit 1 ABORTED, bit 2 UNMAPPED
