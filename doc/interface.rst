@@ -360,9 +360,10 @@ below, with the outcome.
      - Jobs run, and their responses leave, in acceptance order. A
        descriptor waits at the port while the 64-entry queue is full.
    * - Activation write after a job
-     - ``hreq_ready`` stays low until every job accepted before the write
-       has consumed its last beat. Earlier jobs use the old line, later jobs
-       the new one.
+     - The write is held inside the block until every job accepted before
+       it has consumed its last beat, and ``hreq_ready`` stays low for the
+       next request meanwhile. Earlier jobs use the old line, later jobs the
+       new one.
    * - Two writes to one activation line
      - The later write wins.
    * - Register reads among themselves
@@ -392,9 +393,13 @@ Both resets are asynchronous and active low. The core reset
 computation and the response path. The memory reset ``rst_mem_n`` clears
 the read request logic, the lane buffers and their pointers and the read
 credits. A memory reset requires the memory controller to be reset with it,
-so no read is outstanding afterwards. No port accepts a transfer while the
-logic behind it is in reset, and ``hreq_ready`` is low while either reset
-is asserted. The effect of each reset is given below.
+so no read is outstanding afterwards. A reset reaches the logic of each
+clock within 3 cycles of that clock after it is asserted, and leaves it 3
+cycles after it is removed. No port accepts a transfer while the logic
+behind it is in reset: ``hreq_ready`` is low from the third clk_core edge
+after either reset is asserted. A request accepted before that edge is
+dropped or aborted with the jobs that the reset ends. The effect of each
+reset is given below.
 
 .. list-table::
    :header-rows: 1
@@ -409,8 +414,8 @@ is asserted. The effect of each reset is given below.
        every read issued before the reset has arrived and been discarded.
    * - ``rst_mem_n`` alone
      - ``mrq0_valid`` and ``mrq1_valid`` fall, and lane inputs are ignored.
-       Every job that has not consumed its last beat ends with an ABORTED
-       status, in queue order. A running job may return some complete
+       Every valid job that has not consumed its last beat ends with an
+       ABORTED status, in queue order. An invalid job still ends INVALID. A running job may return some complete
        result flits before its status, which is always its last response.
        Jobs that had consumed their last beat complete normally.
        ``hreq_ready`` stays low until the ABORTED statuses are queued and
