@@ -38,6 +38,17 @@ module mac_array #(
 
     localparam int BANDS = (MAC_COLUMNS + 15) / 16;
 
+    typedef struct packed {
+        logic        first;
+        logic        last;
+        logic [9:0]  row;
+        logic [15:0] scale;
+        logic [1:0]  pass;
+        logic [7:0]  tag;
+        logic        job_last;
+        logic [1:0]  code;
+    } control_t;
+
     // Kogge-Stone sum modulo 2^64, callers zero-extend and truncate
     function automatic logic [63:0] prefix_sum(input logic [63:0] a, input logic [63:0] b);
         logic [63:0] generate_bits;
@@ -125,67 +136,48 @@ module mac_array #(
         product_marker <= partial_marker;
     end
 
-    logic        operand_first;
-    logic        operand_last;
-    logic [9:0]  operand_row;
-    logic [15:0] operand_scale;
-    logic [1:0]  operand_pass;
-    logic [7:0]  operand_tag;
-    logic        operand_job_last;
-    logic [1:0]  operand_code;
-
-    logic        partial_first;
-    logic        partial_last;
-    logic [9:0]  partial_row;
-    logic [15:0] partial_scale;
-    logic [1:0]  partial_pass;
-    logic [7:0]  partial_tag;
-    logic        partial_job_last;
-    logic [1:0]  partial_code;
+    control_t operand_control;
+    control_t partial_control;
+    control_t product_control;
 
     always_ff @(posedge control_clk[0]) begin
-        operand_first    <= beat_first;
-        operand_last     <= beat_last;
-        operand_row      <= beat_row;
-        operand_scale    <= beat_scale;
-        operand_pass     <= beat_pass;
-        operand_tag      <= beat_tag;
-        operand_job_last <= beat_job_last;
-        operand_code     <= beat_code;
+        operand_control.first    <= beat_first;
+        operand_control.last     <= beat_last;
+        operand_control.row      <= beat_row;
+        operand_control.scale    <= beat_scale;
+        operand_control.pass     <= beat_pass;
+        operand_control.tag      <= beat_tag;
+        operand_control.job_last <= beat_job_last;
+        operand_control.code     <= beat_code;
     end
 
     always_ff @(posedge control_clk[1]) begin
-        partial_first    <= operand_first;
-        partial_last     <= operand_last;
-        partial_row      <= operand_row;
-        partial_scale    <= operand_scale;
-        partial_pass     <= operand_pass;
-        partial_tag      <= operand_tag;
-        partial_job_last <= operand_job_last;
-        partial_code     <= operand_code;
+        partial_control <= operand_control;
     end
 
     always_ff @(posedge control_clk[2]) begin
-        product_first    <= partial_first;
-        product_last     <= partial_last;
-        product_row      <= partial_row;
-        product_scale    <= partial_scale;
-        product_pass     <= partial_pass;
-        product_tag      <= partial_tag;
-        product_job_last <= partial_job_last;
-        product_code     <= partial_code;
+        product_control <= partial_control;
     end
+
+    assign product_first    = product_control.first;
+    assign product_last     = product_control.last;
+    assign product_row      = product_control.row;
+    assign product_scale    = product_control.scale;
+    assign product_pass     = product_control.pass;
+    assign product_tag      = product_control.tag;
+    assign product_job_last = product_control.job_last;
+    assign product_code     = product_control.code;
 
     // ------------------------------------------------------------------------
     // Multiplier columns
     // ------------------------------------------------------------------------
 
     for (genvar column = 0; column < MAC_COLUMNS; column++) begin : g_column
-        logic        [7:0]  weight;
-        logic        [7:0]  activation;
-        logic        [15:0] partial_sum;
-        logic        [15:0] partial_carry;
-        logic        [15:0] product;
+        logic [7:0]  weight;
+        logic [7:0]  activation;
+        logic [15:0] partial_sum;
+        logic [15:0] partial_carry;
+        logic [15:0] product;
 
         // Operands, E1
         always_ff @(posedge operand_clk[column/16]) begin
@@ -193,13 +185,14 @@ module mac_array #(
             activation <= activations[8*column +: 8];
         end
 
-        // Radix-4 Booth digits of the activation
-        logic [3:0]  digit_one;
-        logic [3:0]  digit_two;
-        logic [3:0]  digit_negative;
-        logic [8:0]  recode;
-        logic [15:0] row [4];
-        logic [15:0] negative_row;
+        // Radix-4 Booth digits of the activation. A negative digit inverts
+        // its row, and the missing one is added in a row of its own.
+        logic [3:0]       digit_one;
+        logic [3:0]       digit_two;
+        logic [3:0]       digit_negative;
+        logic [8:0]       recode;
+        logic [3:0][15:0] row;
+        logic [15:0]      negative_row;
 
         assign recode = {activation, 1'b0};
 
@@ -223,7 +216,7 @@ module mac_array #(
         assign negative_row = {9'b0, digit_negative[3], 1'b0, digit_negative[2], 1'b0,
                                digit_negative[1], 1'b0, digit_negative[0]};
 
-        // Carry-save reduction, five rows to two
+        // Five rows to two
         logic [15:0] sum_a;
         logic [15:0] carry_a;
         logic [15:0] sum_b;

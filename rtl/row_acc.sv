@@ -232,8 +232,11 @@ module row_acc (
     // Read and forwarding, E5
     // ------------------------------------------------------------------------
 
-    // A read that meets a buffered write of its word takes the buffered word,
-    // the newer one if both slots match.
+    // A row end reads its word at E5, two cycles ahead of its add. Row ends
+    // that share a word come at least three cycles apart (two scale beats
+    // separate jobs), so the earlier write is already buffered when the later
+    // read is issued. Such a read takes the buffered word, the newer one if
+    // both slots match.
     logic        read_bank;
     logic [1:0]  hit;
     logic        forward_slot;
@@ -266,6 +269,7 @@ module row_acc (
 
     assign stored_word = forward_valid ? forward_word : read_data[stage5.row[0]];
 
+    // Middle and last passes add the stored sum
     always_ff @(posedge clk) begin
         if (stage_valid[5]) begin
             partial_addend <= (access5 & stage5.pass[1])
@@ -300,6 +304,8 @@ module row_acc (
         .gated_clk   (accumulate_clk)
     );
 
+    // The sum holds between beats only through this gate, so accumulation is
+    // wrong while test_enable is high. Scan shift overwrites it anyway.
     always_ff @(posedge accumulate_clk) begin
         row_sum <= total;
     end

@@ -95,7 +95,7 @@ module scaler (
     logic [2:0] control_clk;
     logic [2:0] data_clk;
 
-    assign convert_needed = row_end & (row_pass == 2'd0 || row_pass == 2'd3);
+    assign convert_needed = row_end & ((row_pass == 2'd0) | (row_pass == 2'd3));
 
     always_ff @(posedge clk) begin
         convert_valid   <= row_end;
@@ -252,7 +252,7 @@ module scaler (
     logic [1:0][39:0] multiply_product;
     logic             multiply_sticky_high;
     logic             multiply_sticky_low;
-    logic [2:0][8:0]  multiply_exponent;
+    logic [2:0][7:0]  multiply_exponent;
     logic [2:0]       multiply_overflow;
     logic             multiply_nan;
     logic             multiply_infinite;
@@ -264,7 +264,7 @@ module scaler (
         multiply_sticky_high <= trailing_total < 7'd15;
         multiply_sticky_low  <= trailing_total < 7'd14;
         for (int increment = 0; increment < 3; increment++) begin
-            multiply_exponent[increment] <= exponent_base + 9'(increment);
+            multiply_exponent[increment] <= 8'(exponent_base + 9'(increment));
             multiply_overflow[increment] <= (exponent_base + 9'(increment)) >= 9'd255;
         end
         multiply_nan         <= (convert_exponent == 8'hFF) & ((convert_fraction != 7'd0) | convert_zero);
@@ -299,7 +299,7 @@ module scaler (
     logic        carry_high;
     logic [22:0] fraction;
     logic [1:0]  step;
-    logic [8:0]  exponent;
+    logic [7:0]  exponent;
     logic        overflow;
     logic [31:0] value;
 
@@ -330,7 +330,7 @@ module scaler (
         end else if (multiply_zero) begin
             value = {multiply_sign, 31'd0};
         end else begin
-            value = {multiply_sign, exponent[7:0], fraction};
+            value = {multiply_sign, exponent, fraction};
         end
     end
 
