@@ -71,12 +71,12 @@
   "bench": {
     "top": "toadfish_gemv_tb",
     "files": [
-      "tb/lane_clock.sv",
-      "tb/lane_driver.sv",
-      "tb/memory_model.sv",
+      "tb/handshake_checker.sv",
       "tb/host_driver.sv",
       "tb/response_sink.sv",
-      "tb/handshake_checker.sv",
+      "tb/memory_model.sv",
+      "tb/lane_driver.sv",
+      "tb/lane_clock.sv",
       "tb/toadfish_gemv_tb.sv"
     ],
     "inc": [],
@@ -84,7 +84,20 @@
       "tests/cases"
     ],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=basic",
+      "+test=workload",
+      "+test=passes",
+      "+test=scales",
+      "+test=widest",
+      "+test=short_jobs",
+      "+test=stall",
+      "+test=registers",
+      "+test=invalid",
+      "+test=reset_core +seed=3",
+      "+test=reset_mem +seed=5",
+      "+test=reset_both +seed=7"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/toadfish_model.py",
@@ -95,7 +108,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": null,
     "sdc": [
       "constraints/func.sdc"
     ]

@@ -367,8 +367,10 @@ below, with the outcome.
    * - Two writes to one activation line
      - The later write wins.
    * - Register reads among themselves
-     - Answered in acceptance order. Up to four answers wait in a queue,
-       and a fifth read waits at the port.
+     - Answered in acceptance order. While ``hrsp_ready`` is low, at most
+       six reads are accepted: one answer in the output register, four in
+       the read queue and one read held in the request register. The next
+       read waits at the port.
    * - Register read against result flits and status
      - The order is free. A result flit or status response always wins the
        output register over a waiting register answer.
@@ -377,8 +379,9 @@ below, with the outcome.
        response output register. It counts every job whose last response
        left on or before that edge, and every error event up to that edge.
    * - Register write after a register read
-     - The write waits at the port until every earlier read has been
-       sampled, so the read returns the old value.
+     - The write is held inside the block until every earlier read has
+       been sampled, so the read returns the old value, and ``hreq_ready``
+       stays low for the next request meanwhile.
    * - Register read after a register write
      - Returns the new value.
    * - CONTROL.PAUSE write against queued jobs
@@ -408,14 +411,18 @@ reset is given below.
      - Effect
    * - ``rst_core_n`` alone
      - Every queued and running job is dropped without a response.
-       ``hrsp_valid`` is low. No new read is started, but a request already
+       ``hrsp_valid`` is low from the third clk_core edge after
+       ``rst_core_n`` falls. A response accepted before that edge may belong
+       to a dropped job. No new read is started, but a request already
        presented on an ``mrq`` port is held until it is accepted. After
        ``rst_core_n`` rises, ``hreq_ready`` stays low until the data of
        every read issued before the reset has arrived and been discarded.
    * - ``rst_mem_n`` alone
-     - ``mrq0_valid`` and ``mrq1_valid`` fall, and lane inputs are ignored.
+     - ``mrq0_valid`` and ``mrq1_valid`` fall by the third mclk edge after
+       ``rst_mem_n`` falls, and lane inputs are ignored.
        Every valid job that has not consumed its last beat ends with an
-       ABORTED status, in queue order. An invalid job still ends INVALID. A running job may return some complete
+       ABORTED status, in queue order. An invalid job still ends INVALID.
+       A running job may return some complete
        result flits before its status, which is always its last response.
        Jobs that had consumed their last beat complete normally.
        ``hreq_ready`` stays low until the ABORTED statuses are queued and
