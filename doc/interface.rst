@@ -398,8 +398,11 @@ the read request logic, the lane buffers and their pointers and the read
 credits. A memory reset requires the memory controller to be reset with it,
 so no read is outstanding afterwards. A reset reaches the logic of each
 clock within 3 cycles of that clock after it is asserted, and leaves it 3
-cycles after it is removed. No port accepts a transfer while the logic
-behind it is in reset: ``hreq_ready`` is low from the third clk_core edge
+cycles after it is removed. Edges are counted from the first rising edge
+after the reset pin changes, and a port signal "low from the fourth edge"
+is low when sampled at that edge and at every later one while the reset
+lasts. No port accepts a transfer while the logic
+behind it is in reset: ``hreq_ready`` is low from the fourth clk_core edge
 after either reset is asserted. A request accepted before that edge is
 dropped or aborted with the jobs that the reset ends. The effect of each
 reset is given below.
@@ -411,14 +414,14 @@ reset is given below.
      - Effect
    * - ``rst_core_n`` alone
      - Every queued and running job is dropped without a response.
-       ``hrsp_valid`` is low from the third clk_core edge after
+       ``hrsp_valid`` is low from the fourth clk_core edge after
        ``rst_core_n`` falls. A response accepted before that edge may belong
        to a dropped job. No new read is started, but a request already
        presented on an ``mrq`` port is held until it is accepted. After
        ``rst_core_n`` rises, ``hreq_ready`` stays low until the data of
        every read issued before the reset has arrived and been discarded.
    * - ``rst_mem_n`` alone
-     - ``mrq0_valid`` and ``mrq1_valid`` fall by the third mclk edge after
+     - ``mrq0_valid`` and ``mrq1_valid`` are low from the fourth mclk edge after
        ``rst_mem_n`` falls, and lane inputs are ignored.
        Every valid job that has not consumed its last beat ends with an
        ABORTED status, in queue order. An invalid job still ends INVALID.

@@ -47,20 +47,18 @@ module host_rx (
 
     logic           accept;
     logic           issue;
-    logic           request_held;
-    logic           activation_sure;
+    logic           request_free;
 
     // ========================================================================
     // Request register
     // ========================================================================
 
     assign accept       = hreq_valid && hreq_ready;
-    assign request_held = request_valid && !issue;
+    assign request_free = !request_valid || issue;
 
-    // The payload follows the port while ready is high. A request held here
-    // always has ready low, so it is never overwritten.
+    // The payload follows the port until a request is held here
     always_ff @(posedge clk) begin
-        if (hreq_ready) begin
+        if (request_free) begin
             request_kind    <= hreq_kind;
             request_address <= hreq_addr;
             request_data    <= hreq_data;
@@ -71,7 +69,7 @@ module host_rx (
         if (reset) begin
             request_valid <= 1'b0;
         end else begin
-            request_valid <= accept || request_held;
+            request_valid <= accept || !request_free;
         end
     end
 
@@ -97,28 +95,18 @@ module host_rx (
     // Ready
     // ========================================================================
 
-    // Ready stays high behind an activation write only when the write is sure
-    // to leave in the next cycle. stream_idle falls only after a job push, and
-    // no push can happen while ready is high. Every other kind drops ready for
-    // a cycle, so a job push is at least two cycles from the next push or
-    // activation write, which the registered job_full and stream_idle need.
-    assign activation_sure = accept && (hreq_kind == KIND_ACTIVATION) && stream_idle;
-
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            hreq_ready <= 1'b0;
-        end else begin
-            hreq_ready <= stream_ready && (activation_sure || !(accept || request_held));
-        end
-    end
+    // Ready is decoded from registers only, never from the port. job_full,
+    // reg_read_full and stream_idle already count an issue in the previous
+    // cycle, so the held request leaves and the next one enters on one edge.
+    assign hreq_ready = !reset && stream_ready && request_free;
 
     // ========================================================================
     // Checks
     // ========================================================================
 
     always_ff @(posedge clk) begin
-        if (!reset) begin
-            assert (!(accept && request_held))
+        if ((reset === 1'b0) && ((^{accept, request_valid, issue}) !== 1'bx)) begin
+            assert (!(accept && request_valid && !issue))
                 else $error("host_rx: request accepted over a held request");
         end
     end

@@ -237,26 +237,44 @@ module row_acc (
     // separate jobs), so the earlier write is already buffered when the later
     // read is issued. Such a read takes the buffered word, the newer one if
     // both slots match.
-    logic        read_bank;
-    logic [1:0]  hit;
-    logic        forward_slot;
-    logic        forward_valid;
-    logic [63:0] forward_word;
+    logic             read_bank;
+    logic [1:0]       hit;
+    logic             forward_slot;
+    logic             forward_valid;
+    logic [63:0]      forward_word;
+
+    logic [1:0]       bank_valid;
+    logic [1:0][7:0]  bank_address;
+    logic [1:0]       bank_half;
+    logic [1:0][31:0] bank_total;
+    logic [1:0][31:0] bank_other;
+    logic             slot_half;
+    logic [31:0]      slot_total;
+    logic [31:0]      slot_other;
 
     assign read_bank = stage4.row[0];
 
+    // Buffer of the read bank
+    assign bank_valid   = read_bank ? pending_valid[1]   : pending_valid[0];
+    assign bank_address = read_bank ? pending_address[1] : pending_address[0];
+    assign bank_half    = read_bank ? pending_half[1]    : pending_half[0];
+    assign bank_total   = read_bank ? pending_total[1]   : pending_total[0];
+    assign bank_other   = read_bank ? pending_other[1]   : pending_other[0];
+
     for (genvar slot = 0; slot < 2; slot++) begin : g_hit
-        assign hit[slot] = pending_valid[read_bank][slot] & (pending_address[read_bank][slot] == stage4.row[8:1]);
+        assign hit[slot] = bank_valid[slot] & (bank_address[slot] == stage4.row[8:1]);
     end
 
+    // Matching slot, the newer on a double hit
     assign forward_slot = hit[1];
+    assign slot_half    = forward_slot ? bank_half[1]  : bank_half[0];
+    assign slot_total   = forward_slot ? bank_total[1] : bank_total[0];
+    assign slot_other   = forward_slot ? bank_other[1] : bank_other[0];
 
     always_ff @(posedge clk) begin
         if (access4) begin
             forward_valid <= |hit;
-            forward_word  <= pending_half[read_bank][forward_slot]
-                           ? {pending_total[read_bank][forward_slot], pending_other[read_bank][forward_slot]}
-                           : {pending_other[read_bank][forward_slot], pending_total[read_bank][forward_slot]};
+            forward_word  <= slot_half ? {slot_total, slot_other} : {slot_other, slot_total};
         end
     end
 

@@ -341,16 +341,26 @@ module rsp_pack (
     // Checks
     // ========================================================================
 
+    // Checks wait for a known reset and known inputs, so that four-state
+    // simulation stays quiet before the reset synchronizers have filled.
     always_ff @(posedge clk) begin
-        if (!reset) begin
-            assert (!(entry_write && (queue_count == occupancy)))
-                else $error("rsp_pack: response entry without a booking");
-            assert (occupancy_booked <= 4'(RESPONSE_DEPTH))
-                else $error("rsp_pack: response booked without room");
-            assert (!(reg_read && (read_count == 3'(READ_DEPTH))))
-                else $error("rsp_pack: register read pushed into a full queue");
-            assert (!(result_valid && result_marker))
-                else $error("rsp_pack: result and marker in one cycle");
+        if (reset === 1'b0) begin
+            if ((^{entry_write, queue_count, occupancy}) !== 1'bx) begin
+                assert (!(entry_write && (queue_count == occupancy)))
+                    else $error("rsp_pack: response entry without a booking");
+            end
+            if ((^occupancy_booked) !== 1'bx) begin
+                assert (occupancy_booked <= 4'(RESPONSE_DEPTH))
+                    else $error("rsp_pack: response booked without room");
+            end
+            if ((^{reg_read, read_count}) !== 1'bx) begin
+                assert (!(reg_read && (read_count == 3'(READ_DEPTH))))
+                    else $error("rsp_pack: register read pushed into a full queue");
+            end
+            if ((^{result_valid, result_marker}) !== 1'bx) begin
+                assert (!(result_valid && result_marker))
+                    else $error("rsp_pack: result and marker in one cycle");
+            end
         end
     end
 
@@ -400,12 +410,23 @@ module rsp_pack (
                 track_head <= track_head + 4'd1;
             end
             track_count <= track_count + 5'(job_last_release) - 5'(last_accepted);
-            assert (!(deadline_due && !last_presented))
-                else $error("rsp_pack: last response missed its deadline of E13 after the last row beat release");
-            assert (!(last_accepted && (track_count == 5'd0)))
-                else $error("rsp_pack: last response with no released last row beat");
-            assert (!(job_last_release && (track_count == 5'(TRACK_DEPTH))))
-                else $error("rsp_pack: too many last row beats awaiting their response");
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset === 1'b0) begin
+            if ((^{deadline_due, last_presented}) !== 1'bx) begin
+                assert (!(deadline_due && !last_presented))
+                    else $error("rsp_pack: last response missed its deadline of E13 after the last row beat release");
+            end
+            if ((^{last_accepted, track_count}) !== 1'bx) begin
+                assert (!(last_accepted && (track_count == 5'd0)))
+                    else $error("rsp_pack: last response with no released last row beat");
+            end
+            if ((^{job_last_release, track_count}) !== 1'bx) begin
+                assert (!(job_last_release && (track_count == 5'(TRACK_DEPTH))))
+                    else $error("rsp_pack: too many last row beats awaiting their response");
+            end
         end
     end
 
