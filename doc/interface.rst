@@ -357,8 +357,10 @@ below, with the outcome.
    * - Case
      - Outcome
    * - Job after job
-     - Jobs run, and their responses leave, in acceptance order. A
-       descriptor waits at the port while the 64-entry queue is full.
+     - Jobs run, and their responses leave, in acceptance order. The
+       queue holds 64 descriptors, and the stages around it hold up to
+       three more, so between 64 and 67 descriptors of jobs that have not
+       started are accepted before a descriptor waits at the port.
    * - Activation write after a job
      - The write is held inside the block until every job accepted before
        it has consumed its last beat, and ``hreq_ready`` stays low for the

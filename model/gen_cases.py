@@ -179,6 +179,9 @@ class LazyMatrix:
 # Activation line that lets a 1-beat row reach any sum from -926,720 to 919,480
 SOLVER_LINE = [127] * 56 + [64, 32, 16, 8, 4, 2, 1, 1]
 
+# Activation line for the largest exact sums, about 2^20 a beat
+WIDE_LINE = [-128] * 62 + [1, 1]
+
 
 def solve_row(target, activation):
     order = sorted(range(len(activation)), key=lambda k: -abs(activation[k]))
@@ -193,6 +196,22 @@ def solve_row(target, activation):
         rest -= weights[k] * activation[k]
     assert rest == 0, f"sum {target} out of reach"
     return weights
+
+
+def solve_wide(target, width, lines):
+    """Weights of one row whose sum over width beats is target, spread evenly."""
+    weights = []
+    rest = target
+    for beat in range(width):
+        share = rest // (width - beat) if rest >= 0 else -(-rest // (width - beat))
+        weights += solve_row(share, lines[beat])
+        rest -= share
+    return weights
+
+
+def binade_sum(rng, bit, limit=1 << 31):
+    """A sum whose magnitude has its leading one at the given bit, at most limit."""
+    return (1 << bit) + rng.randrange(min(1 << bit, limit - (1 << bit) + 1))
 
 
 def bf16(sign, exponent, fraction):
@@ -389,6 +408,43 @@ def case_scales(case):
     for rows, width, act_line in ((260, 1, 100), (130, 2, 101)):
         scales = rng.sample(pool, rows)
         case.job(rows, width, act_line=act_line, matrix=case.matrix(rows, width, scales=scales))
+
+    # Every scale exponent, and every binade of a one-beat sum
+    items = []
+    for exponent in range(1, 255):
+        total = rng.choice((1, -1)) * binade_sum(rng, rng.randint(0, 19), 900000)
+        items.append((total, bf16(rng.getrandbits(1), exponent, rng.getrandbits(7))))
+    for bit in range(20):
+        for sign in (1, -1):
+            items.append((sign * binade_sum(rng, bit, 900000), case.ordinary_scale()))
+    weights = [solve_row(total, SOLVER_LINE) for total, _ in items]
+    scales = [scale for _, scale in items]
+    case.job(len(items), 1, act_line=0, matrix=case.matrix(len(items), 1, weights, scales))
+
+    # Sums up to 2^28 from full-width rows, then up to 2^31 over nine passes
+    for line in range(tm.ACTIVATION_LINES):
+        case.activation(line, WIDE_LINE)
+    lines = [WIDE_LINE] * tm.MAX_WIDTH
+    totals = [sign * binade_sum(rng, bit) for bit in range(20, 28) for sign in (1, -1)]
+    weights = [solve_wide(total, tm.MAX_WIDTH, lines) for total in totals]
+    scales = [bf16(rng.getrandbits(1), rng.randint(90, 200), rng.getrandbits(7)) for _ in totals]
+    case.job(len(totals), tm.MAX_WIDTH, matrix=case.matrix(len(totals), tm.MAX_WIDTH, weights, scales))
+
+    passes = 9
+    totals = [sign * binade_sum(rng, bit) for bit in range(28, 31) for sign in (1, -1)]
+    totals += [-(1 << 31), (1 << 31) - 1]
+    shares = [[total // passes if total >= 0 else -(-total // passes) for total in totals]
+              for _ in range(passes - 1)]
+    shares.append([total - sum(share[row] for share in shares) for row, total in enumerate(totals)])
+    scales = [bf16(rng.getrandbits(1), rng.randint(60, 220), rng.getrandbits(7)) for _ in totals]
+    scales[-2:] = [bf16(0, 223, 0x7F), bf16(1, 97, 0)]
+    for index, share in enumerate(shares):
+        pass_type = (tm.PASS_FIRST if index == 0 else
+                     tm.PASS_LAST if index == passes - 1 else tm.PASS_MIDDLE)
+        weights = [solve_wide(total, tm.MAX_WIDTH, lines) for total in share]
+        used = scales if pass_type == tm.PASS_LAST else None
+        case.job(len(totals), tm.MAX_WIDTH, pass_type=pass_type,
+                 matrix=case.matrix(len(totals), tm.MAX_WIDTH, weights, used, used=used is not None))
     case.read(tm.REG_SCRATCH)
 
 
@@ -490,8 +546,8 @@ CASES = [
      "First, middle and last passes over 1,024 one-beat rows and 40 five-beat rows, "
      "and a one-row matrix whose partial sum wraps in both directions."),
     ("scales", 4, case_scales, False,
-     "Special scales, overflow, ties to even, zero and negative sums, and "
-     "one-beat rows over several groups with distinct scales."),
+     "Special scales, overflow, ties to even, every scale exponent, and sums of "
+     "both signs in every binade up to 2^31, the largest over nine passes."),
     ("widest", 5, case_widest, True,
      "A descriptor with every field at its widest, stopped by a reset after the "
      f"first {WIDEST_PAIRS} read pairs."),

@@ -409,8 +409,10 @@ def test_registers():
 def test_cases_regenerate_exactly(tmp_path):
     gen_cases.write_cases(tmp_path)
     fresh = sorted(path.relative_to(tmp_path) for path in tmp_path.rglob("*") if path.is_file())
+    generated = [gen_cases.CASES_DIR / name for name, *_ in gen_cases.CASES] + [gen_cases.CASES_DIR / "README.rst"]
     committed = sorted(path.relative_to(gen_cases.CASES_DIR)
-                       for path in gen_cases.CASES_DIR.rglob("*") if path.is_file())
+                       for folder in generated
+                       for path in ([folder] if folder.is_file() else folder.rglob("*")) if path.is_file())
     assert fresh == committed
     for name in fresh:
         assert (tmp_path / name).read_bytes() == (gen_cases.CASES_DIR / name).read_bytes(), name

@@ -68,6 +68,7 @@ module toadfish_gemv_tb;
         bit          timed;
         longint      seen_cycle;
         longint      write_cycle;
+        longint      next_cycle;
         longint      jobs_at_seen;
         longint      jobs_at_seen_low;
         longint      finals_at_seen;
@@ -501,6 +502,7 @@ module toadfish_gemv_tb;
     longint accepted_beats      = 0;
     longint accepted_reads      = 0;
     longint beats_total         = 0;
+    longint act_hold_beats      = -1;
     longint lane_base [4]       = '{0, 0, 0, 0};
     longint issue_base [2]      = '{0, 0};
     int     mem_epoch           = 0;
@@ -583,6 +585,7 @@ module toadfish_gemv_tb;
         entry.timed            = addr == REG_STATUS || addr == REG_JOBS_DONE || addr == REG_ERROR;
         entry.seen_cycle       = -1;
         entry.write_cycle      = -1;
+        entry.next_cycle       = -1;
         entry.jobs_at_seen     = 0;
         entry.jobs_at_seen_low = 0;
         entry.finals_at_seen   = 0;
@@ -624,6 +627,18 @@ module toadfish_gemv_tb;
             silent               = 0;
         end
 
+        // An activation write may be taken while earlier jobs still read, but
+        // the request behind it must wait until their last beats are in.
+        if (act_hold_beats >= 0 && delivered_beats() < act_hold_beats)
+            fail($sformatf("request of kind %0d accepted behind an activation write with %0d of %0d beats of earlier jobs not yet delivered",
+                           hreq_kind, act_hold_beats - delivered_beats(), act_hold_beats));
+        act_hold_beats = -1;
+
+        // Likewise a register write may be taken, but not the request behind it
+        foreach (answers[i])
+            if (answers[i].write_cycle >= 0 && answers[i].next_cycle < 0)
+                answers[i].next_cycle = core_cycle;
+
         case (hreq_kind)
             2'd0: begin
                 jobs_accepted++;
@@ -635,11 +650,8 @@ module toadfish_gemv_tb;
                     fail("descriptor accepted without a case job behind it");
             end
 
-            2'd1: begin
-                if (delivered_beats() < accepted_beats)
-                    fail($sformatf("activation write to line %0d accepted with %0d of %0d beats of earlier jobs not yet delivered",
-                                   hreq_addr[7:0], accepted_beats - delivered_beats(), accepted_beats));
-            end
+            2'd1:
+                act_hold_beats = accepted_beats;
 
             2'd2: begin
                 foreach (answers[i])
@@ -801,17 +813,23 @@ module toadfish_gemv_tb;
     // Core clock monitor
     // ==========================================================================
 
-    bit checks_armed = 0;
+    bit     checks_armed         = 0;
+    longint core_reset_edges     = 0;
+    longint mem_reset_core_edges = 0;
 
+    // Edge 1 is the first clk_core edge after the reset fell. A transfer on
+    // edges 1 to 3 is tolerated, and from edge 4 the level must be low.
     always @(posedge clk_core) begin
         core_cycle++;
+        core_reset_edges     = rst_core_n ? 0 : core_reset_edges + 1;
+        mem_reset_core_edges = rst_mem_n ? 0 : mem_reset_core_edges + 1;
 
         if (checks_armed && !finished) begin
-            if (!rst_core_n && hreq_ready)
-                fail("hreq_ready high while rst_core_n is asserted");
-            else if (!rst_mem_n && hreq_ready)
-                fail("hreq_ready high while rst_mem_n is asserted");
-            if (silent && hrsp_valid)
+            if (core_reset_edges > 3 && hreq_ready)
+                fail($sformatf("hreq_ready high on clk_core edge %0d of rst_core_n", core_reset_edges));
+            else if (mem_reset_core_edges > 3 && hreq_ready)
+                fail($sformatf("hreq_ready high on clk_core edge %0d of rst_mem_n", mem_reset_core_edges));
+            if (silent && hrsp_valid && (rst_core_n || core_reset_edges > 3))
                 fail($sformatf("hrsp_valid %0d core cycles after rst_core_n fell (rst_core_n now %0d): %s",
                                core_cycle - core_assert_cycle, rst_core_n,
                                describe({hrsp_kind, hrsp_tag, hrsp_last, hrsp_data})));
@@ -824,9 +842,9 @@ module toadfish_gemv_tb;
             answers[0].jobs_at_seen     = jobs_accepted;
             answers[0].jobs_at_seen_low = jobs_accepted - ((last_job_cycle == core_cycle - 1) ? 1 : 0);
             answers[0].finals_at_seen   = finals;
-            if (answers[0].timed && answers[0].write_cycle >= 0 && core_cycle > answers[0].write_cycle + 1)
-                fail($sformatf("register write accepted in cycle %0d before an earlier read of %02h was sampled in cycle %0d",
-                               answers[0].write_cycle, answers[0].tag, core_cycle - 1));
+            if (answers[0].timed && answers[0].next_cycle >= 0 && core_cycle > answers[0].next_cycle + 1)
+                fail($sformatf("request accepted in cycle %0d behind the register write of cycle %0d, before an earlier read of %02h was sampled in cycle %0d",
+                               answers[0].next_cycle, answers[0].write_cycle, answers[0].tag, core_cycle - 1));
         end
         response_shown = hrsp_valid && !hrsp_ready;
 
@@ -857,9 +875,9 @@ module toadfish_gemv_tb;
         longint reached;
 
         if (checks_armed && !finished) begin
-            // The request valids fall within the 16 cycles of a minimum reset
+            // The request valids are low from the fourth mclk edge of the reset
             mem_reset_edges = rst_mem_n ? 0 : mem_reset_edges + 1;
-            if (mem_reset_edges >= 16 && (mrq0_valid || mrq1_valid))
+            if (mem_reset_edges > 3 && (mrq0_valid || mrq1_valid))
                 fail($sformatf("memory request valid %0d mclk cycles into rst_mem_n", mem_reset_edges));
 
             // Only a request already presented may go out after a core reset
@@ -907,6 +925,7 @@ module toadfish_gemv_tb;
 
     // Bookkeeping in the time step of the assertion
     task automatic resets_asserted(input bit core, input bit mem);
+        act_hold_beats = -1;
         if (mem) begin
             longint delivered = delivered_beats();
             foreach (job_records[i])
@@ -1259,7 +1278,8 @@ module toadfish_gemv_tb;
     endtask
 
     // The rate is taken over the jobs ahead of the first activation write
-    // that follows a job, since that write waits for the lanes to drain.
+    // that follows a job, since the request behind that write waits for the
+    // lanes to drain.
     task automatic run_rate(input string label);
         longint beats;
         longint limit = 0;
@@ -1408,16 +1428,18 @@ module toadfish_gemv_tb;
             bench_read(REG_SCRATCH);
         wait_cycles(200);
         taken = u_host.accepted - accepted_start;
-        if (taken < 4 || taken > 5)
-            fail($sformatf("%0d register reads accepted with the response port held, expected 4 answers queued and the fifth read held",
+        if (taken != 6)
+            fail($sformatf("%0d register reads accepted with the response port held, expected 6 (one answer presented, four queued, one read held)",
                            taken));
         hold_responses(0);
         wait_idle("register read queue");
     endtask
 
-    // A W1C write behind an unsampled ERROR read must wait at the port
+    // A W1C write behind an unsampled ERROR read may be taken, but is held
+    // with the read after it until the ERROR answer reaches the output register
     task automatic registers_read_then_write();
         longint accepted_start;
+        longint taken;
 
         bench_write(random_unmapped(), 32'h0);
         wait_idle("unmapped write");
@@ -1428,8 +1450,11 @@ module toadfish_gemv_tb;
         bench_write(REG_ERROR, 32'h4);
         bench_read(REG_ERROR);
         wait_cycles(150);
-        if (u_host.accepted - accepted_start > 2)
-            fail("ERROR write accepted before the earlier ERROR read was sampled");
+        taken = u_host.accepted - accepted_start;
+        if (taken < 2)
+            fail($sformatf("only %0d of two register reads accepted with the response port held", taken));
+        else if (taken > 3)
+            fail("request behind the ERROR write accepted before the earlier ERROR read was sampled");
         hold_responses(0);
         wait_idle("read then write");
 
@@ -1532,6 +1557,48 @@ module toadfish_gemv_tb;
         wait_idle("PAUSE with a running job");
     endtask
 
+    // PAUSE keeps every descriptor out of the memory side, so the port must
+    // take at least the 64 that the queue holds and then stop. Descriptors
+    // held in stages around the queue are not bounded by the specification.
+    // The blocked port also holds back the write that would clear PAUSE, so a
+    // core reset ends the test.
+    task automatic registers_queue_full();
+        int     first_job = 0;
+        longint accepted_start;
+        longint taken;
+
+        while (first_job < request_count && request_job[first_job] != 0)
+            first_job++;
+
+        bench_write(REG_CONTROL, 32'h1);
+        push_case_range(0, first_job, 0, 0);
+        wait_idle("activation lines before the full queue");
+        accepted_start = u_host.accepted;
+        for (int i = 0; i < 72; i++)
+            push_request(first_job);
+        wait_cycles(3000);
+        taken = u_host.accepted - accepted_start;
+        $display("toadfish_gemv_tb: %0d of 72 descriptors accepted while PAUSE held them", taken);
+        if (taken < 64)
+            fail($sformatf("only %0d descriptors accepted while PAUSE held them, the queue holds 64", taken));
+        else if (taken == 72)
+            fail("every descriptor accepted while PAUSE held them, the port never stopped");
+
+        // Registers and counters start again from their reset values
+        apply_resets(1, 0, 0, -1);
+        model_control = 0;
+        model_error   = 0;
+        model_scratch = 0;
+        beats_total   = 0;
+        bench_read(REG_CONTROL);
+        bench_read(REG_BEATS);
+        push_case_range(0, first_job, 0, 0);
+        for (int i = 0; i < 3; i++)
+            push_request(first_job);
+        wait_idle("jobs after the full queue");
+        final_counters();
+    endtask
+
     task automatic run_registers();
         traffic_random();
         u_sink.ready_percent = 80;
@@ -1561,6 +1628,7 @@ module toadfish_gemv_tb;
 
         registers_pause();
         final_counters();
+        registers_queue_full();
     endtask
 
     // ----------------------------------------------------------------------
@@ -1651,9 +1719,13 @@ module toadfish_gemv_tb;
             deadline = now_ps() + HANG_PS;
             while (jobs_accepted_total <= accepted_start + anchor && now_ps() < deadline)
                 #100;
+
+            // Every fourth reset meets a pipeline stalled by the response port
+            u_sink.hold_low = k % 4 == 1;
             #(offset_ps);
 
             apply_resets(core, mem, mem && (k % 3 == 2), k);
+            u_sink.hold_low = 0;
             wait_idle($sformatf("reset %0d", k));
             if (mem && !core)
                 check_after_memory_reset();
