@@ -32,7 +32,8 @@ module host_rx (
     input  logic            reg_read_full,
     input  logic            reg_reads_pending,
 
-    input  logic            stream_ready
+    input  logic            stream_ready,
+    input  logic            port_open
 );
 
     localparam logic [1:0] KIND_JOB        = 2'd0;
@@ -48,6 +49,8 @@ module host_rx (
     logic           accept;
     logic           issue;
     logic           request_free;
+    logic [3:0]     held_kind;
+    logic           held_blocked;
 
     // ========================================================================
     // Request register
@@ -95,10 +98,27 @@ module host_rx (
     // Ready
     // ========================================================================
 
-    // Ready is decoded from registers only, never from the port. job_full,
+    // The port has its own copy of the request state, one flop per kind, so
+    // that hreq_ready stays off the payload enable net. job_full,
     // reg_read_full and stream_idle already count an issue in the previous
     // cycle, so the held request leaves and the next one enters on one edge.
-    assign hreq_ready = !reset && stream_ready && request_free;
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            held_kind <= 4'd0;
+        end else if (request_free) begin
+            held_kind <= accept ? (4'd1 << hreq_kind) : 4'd0;
+        end
+    end
+
+    assign held_blocked = (held_kind[KIND_JOB] && job_full)
+                          || (held_kind[KIND_ACTIVATION] && !stream_idle)
+                          || (held_kind[KIND_REG_WRITE] && reg_reads_pending)
+                          || (held_kind[KIND_REG_READ] && reg_read_full);
+
+    // port_open is low whenever stream_ready is low or the core is in reset,
+    // and comes from copies of the reset flops, so a held job is never
+    // blocked by stream_ready alone while the port is open.
+    assign hreq_ready = port_open && !held_blocked;
 
     // ========================================================================
     // Checks
@@ -108,6 +128,14 @@ module host_rx (
         if ((reset === 1'b0) && ((^{accept, request_valid, issue}) !== 1'bx)) begin
             assert (!(accept && request_valid && !issue))
                 else $error("host_rx: request accepted over a held request");
+        end
+        if ((reset === 1'b0) && ((^{request_valid, held_kind}) !== 1'bx) && ((^request_kind) !== 1'bx || !request_valid)) begin
+            assert (held_kind == (request_valid ? (4'd1 << request_kind) : 4'd0))
+                else $error("host_rx: port copy of the held request out of step");
+        end
+        if ((reset === 1'b0) && ((^{hreq_ready, stream_ready, request_free}) !== 1'bx)) begin
+            assert (!(hreq_ready && !(stream_ready && request_free)))
+                else $error("host_rx: hreq_ready high while the request register cannot take a request");
         end
     end
 

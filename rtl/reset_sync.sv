@@ -5,7 +5,8 @@
 module reset_sync (
     input  logic clk,
     input  logic async_reset_n,
-    output logic reset
+    output logic reset,
+    output logic reset_early
 );
 
     logic [1:0] hold;
@@ -26,5 +27,12 @@ module reset_sync (
     end
 
     assign reset = stage[1];
+
+    // Low-fanout copy for port handshakes. It asserts one edge before reset
+    // and releases on the same edge. Its input differs from that of
+    // stage[1], so synthesis keeps it as a flop of its own.
+    always_ff @(posedge clk) begin
+        reset_early <= stage[0] || hold[1];
+    end
 
 endmodule

@@ -273,6 +273,8 @@ module rsp_pack (
     assign read_waiting    = (read_count != 3'd0);
     assign read_address    = read_queue_address[read_read_pointer];
 
+    // The flags take read_pop last, because it follows hrsp_ready. A read is
+    // never pushed into a full queue.
     always_ff @(posedge clk) begin
         if (reset) begin
             read_write_pointer <= 2'd0;
@@ -288,8 +290,8 @@ module rsp_pack (
                 read_read_pointer <= read_read_pointer + 2'd1;
             end
             read_count        <= read_count_next;
-            reg_read_full     <= (read_count_next == 3'(READ_DEPTH));
-            reg_reads_pending <= (read_count_next != 3'd0);
+            reg_read_full     <= !read_pop && (reg_read_full || (reg_read && (read_count == 3'(READ_DEPTH - 1))));
+            reg_reads_pending <= reg_read || (read_count > 3'd1) || ((read_count == 3'd1) && !read_pop);
         end
     end
 

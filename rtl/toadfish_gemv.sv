@@ -65,54 +65,67 @@ module toadfish_gemv #(
     logic       mem_reset_mclk;
     logic       mem_reset_core;
     logic [3:0] mem_reset_lane;
+    logic       core_reset_early;
+    logic       mem_reset_core_early;
 
+    // Only the core clock copies drive the host port
+    // verilator lint_off PINCONNECTEMPTY
     reset_sync u_reset_core_core (
         .clk           (clk_core),
         .async_reset_n (rst_core_n),
-        .reset         (core_reset)
+        .reset         (core_reset),
+        .reset_early   (core_reset_early)
     );
 
     reset_sync u_reset_core_mclk (
         .clk           (mclk),
         .async_reset_n (rst_core_n),
-        .reset         (core_reset_mclk)
+        .reset         (core_reset_mclk),
+        .reset_early   ()
     );
 
     reset_sync u_reset_mem_mclk (
         .clk           (mclk),
         .async_reset_n (rst_mem_n),
-        .reset         (mem_reset_mclk)
+        .reset         (mem_reset_mclk),
+        .reset_early   ()
     );
 
     reset_sync u_reset_mem_core (
         .clk           (clk_core),
         .async_reset_n (rst_mem_n),
-        .reset         (mem_reset_core)
+        .reset         (mem_reset_core),
+        .reset_early   (mem_reset_core_early)
     );
 
     reset_sync u_reset_mem_lane0 (
         .clk           (rck0),
         .async_reset_n (rst_mem_n),
-        .reset         (mem_reset_lane[0])
+        .reset         (mem_reset_lane[0]),
+        .reset_early   ()
     );
 
     reset_sync u_reset_mem_lane1 (
         .clk           (rck1),
         .async_reset_n (rst_mem_n),
-        .reset         (mem_reset_lane[1])
+        .reset         (mem_reset_lane[1]),
+        .reset_early   ()
     );
 
     reset_sync u_reset_mem_lane2 (
         .clk           (rck2),
         .async_reset_n (rst_mem_n),
-        .reset         (mem_reset_lane[2])
+        .reset         (mem_reset_lane[2]),
+        .reset_early   ()
     );
 
     reset_sync u_reset_mem_lane3 (
         .clk           (rck3),
         .async_reset_n (rst_mem_n),
-        .reset         (mem_reset_lane[3])
+        .reset         (mem_reset_lane[3]),
+        .reset_early   ()
     );
+    // verilator lint_on PINCONNECTEMPTY
 
     // ========================================================================
     // Scan
@@ -133,6 +146,7 @@ module toadfish_gemv #(
     logic [511:0]   act_data;
     logic           stream_idle;
     logic           stream_ready;
+    logic           port_open;
     logic           reg_write;
     logic           reg_read;
     logic [15:0]    reg_address;
@@ -143,6 +157,10 @@ module toadfish_gemv #(
     logic           abort_busy;
 
     assign stream_ready = !drain_busy && !abort_busy && !mem_reset_core;
+
+    // hreq_ready takes the early reset copies rather than the distributed
+    // resets, whose nets are buffered to every unit
+    assign port_open = !drain_busy && !abort_busy && !core_reset_early && !mem_reset_core_early;
 
     host_rx u_host_rx (
         .clk               (clk_core),
@@ -165,7 +183,8 @@ module toadfish_gemv #(
         .reg_write_data    (reg_write_data),
         .reg_read_full     (reg_read_full),
         .reg_reads_pending (reg_reads_pending),
-        .stream_ready      (stream_ready)
+        .stream_ready      (stream_ready),
+        .port_open         (port_open)
     );
 
     // ========================================================================
