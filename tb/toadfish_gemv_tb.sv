@@ -66,6 +66,7 @@ module toadfish_gemv_tb;
         logic [7:0]  tag;
         int          answer;
         bit          timed;
+        bit          jobs_done;
         longint      seen_cycle;
         longint      write_cycle;
         longint      next_cycle;
@@ -497,6 +498,9 @@ module toadfish_gemv_tb;
     longint jobs_accepted_total = 0;
     longint finals              = 0;
     longint finals_total        = 0;
+    longint final_cycle         = -1;
+    longint done_reads          = 0;
+    longint done_reads_on_final = 0;
     longint last_job_cycle      = -1;
     longint last_progress_ps    = 0;
     longint accepted_beats      = 0;
@@ -583,6 +587,7 @@ module toadfish_gemv_tb;
         entry.tag              = tag;
         entry.answer           = answer;
         entry.timed            = addr == REG_STATUS || addr == REG_JOBS_DONE || addr == REG_ERROR;
+        entry.jobs_done        = addr == REG_JOBS_DONE;
         entry.seen_cycle       = -1;
         entry.write_cycle      = -1;
         entry.next_cycle       = -1;
@@ -718,6 +723,7 @@ module toadfish_gemv_tb;
         if (seen[522:521] == 2'd2 || seen[512]) begin
             finals++;
             finals_total++;
+            final_cycle = core_cycle;
         end
         if (seen[522:521] == 2'd2 && seen[511:0] == 512'd1)
             error_invalid = 1;
@@ -787,15 +793,20 @@ module toadfish_gemv_tb;
         if (tag !== entry.tag)
             fail($sformatf("register answer tag %02h, expected %02h", tag, entry.tag));
 
+        // No other response can leave while the answer sits in the output
+        // register, so the count at acceptance is the count at sampling.
+        if (entry.jobs_done) begin
+            done_reads++;
+            if (value !== finals[31:0])
+                fail($sformatf("JOBS_DONE answer %0d accepted after %0d last responses since the core reset",
+                               value, finals));
+        end
+
         case (entry.check)
             CHECK_EXACT:
                 if ((value & entry.mask) !== (entry.value & entry.mask))
                     fail($sformatf("register %02h read %08h, expected %08h (mask %08h, case answer %0d)",
                                    tag, value, entry.value, entry.mask, entry.answer));
-            CHECK_JOBS_DONE:
-                if (value !== entry.finals_at_seen[31:0])
-                    fail($sformatf("JOBS_DONE read %0d, but %0d last responses had left when it was sampled",
-                                   value, entry.finals_at_seen));
             CHECK_STATUS: begin
                 pending = value[7:0];
                 if (value[31:8] !== '0
@@ -842,6 +853,8 @@ module toadfish_gemv_tb;
             answers[0].jobs_at_seen     = jobs_accepted;
             answers[0].jobs_at_seen_low = jobs_accepted - ((last_job_cycle == core_cycle - 1) ? 1 : 0);
             answers[0].finals_at_seen   = finals;
+            if (answers[0].jobs_done && final_cycle == core_cycle - 1)
+                done_reads_on_final++;
             if (answers[0].timed && answers[0].next_cycle >= 0 && core_cycle > answers[0].next_cycle + 1)
                 fail($sformatf("request accepted in cycle %0d behind the register write of cycle %0d, before an earlier read of %02h was sampled in cycle %0d",
                                answers[0].next_cycle, answers[0].write_cycle, answers[0].tag, core_cycle - 1));
@@ -1336,6 +1349,37 @@ module toadfish_gemv_tb;
         $display("toadfish_gemv_tb: response port held %0d times, at most %0d ns", rounds, longest / 1000);
         wait_idle("stall");
         final_counters();
+
+        done_reads_among_jobs();
+        final_counters();
+    endtask
+
+    // One-row jobs finish a few cycles apart and the response port toggles,
+    // so JOBS_DONE answers often enter the output register on the edge at
+    // which a last flit leaves. The case reads SCRATCH before its first
+    // write, hence the clear.
+    task automatic done_reads_among_jobs();
+        longint reads_start    = done_reads;
+        longint on_final_start = done_reads_on_final;
+        longint on_final;
+
+        traffic_full_rate();
+        u_sink.ready_percent = 50;
+        push_write(REG_SCRATCH, 32'h0);
+        for (int i = 0; i < request_count; i++) begin
+            push_request(i);
+            if (request_job[i] >= 0)
+                repeat ($urandom_range(0, 2))
+                    push_read_rule(SOURCE_JOBS_DONE, REG_JOBS_DONE);
+        end
+        wait_idle("JOBS_DONE reads among short jobs");
+
+        on_final = done_reads_on_final - on_final_start;
+        $display("toadfish_gemv_tb: %0d JOBS_DONE reads among short jobs, %0d sampled on the edge of a last response",
+                 done_reads - reads_start, on_final);
+        if (on_final < 10)
+            fail($sformatf("only %0d JOBS_DONE answers sampled on the edge of a last response, the traffic missed its aim",
+                           on_final));
     endtask
 
     // ----------------------------------------------------------------------
