@@ -61,16 +61,15 @@ module req_issue (
     // ========================================================================
 
     // A job streams 2 scale beats per group of 64 rows and WIDTH beats per
-    // row, padded to whole pairs. The product is split over two stages.
+    // row, padded to whole pairs. The queue macro's read data arrives late in
+    // the cycle, so the head is registered before the product, which is then
+    // split over two stages.
+    logic        head_valid;
+    logic        head_take;
+    logic [31:0] head_address;
+    logic        head_invalid;
     logic [15:0] head_rows;
     logic [7:0]  head_width_m1;
-
-    assign head_rows     = memory_descriptor[47:32];
-    assign head_width_m1 = memory_descriptor[55:48];
-
-    logic [4:0]  head_low_factor;
-
-    assign head_low_factor = {1'b0, head_width_m1[3:0]} + 5'd1;
 
     logic        size_valid;
     logic        size_take;
@@ -88,12 +87,36 @@ module req_issue (
     logic [24:0] count_total;
     // verilator lint_on UNUSEDSIGNAL
 
-    assign memory_pop = memory_valid && (!size_valid || size_take) && !stop;
+    assign memory_pop = memory_valid && (!head_valid || head_take) && !stop;
+
+    always_ff @(posedge clk) begin
+        if (stop) begin
+            head_valid <= 1'b0;
+        end else if (memory_pop) begin
+            head_valid <= 1'b1;
+        end else if (head_take) begin
+            head_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (memory_pop) begin
+            head_address  <= memory_descriptor[31:0];
+            head_invalid  <= memory_descriptor[56];
+            head_rows     <= memory_descriptor[47:32];
+            head_width_m1 <= memory_descriptor[55:48];
+        end
+    end
+
+    logic [4:0] head_low_factor;
+
+    assign head_low_factor = {1'b0, head_width_m1[3:0]} + 5'd1;
+    assign head_take       = head_valid && (!size_valid || size_take);
 
     always_ff @(posedge clk) begin
         if (stop) begin
             size_valid <= 1'b0;
-        end else if (memory_pop) begin
+        end else if (head_take) begin
             size_valid <= 1'b1;
         end else if (size_take) begin
             size_valid <= 1'b0;
@@ -101,9 +124,9 @@ module req_issue (
     end
 
     always_ff @(posedge clk) begin
-        if (memory_pop) begin
-            size_address <= memory_descriptor[31:0];
-            size_invalid <= memory_descriptor[56];
+        if (head_take) begin
+            size_address <= head_address;
+            size_invalid <= head_invalid;
             size_low     <= head_rows * head_low_factor;
             size_high    <= head_rows * head_width_m1[7:4];
             size_groups  <= {1'b0, head_rows[15:6]} + {10'd0, |head_rows[5:0]};
@@ -348,7 +371,8 @@ module req_issue (
 
     always_ff @(posedge clk) begin
         issue_running <= !stop;
-        issue_idle    <= !(mrq0_valid || mrq1_valid || (pair_count != 2'd0) || active || next_valid || count_valid || size_valid);
+        issue_idle    <= !(mrq0_valid || mrq1_valid || (pair_count != 2'd0) || active || next_valid || count_valid || size_valid
+                         || head_valid);
     end
 
 endmodule

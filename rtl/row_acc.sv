@@ -139,12 +139,15 @@ module row_acc (
 
     // Each bank holds the rows of one parity, whose row ends come at least
     // two cycles apart. A buffered write therefore finds a free cycle within
-    // two, and two slots a bank never overflow.
+    // two, and two slots a bank never overflow. The slots form a ring, so a
+    // new total is clocked straight into its slot and never passes a mux.
     logic [1:0][1:0]       pending_valid;
     logic [1:0][1:0][7:0]  pending_address;
     logic [1:0][1:0]       pending_half;
     logic [1:0][1:0][31:0] pending_total;
     logic [1:0][1:0][31:0] pending_other;
+    logic [1:0]            pending_head;
+    logic [1:0]            pending_tail;
 
     logic [1:0]            read_request;
     logic [1:0]            write_request;
@@ -157,16 +160,19 @@ module row_acc (
         logic        ram_enable;
         logic [7:0]  ram_address;
         logic [63:0] ram_write_data;
+        logic        head;
         logic        push;
 
+        assign head = pending_head[bank];
+
         assign read_request[bank]  = access4 & (stage4.row[0] == bank[0]);
-        assign write_request[bank] = pending_valid[bank][0] & ~read_request[bank];
+        assign write_request[bank] = pending_valid[bank][head] & ~read_request[bank];
         assign push                = store6 & (stage6.row[0] == bank[0]);
 
         assign ram_enable     = read_request[bank] | write_request[bank];
-        assign ram_address    = read_request[bank] ? stage4.row[8:1] : pending_address[bank][0];
-        assign ram_write_data = pending_half[bank][0] ? {pending_total[bank][0], pending_other[bank][0]}
-                                                      : {pending_other[bank][0], pending_total[bank][0]};
+        assign ram_address    = read_request[bank] ? stage4.row[8:1] : pending_address[bank][head];
+        assign ram_write_data = pending_half[bank][head] ? {pending_total[bank][head], pending_other[bank][head]}
+                                                         : {pending_other[bank][head], pending_total[bank][head]};
 
         if (bank == 0) begin : g_ram0
             sram_sp_256x64 u_ram0 (
@@ -188,43 +194,53 @@ module row_acc (
             );
         end
 
-        // Shift queue, slot 0 is the oldest
-        logic shift_slot1;
-        logic push_slot0;
-        logic push_slot1;
-
-        assign shift_slot1 = write_request[bank] & pending_valid[bank][1];
-        assign push_slot0  = push & ~(write_request[bank] ? pending_valid[bank][1] : pending_valid[bank][0]);
-        assign push_slot1  = push & ~push_slot0;
-
+        // Ring pointers, the head is the oldest entry
         always_ff @(posedge clk) begin
             if (reset) begin
-                pending_valid[bank] <= '0;
+                pending_head[bank] <= 1'b0;
+                pending_tail[bank] <= 1'b0;
             end else begin
-                pending_valid[bank][0] <= push_slot0 | shift_slot1 | (pending_valid[bank][0] & ~write_request[bank]);
-                pending_valid[bank][1] <= push_slot1 | (pending_valid[bank][1] & ~write_request[bank]);
+                pending_head[bank] <= head ^ write_request[bank];
+                pending_tail[bank] <= pending_tail[bank] ^ push;
             end
         end
 
-        always_ff @(posedge clk) begin
-            if (push_slot0) begin
-                pending_address[bank][0] <= stage6.row[8:1];
-                pending_half[bank][0]    <= stage6.row[9];
-                pending_total[bank][0]   <= total;
-                pending_other[bank][0]   <= partial_other;
-            end else if (shift_slot1) begin
-                pending_address[bank][0] <= pending_address[bank][1];
-                pending_half[bank][0]    <= pending_half[bank][1];
-                pending_total[bank][0]   <= pending_total[bank][1];
-                pending_other[bank][0]   <= pending_other[bank][1];
+        for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+            logic        load;
+            logic        slot_clk;
+            logic [7:0]  entry_address;
+            logic        entry_half;
+            logic [31:0] entry_total;
+            logic [31:0] entry_other;
+
+            assign load = push & (pending_tail[bank] == slot[0]);
+
+            always_ff @(posedge clk) begin
+                if (reset) begin
+                    pending_valid[bank][slot] <= 1'b0;
+                end else begin
+                    pending_valid[bank][slot] <= load | (pending_valid[bank][slot] & ~(write_request[bank] & (head == slot[0])));
+                end
             end
 
-            if (push_slot1) begin
-                pending_address[bank][1] <= stage6.row[8:1];
-                pending_half[bank][1]    <= stage6.row[9];
-                pending_total[bank][1]   <= total;
-                pending_other[bank][1]   <= partial_other;
+            clock_gate u_gate_slot (
+                .clk         (clk),
+                .enable      (load),
+                .test_enable (test_enable),
+                .gated_clk   (slot_clk)
+            );
+
+            always_ff @(posedge slot_clk) begin
+                entry_address <= stage6.row[8:1];
+                entry_half    <= stage6.row[9];
+                entry_total   <= total;
+                entry_other   <= partial_other;
             end
+
+            assign pending_address[bank][slot] = entry_address;
+            assign pending_half[bank][slot]    = entry_half;
+            assign pending_total[bank][slot]   = entry_total;
+            assign pending_other[bank][slot]   = entry_other;
         end
     end
 
@@ -248,6 +264,7 @@ module row_acc (
     logic [1:0]       bank_half;
     logic [1:0][31:0] bank_total;
     logic [1:0][31:0] bank_other;
+    logic             bank_head;
     logic             slot_half;
     logic [31:0]      slot_total;
     logic [31:0]      slot_other;
@@ -260,13 +277,15 @@ module row_acc (
     assign bank_half    = read_bank ? pending_half[1]    : pending_half[0];
     assign bank_total   = read_bank ? pending_total[1]   : pending_total[0];
     assign bank_other   = read_bank ? pending_other[1]   : pending_other[0];
+    assign bank_head    = read_bank ? pending_head[1]    : pending_head[0];
 
     for (genvar slot = 0; slot < 2; slot++) begin : g_hit
         assign hit[slot] = bank_valid[slot] & (bank_address[slot] == stage4.row[8:1]);
     end
 
-    // Matching slot, the newer on a double hit
-    assign forward_slot = hit[1];
+    // Matching slot, the newer on a double hit. A valid slot that is not the
+    // head is always the newer one.
+    assign forward_slot = hit[~bank_head] ? ~bank_head : bank_head;
     assign slot_half    = forward_slot ? bank_half[1]  : bank_half[0];
     assign slot_total   = forward_slot ? bank_total[1] : bank_total[0];
     assign slot_other   = forward_slot ? bank_other[1] : bank_other[0];
@@ -304,16 +323,21 @@ module row_acc (
     // Row accumulate, E7
     // ------------------------------------------------------------------------
 
-    logic [31:0] base;
+    // A first beat starts from zero. Both sums are formed and the first flag
+    // selects at the end, because masking the running sum would put that
+    // flag's fanout ahead of the adder.
+    logic [31:0] accumulated;
     logic [31:0] sum_a;
     logic [31:0] carry_a;
+    logic [31:0] total_first;
+    logic [31:0] total_next;
     logic        accumulate_clk;
-    logic        row_clk;
 
-    assign base    = stage6.first ? 32'd0 : row_sum;
-    assign sum_a   = base ^ sum ^ partial_addend;
-    assign carry_a = ((base & sum) | (base & partial_addend) | (sum & partial_addend)) << 1;
-    assign total   = 32'(prefix_sum(64'(sum_a), 64'(carry_a)));
+    assign sum_a       = accumulated ^ sum ^ partial_addend;
+    assign carry_a     = ((accumulated & sum) | (accumulated & partial_addend) | (sum & partial_addend)) << 1;
+    assign total_next  = 32'(prefix_sum(64'(sum_a), 64'(carry_a)));
+    assign total_first = 32'(prefix_sum(64'(sum), 64'(partial_addend)));
+    assign total       = stage6.first ? total_first : total_next;
 
     clock_gate u_gate_accumulate (
         .clk         (clk),
@@ -325,26 +349,45 @@ module row_acc (
     // The sum holds between beats only through this gate, so accumulation is
     // wrong while test_enable is high. Scan shift overwrites it anyway.
     always_ff @(posedge accumulate_clk) begin
-        row_sum <= total;
+        accumulated <= total;
     end
 
     // ------------------------------------------------------------------------
     // Row end, E7
     // ------------------------------------------------------------------------
 
+    // The scaler gets its own copy of the total, loaded at row ends only, so
+    // the accumulator output drives nothing but the next add.
+    logic row_last;
+    logic row_clk;
+    logic sum_clk;
+
+    assign row_last = stage_valid[6] & stage6.last;
+
     always_ff @(posedge clk) begin
         if (reset) begin
             row_end    <= 1'b0;
             row_marker <= 1'b0;
         end else begin
-            row_end    <= stage_valid[6] & stage6.last;
+            row_end    <= row_last;
             row_marker <= stage_marker[6];
         end
     end
 
+    clock_gate u_gate_sum (
+        .clk         (clk),
+        .enable      (row_last),
+        .test_enable (test_enable),
+        .gated_clk   (sum_clk)
+    );
+
+    always_ff @(posedge sum_clk) begin
+        row_sum <= total;
+    end
+
     clock_gate u_gate_row (
         .clk         (clk),
-        .enable      ((stage_valid[6] & stage6.last) | stage_marker[6]),
+        .enable      (row_last | stage_marker[6]),
         .test_enable (test_enable),
         .gated_clk   (row_clk)
     );

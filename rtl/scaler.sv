@@ -26,17 +26,25 @@ module scaler (
     output logic [1:0]      result_code
 );
 
-    localparam logic [31:0] QUIET_NAN = 32'h7FC0_0000;
-
-    function automatic logic [5:0] leading_zeros(input logic [31:0] value);
-        logic [5:0] count;
-        count = 6'd32;
+    // Priority tree, the value must not be zero
+    function automatic logic [4:0] leading_zeros(input logic [31:0] value);
+        logic [31:0]      zero  [6];
+        logic [31:0][4:0] count [6];
         for (int bit_index = 0; bit_index < 32; bit_index++) begin
-            if (value[bit_index]) begin
-                count = 6'(31 - bit_index);
+            zero[0][bit_index]  = ~value[bit_index];
+            count[0][bit_index] = 5'd0;
+        end
+        for (int level = 1; level < 6; level++) begin
+            zero[level]  = '0;
+            count[level] = '0;
+            for (int group = 0; group < (32 >> level); group++) begin
+                zero[level][group]  = zero[level-1][2*group+1] & zero[level-1][2*group];
+                count[level][group] = zero[level-1][2*group+1]
+                                    ? (count[level-1][2*group] | 5'(1 << (level - 1)))
+                                    : count[level-1][2*group+1];
             end
         end
-        return count;
+        return count[5][0];
     endfunction
 
     function automatic logic [4:0] trailing_zeros(input logic [31:0] value);
@@ -56,19 +64,17 @@ module scaler (
         compress[1] = ((a & b) | (a & c) | (b & c)) << 1;
     endfunction
 
-    // Kogge-Stone sum modulo 2^64, callers zero-extend and truncate
-    function automatic logic [63:0] prefix_sum(input logic [63:0] a, input logic [63:0] b);
-        logic [63:0] generate_bits;
-        logic [63:0] propagate_bits;
-        logic [63:0] half_sum;
-        generate_bits  = a & b;
-        propagate_bits = a ^ b;
-        half_sum       = propagate_bits;
-        for (int distance = 1; distance < 64; distance = 2 * distance) begin
+    // Kogge-Stone sum from per-bit generate and propagate
+    function automatic logic [39:0] prefix_sum(input logic [39:0] generate_in, input logic [39:0] propagate_in);
+        logic [39:0] generate_bits;
+        logic [39:0] propagate_bits;
+        generate_bits  = generate_in;
+        propagate_bits = propagate_in;
+        for (int distance = 1; distance < 40; distance = 2 * distance) begin
             generate_bits  = generate_bits | (propagate_bits & (generate_bits << distance));
             propagate_bits = propagate_bits & (propagate_bits << distance);
         end
-        return half_sum ^ (generate_bits << 1);
+        return propagate_in ^ (generate_bits << 1);
     endfunction
 
     // ------------------------------------------------------------------------
@@ -177,20 +183,37 @@ module scaler (
 
     // The magnitude is never formed. The ones' complement is normalized, and
     // the missing one of a negative sum comes back at E9 as an extra row,
-    // the significand shifted by the same count.
+    // the significand shifted by the same count. The count comes from the
+    // sign changes between neighbouring bits, so the sign bit does not fan
+    // out ahead of the priority tree. It is one less than the leading zeros
+    // of the complement, whose top bit is always clear.
     logic        negative;
-    logic [31:0] complement;
-    logic [5:0]  shift;
+    logic [30:0] complement;
+    logic [31:0] sign_change;
+    logic [4:0]  shift;
+    logic [31:0] normalized [6];
+    logic [39:0] extra [6];
 
-    assign negative   = row_sum[31];
-    assign complement = row_sum ^ {32{negative}};
-    assign shift      = leading_zeros(complement);
+    assign negative    = row_sum[31];
+    assign complement  = row_sum[30:0] ^ {31{negative}};
+    assign sign_change = {row_sum[31:1] ^ row_sum[30:0], 1'b1};
+    assign shift       = leading_zeros(sign_change);
+
+    // Coarse steps first, because the low count bits settle last
+    always_comb begin
+        normalized[0] = {complement, 1'b0};
+        extra[0]      = negative ? {31'd0, 1'b1, row_scale[6:0], 1'b0} : 40'd0;
+        for (int step = 0; step < 5; step++) begin
+            normalized[step+1] = shift[4-step] ? (normalized[step] << (16 >> step)) : normalized[step];
+            extra[step+1]      = shift[4-step] ? (extra[step] << (16 >> step)) : extra[step];
+        end
+    end
 
     logic        convert_sign;
     logic        convert_zero;
-    logic        convert_negative;
     logic [31:0] convert_mantissa;
-    logic [5:0]  convert_shift;
+    logic [39:0] convert_extra;
+    logic [4:0]  convert_shift;
     logic [4:0]  convert_trailing;
     logic [7:0]  convert_exponent;
     logic [6:0]  convert_fraction;
@@ -198,8 +221,8 @@ module scaler (
     always_ff @(posedge data_clk[0]) begin
         convert_sign     <= negative ^ row_scale[15];
         convert_zero     <= (row_sum == 32'd0);
-        convert_negative <= negative;
-        convert_mantissa <= complement << shift[4:0];
+        convert_mantissa <= normalized[5];
+        convert_extra    <= extra[5];
         convert_shift    <= shift;
         convert_trailing <= trailing_zeros(row_sum);
         convert_exponent <= row_scale[14:7];
@@ -212,33 +235,45 @@ module scaler (
 
     logic [7:0]  significand;
     logic [39:0] row_term [8];
-    logic [39:0] extra_term;
 
     assign significand = {1'b1, convert_fraction};
-    assign extra_term  = convert_negative ? (40'(significand) << convert_shift) : 40'd0;
 
     for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_row
         assign row_term[bit_index] = 40'({32{significand[bit_index]}} & convert_mantissa) << bit_index;
     end
 
+    // Nine rows in four levels
     logic [1:0][39:0] level1a;
     logic [1:0][39:0] level1b;
+    logic [1:0][39:0] level1c;
     logic [1:0][39:0] level2a;
     logic [1:0][39:0] level2b;
     logic [1:0][39:0] level3;
     logic [1:0][39:0] level4;
-    logic [1:0][39:0] level5;
 
     assign level1a = compress(row_term[0], row_term[1], row_term[2]);
     assign level1b = compress(row_term[3], row_term[4], row_term[5]);
+    assign level1c = compress(row_term[6], row_term[7], convert_extra);
     assign level2a = compress(level1a[0], level1a[1], level1b[0]);
-    assign level2b = compress(level1b[1], row_term[6], row_term[7]);
+    assign level2b = compress(level1b[1], level1c[0], level1c[1]);
     assign level3  = compress(level2a[0], level2a[1], level2b[0]);
     assign level4  = compress(level3[0], level3[1], level2b[1]);
-    assign level5  = compress(level4[0], level4[1], extra_term);
+
+    // The product is added three times at E10: as it is, and with a unit
+    // added at either of the two possible rounding points. The unit goes in
+    // through one more carry-save level here, and the adders' generate and
+    // propagate bits are registered. The three copies differ only around
+    // bits 15 to 17, and the equal flops are merged in synthesis.
+    localparam logic [2:0][39:0] ROUNDING_UNIT = {40'd1 << 16, 40'd1 << 15, 40'd0};
+
+    logic [2:0][1:0][39:0] adder_input;
+
+    for (genvar variant = 0; variant < 3; variant++) begin : g_variant
+        assign adder_input[variant] = compress(level4[0], level4[1], ROUNDING_UNIT[variant]);
+    end
 
     // Sticky bits from trailing zeros: the product has as many as the sum,
-    // the shift and the significand together.
+    // the normalizing shift and the significand together.
     logic [6:0] trailing_total;
 
     assign trailing_total = 7'(convert_trailing) + 7'(convert_shift) + 7'(trailing_zeros(32'(significand)));
@@ -246,62 +281,81 @@ module scaler (
     // Biased FP32 exponent for a product below 2^39, and the two above it
     logic [8:0] exponent_base;
 
-    assign exponent_base = 9'(convert_exponent) + 9'd31 - 9'(convert_shift);
+    assign exponent_base = 9'(convert_exponent) + 9'd30 - 9'(convert_shift);
 
+    logic       nan;
+    logic       infinite;
+    logic       zero;
+    logic [2:0] overflow;
+
+    assign nan      = (convert_exponent == 8'hFF) & ((convert_fraction != 7'd0) | convert_zero);
+    assign infinite = (convert_exponent == 8'hFF) & (convert_fraction == 7'd0) & ~convert_zero;
+    assign zero     = (convert_exponent == 8'h00) | convert_zero;
+
+    for (genvar increment = 0; increment < 3; increment++) begin : g_overflow
+        assign overflow[increment] = (exponent_base + 9'(increment)) >= 9'd255;
+    end
+
+    // Special cases are folded into the exponent field of each step. A carry
+    // out of rounding leaves a zero fraction, so the fraction is cleared by
+    // the step without that carry, and the third step needs no clear.
     logic             multiply_sign;
-    logic [1:0][39:0] multiply_product;
+    logic             multiply_nan;
+    logic [2:0][39:0] multiply_generate;
+    logic [2:0][39:0] multiply_propagate;
     logic             multiply_sticky_high;
     logic             multiply_sticky_low;
     logic [2:0][7:0]  multiply_exponent;
-    logic [2:0]       multiply_overflow;
-    logic             multiply_nan;
-    logic             multiply_infinite;
-    logic             multiply_zero;
+    logic [1:0]       multiply_clear;
 
     always_ff @(posedge data_clk[1]) begin
-        multiply_sign        <= convert_sign;
-        multiply_product     <= level5;
-        multiply_sticky_high <= trailing_total < 7'd15;
-        multiply_sticky_low  <= trailing_total < 7'd14;
-        for (int increment = 0; increment < 3; increment++) begin
-            multiply_exponent[increment] <= 8'(exponent_base + 9'(increment));
-            multiply_overflow[increment] <= (exponent_base + 9'(increment)) >= 9'd255;
+        multiply_sign        <= convert_sign & ~nan;
+        multiply_nan         <= nan;
+        for (int variant = 0; variant < 3; variant++) begin
+            multiply_generate[variant]  <= adder_input[variant][0] & adder_input[variant][1];
+            multiply_propagate[variant] <= adder_input[variant][0] ^ adder_input[variant][1];
         end
-        multiply_nan         <= (convert_exponent == 8'hFF) & ((convert_fraction != 7'd0) | convert_zero);
-        multiply_infinite    <= (convert_exponent == 8'hFF) & (convert_fraction == 7'd0) & ~convert_zero;
-        multiply_zero        <= (convert_exponent == 8'h00) | convert_zero;
+        multiply_sticky_high <= trailing_total < 7'd14;
+        multiply_sticky_low  <= trailing_total < 7'd13;
+        for (int increment = 0; increment < 3; increment++) begin
+            if (nan | infinite | (overflow[increment] & ~zero)) begin
+                multiply_exponent[increment] <= 8'hFF;
+            end else if (zero) begin
+                multiply_exponent[increment] <= 8'h00;
+            end else begin
+                multiply_exponent[increment] <= 8'(exponent_base + 9'(increment));
+            end
+        end
+        for (int increment = 0; increment < 2; increment++) begin
+            multiply_clear[increment] <= nan | infinite | zero | overflow[increment];
+        end
     end
 
     // ------------------------------------------------------------------------
     // Round to nearest even, E10
     // ------------------------------------------------------------------------
 
-    // The product is added three times in parallel: as it is, and with a half
-    // unit added at either of the two possible rounding points. Rounding then
-    // only selects, and needs no carry chain of its own.
-    logic [1:0][39:0] with_half_low;
-    logic [1:0][39:0] with_half_high;
-    logic [39:0]      exact;
-    logic [39:0]      rounded_low;
-    logic [39:0]      rounded_high;
+    // Rounding only selects among the three sums, and needs no carry chain
+    // of its own.
+    // verilator lint_off UNUSEDSIGNAL
+    logic [39:0] exact;
+    logic [39:0] rounded_low;
+    logic [39:0] rounded_high;
+    // verilator lint_on UNUSEDSIGNAL
 
-    assign with_half_low  = compress(multiply_product[0], multiply_product[1], 40'd1 << 15);
-    assign with_half_high = compress(multiply_product[0], multiply_product[1], 40'd1 << 16);
-
-    assign exact        = 40'(prefix_sum(64'(multiply_product[0]), 64'(multiply_product[1])));
-    assign rounded_low  = 40'(prefix_sum(64'(with_half_low[0]), 64'(with_half_low[1])));
-    assign rounded_high = 40'(prefix_sum(64'(with_half_high[0]), 64'(with_half_high[1])));
+    assign exact        = prefix_sum(multiply_generate[0], multiply_propagate[0]);
+    assign rounded_low  = prefix_sum(multiply_generate[1], multiply_propagate[1]);
+    assign rounded_high = prefix_sum(multiply_generate[2], multiply_propagate[2]);
 
     logic        high;
     logic        round_low;
     logic        round_high;
     logic        carry_low;
     logic        carry_high;
-    logic [22:0] fraction;
-    logic [1:0]  step;
-    logic [7:0]  exponent;
-    logic        overflow;
-    logic [31:0] value;
+    logic [22:0] fraction_low;
+    logic [22:0] fraction_high;
+    logic [7:0]  exponent_low;
+    logic [7:0]  exponent_high;
 
     assign high       = exact[39];
     assign round_low  = exact[14] & (multiply_sticky_low | exact[15]);
@@ -309,33 +363,33 @@ module scaler (
     assign carry_low  = round_low & rounded_low[39];
     assign carry_high = round_high & ~rounded_high[39];
 
+    // Both normalizations are completed, and the product's top bit picks one
     always_comb begin
-        if (high) begin
-            fraction = round_high ? rounded_high[38:16] : exact[38:16];
-            step     = carry_high ? 2'd2 : 2'd1;
+        if (multiply_clear[0]) begin
+            fraction_low = 23'd0;
+        end else if (round_low) begin
+            fraction_low = rounded_low[37:15];
         end else begin
-            fraction = round_low ? rounded_low[37:15] : exact[37:15];
-            step     = carry_low ? 2'd1 : 2'd0;
+            fraction_low = exact[37:15];
+        end
+
+        if (multiply_clear[1]) begin
+            fraction_high = 23'd0;
+        end else if (round_high) begin
+            fraction_high = rounded_high[38:16];
+        end else begin
+            fraction_high = exact[38:16];
         end
     end
 
-    assign exponent = multiply_exponent[step];
-    assign overflow = multiply_overflow[step];
-
-    always_comb begin
-        if (multiply_nan) begin
-            value = QUIET_NAN;
-        end else if (multiply_infinite | (overflow & ~multiply_zero)) begin
-            value = {multiply_sign, 8'hFF, 23'd0};
-        end else if (multiply_zero) begin
-            value = {multiply_sign, 31'd0};
-        end else begin
-            value = {multiply_sign, exponent, fraction};
-        end
-    end
+    assign exponent_low  = carry_low ? multiply_exponent[1] : multiply_exponent[0];
+    assign exponent_high = carry_high ? multiply_exponent[2] : multiply_exponent[1];
 
     always_ff @(posedge data_clk[2]) begin
-        result_value <= value;
+        result_value <= {multiply_sign,
+                         high ? exponent_high : exponent_low,
+                         multiply_nan | (high ? fraction_high[22] : fraction_low[22]),
+                         high ? fraction_high[21:0] : fraction_low[21:0]};
     end
 
 endmodule
