@@ -1,0 +1,128 @@
+# ==============================================================================
+# Makefile                      Toadfish-GEMV implementation flow
+# ==============================================================================
+
+DESIGN     := toadfish_gemv
+BUILD_DIR  ?= build/$(DESIGN)
+NUM_CORES  ?= 4
+FLOW_HOME  ?= /opt/orfs/flow
+OPENROAD   ?= openroad
+YOSYS      ?= yosys
+KLAYOUT    ?= klayout
+PYTHON     ?= python3
+
+# Floorplan and placement settings, part of each stage's stamp
+UTILIZATION        ?= 52
+PLACE_GROWTH       ?= 1.06
+CORE_WIDTH         ?=
+PLACE_DENSITY      ?= 0.62
+GPL_TIMING_DRIVEN  ?= 0
+PLACE_REPAIR_TIMING ?= 1
+SYNTH_KEEP_MODULES ?=
+
+export BUILD_DIR NUM_CORES FLOW_HOME UTILIZATION PLACE_GROWTH CORE_WIDTH \
+       PLACE_DENSITY GPL_TIMING_DRIVEN PLACE_REPAIR_TIMING SYNTH_KEEP_MODULES
+export TMPDIR := /tmp
+
+STAMPS   := $(BUILD_DIR)/stamps
+LOGS     := $(BUILD_DIR)/logs
+RTL      := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SETUP    := flow/setup.tcl constraints/func.sdc
+RUN_OR    = $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit
+
+.PHONY: all synth floorplan global_place detail_place place cts route final views \
+        check early signoff test ci clean FORCE
+.DELETE_ON_ERROR:
+
+all: final
+
+# ==============================================================================
+# Content stamps
+# ==============================================================================
+
+# A stamp holds the hash of its inputs and settings and is rewritten only
+# when that hash changes, so a stage reruns on content and not on dates.
+define stamp
+$(STAMPS)/$(1).sha1: FORCE $(filter $(STAMPS)/%,$(2))
+	@mkdir -p $(STAMPS)
+	@{ sha1sum $(2); echo '$(3)'; } | sha1sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stamp,synth,design.json $(RTL) flow/synth.tcl,$(SYNTH_KEEP_MODULES)))
+$(eval $(call stamp,floorplan,$(STAMPS)/synth.sha1 $(SETUP) flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl,$(UTILIZATION) $(PLACE_GROWTH) $(CORE_WIDTH)))
+$(eval $(call stamp,pdn,$(STAMPS)/floorplan.sha1 $(SETUP) flow/pdn.tcl,))
+$(eval $(call stamp,global_place,$(STAMPS)/pdn.sha1 $(SETUP) flow/global_place.tcl flow/scan_stitch.tcl,$(PLACE_DENSITY) $(GPL_TIMING_DRIVEN)))
+$(eval $(call stamp,detail_place,$(STAMPS)/global_place.sha1 $(SETUP) flow/detail_place.tcl flow/report.tcl,$(PLACE_REPAIR_TIMING)))
+$(eval $(call stamp,cts,$(STAMPS)/detail_place.sha1 $(SETUP) flow/cts.tcl flow/report.tcl,))
+$(eval $(call stamp,route,$(STAMPS)/cts.sha1 $(SETUP) flow/route.tcl flow/report.tcl,))
+$(eval $(call stamp,final,$(STAMPS)/route.sha1 $(SETUP) flow/final.tcl flow/gds.py,))
+$(eval $(call stamp,views,$(STAMPS)/final.sha1 $(SETUP) flow/views.tcl constraints/shift.sdc,))
+
+# ==============================================================================
+# Stages
+# ==============================================================================
+
+synth: $(BUILD_DIR)/1_synth.v
+$(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.sha1
+	@mkdir -p $(LOGS)
+	$(YOSYS) -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 || (tail -20 $(LOGS)/1_synth.log; exit 1)
+
+floorplan: $(BUILD_DIR)/2_2_pdn.odb
+$(BUILD_DIR)/2_1_floorplan.odb: $(STAMPS)/floorplan.sha1 $(BUILD_DIR)/1_synth.v
+	$(RUN_OR) flow/floorplan.tcl > $(LOGS)/2_1_floorplan.log 2>&1 || (tail -20 $(LOGS)/2_1_floorplan.log; exit 1)
+$(BUILD_DIR)/2_2_pdn.odb: $(STAMPS)/pdn.sha1 $(BUILD_DIR)/2_1_floorplan.odb
+	$(RUN_OR) flow/pdn.tcl > $(LOGS)/2_2_pdn.log 2>&1 || (tail -20 $(LOGS)/2_2_pdn.log; exit 1)
+
+global_place: $(BUILD_DIR)/3_1_global_place.odb
+$(BUILD_DIR)/3_1_global_place.odb: $(STAMPS)/global_place.sha1 $(BUILD_DIR)/2_2_pdn.odb
+	$(RUN_OR) flow/global_place.tcl > $(LOGS)/3_1_global_place.log 2>&1 || (tail -20 $(LOGS)/3_1_global_place.log; exit 1)
+
+detail_place: $(BUILD_DIR)/3_2_detail_place.odb
+$(BUILD_DIR)/3_2_detail_place.odb: $(STAMPS)/detail_place.sha1 $(BUILD_DIR)/3_1_global_place.odb
+	$(RUN_OR) flow/detail_place.tcl > $(LOGS)/3_2_detail_place.log 2>&1 || (tail -20 $(LOGS)/3_2_detail_place.log; exit 1)
+
+place: detail_place
+
+cts: $(BUILD_DIR)/4_cts.odb
+$(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts.sha1 $(BUILD_DIR)/3_2_detail_place.odb
+	$(RUN_OR) flow/cts.tcl > $(LOGS)/4_cts.log 2>&1 || (tail -20 $(LOGS)/4_cts.log; exit 1)
+
+route: $(BUILD_DIR)/5_route.odb
+$(BUILD_DIR)/5_route.odb: $(STAMPS)/route.sha1 $(BUILD_DIR)/4_cts.odb
+	$(RUN_OR) flow/route.tcl > $(LOGS)/5_route.log 2>&1 || (tail -20 $(LOGS)/5_route.log; exit 1)
+
+final: $(BUILD_DIR)/6_final.gds
+$(BUILD_DIR)/6_final.odb: $(STAMPS)/final.sha1 $(BUILD_DIR)/5_route.odb
+	$(RUN_OR) flow/final.tcl > $(LOGS)/6_final.log 2>&1 || (tail -20 $(LOGS)/6_final.log; exit 1)
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
+	$(KLAYOUT) -zz -rd design=$(DESIGN) -rd build=$(BUILD_DIR) -rd platform=$(FLOW_HOME)/platforms/asap7 \
+	    -r flow/gds.py > $(LOGS)/6_gds.log 2>&1 || (tail -20 $(LOGS)/6_gds.log; exit 1)
+
+views: $(BUILD_DIR)/views/$(DESIGN).lef
+$(BUILD_DIR)/views/$(DESIGN).lef: $(STAMPS)/views.sha1 $(BUILD_DIR)/6_final.gds
+	CORNERS=fast $(RUN_OR) flow/views.tcl > $(LOGS)/7_views_fast.log 2>&1 || (tail -20 $(LOGS)/7_views_fast.log; exit 1)
+	CORNERS=slow $(RUN_OR) flow/views.tcl > $(LOGS)/7_views_slow.log 2>&1 || (tail -20 $(LOGS)/7_views_slow.log; exit 1)
+
+# ==============================================================================
+# Checks
+# ==============================================================================
+
+# Floorplan and scan targets on the placed database
+CHECK_ODB ?= $(BUILD_DIR)/3_1_global_place.odb
+check: $(CHECK_ODB)
+	CHECK_ODB=$(CHECK_ODB) $(RUN_OR) flow/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; \
+	    status=$$?; tail -25 $(LOGS)/check_floorplan.log; exit $$status
+
+# Constraints and taps before routing
+early: $(CHECK_ODB)
+	signoff run signoff/$(DESIGN).toml --early $(CHECK_ODB)
+
+ci: global_place check early
+
+# Filled in with the sign-off run and the project's own scripts
+signoff test:
+	@echo "make $@: not written yet"; exit 1
+
+clean:
+	rm -rf $(BUILD_DIR)

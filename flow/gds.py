@@ -1,0 +1,53 @@
+# ==============================================================================
+# gds.py                        Final DEF merged with cell GDS
+# ==============================================================================
+# Run as: klayout -zz -rd design=NAME -rd build=DIR -rd platform=DIR -r flow/gds.py
+
+import glob
+import os
+import re
+import sys
+
+import pya
+
+lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
+lef_files += sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
+lef_files += [os.path.join(platform, "lef", name + ".lef")
+              for name in ("fakeram_256x64", "fakeregfile_128x64", "fakeregfile_64x64")]
+cell_gds = sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_*_220121a.gds")))
+
+# LEF paths are given absolute, because the technology's own paths count from
+# the DEF's folder and vias vanish with only a warning when they miss
+technology = pya.Technology()
+technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+options = technology.load_layout_options
+options.lefdef_config.lef_files = [os.path.abspath(name) for name in lef_files]
+options.lefdef_config.read_lef_with_def = False
+
+layout = pya.Layout()
+layout.read(os.path.join(build, "6_final.def"), options)
+top_index = layout.cell(design).cell_index()
+for cell in layout.each_cell():
+    if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
+        cell.clear()
+for name in cell_gds:
+    layout.read(name)
+
+merged = pya.Layout()
+merged.dbu = layout.dbu
+top = merged.create_cell(design)
+top.copy_tree(layout.cell(design))
+
+# The SRAMs are abstracts with no GDS
+errors = 0
+for cell in merged.each_cell():
+    if cell.is_empty() and not re.match(r"fake(ram|regfile)_", cell.name):
+        print("[ERROR] %s has no layout" % cell.name)
+        errors += 1
+    if cell.name != design and cell.parent_cells() == 0:
+        print("[ERROR] orphan cell %s" % cell.name)
+        errors += 1
+
+merged.write(os.path.join(build, "6_final.gds"))
+print("gds: %s written, %d errors" % (os.path.join(build, "6_final.gds"), errors))
+sys.exit(1 if errors else 0)
