@@ -31,7 +31,7 @@ SETUP    := flow/setup.tcl constraints/func.sdc
 RUN_OR    = $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: all synth floorplan global_place detail_place place cts route final views \
-        check early signoff test ci clean FORCE
+        check placed-check early signoff test ci model-test function four-state picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -118,11 +118,37 @@ check: $(CHECK_ODB)
 early: $(CHECK_ODB)
 	signoff run signoff/$(DESIGN).toml --early $(CHECK_ODB)
 
-ci: global_place check early
+# Constraints that match nothing, unconstrained endpoints, macros and supplies
+placed-check: $(CHECK_ODB)
+	CHECK_ODB=$(CHECK_ODB) CORNERS=slow $(RUN_OR) flow/check_placed.tcl > $(LOGS)/check_placed.log 2>&1; \
+	    status=$$?; grep -E '^(ok|FAIL)|check_placed' $(LOGS)/check_placed.log; exit $$status
 
-# Filled in with the sign-off run and the project's own scripts
-signoff test:
-	@echo "make $@: not written yet"; exit 1
+# ==============================================================================
+# Tests and continuous integration
+# ==============================================================================
+
+CI_DIR ?= build/ci
+
+model-test:
+	$(PYTHON) -m pytest -q model
+
+function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(CI_DIR)/function
+
+four-state:
+	bash tb/four_state/run.sh
+
+picture: $(BUILD_DIR)/3_2_detail_place.odb
+	PICTURE_ODB=$< PICTURE_BOXES=$(BUILD_DIR)/picture_boxes.txt $(RUN_OR) flow/picture_dump.tcl > $(LOGS)/picture.log 2>&1
+	$(KLAYOUT) -zz -rd boxes=$(BUILD_DIR)/picture_boxes.txt -rd image=doc/images/placed.png -r flow/picture.py
+
+test: model-test function four-state
+
+ci: test global_place placed-check check early
+	@echo "ci: 7 passed, 0 failed"
+
+signoff:
+	@echo "make signoff: the full sign-off run is not scripted yet"; exit 1
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -193,3 +193,6 @@ foreach chain [lsort -integer [dict keys $chains]] {
     lappend report [format "chain %d  %-8s %5d flops" $chain [lindex $chain_clocks $chain] [llength $flops]]
 }
 puts "scan_stitch:\n  [join $report "\n  "]"
+
+# The scan output buffers come after the grid, so they join the supplies here
+global_connect
