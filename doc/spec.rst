@@ -40,7 +40,7 @@ four 128-bit lanes, each with its own forwarded clock. ``lane_rx`` captures
 every word on its rck, writes it into the lane's buffer and advances a Gray
 write pointer.
 
-When every lane holds a word and the sequencer permits it, ``release`` takes
+When every lane holds a word and the sequencer permits it, ``beat_release`` takes
 one beat from all four lanes in the same cycle. The 64 weight bytes meet 64
 bytes of the current activation line at the multiplier row. The adder tree
 reduces the 64 signed products to one sum and ``row_acc`` accumulates the
@@ -69,30 +69,30 @@ reached only through wrappers (``sram_sp_256x64``, ``sram_2clk_128x64``,
 ``sram_2clk_64x64``, ``clock_gate``, ``reset_sync``, ``sync_bits``). The
 units are listed below.
 
-=============== =================== ==================== =================================================
-Unit            Instance            Clock                Function
-=============== =================== ==================== =================================================
-``host_rx``     u_host_rx           clk_core             request register, kind decode, ordering rules
-``csr``         u_csr               clk_core             registers, counters, error flags, PAUSE
-``job_queue``   u_job_queue         clk_core write,      64 descriptors, memory half in u_ram_memory,
-                                    mclk and clk_core    compute half in u_ram_compute
-                                    read
-``req_issue``   u_req_issue         mclk                 read pairs within credits, mrq0 and mrq1
-``lane_rx``     u_lane_rx0..3       rck0..rck3           capture flops, write pointer, lane buffer writes
-``lane_buffer`` u_lane_buffer0..3   rckN write,          128 words of 128 bits, u_ram_low (bits 63:0)
-                                    clk_core read        and u_ram_high (bits 127:64)
-``release``     u_release           clk_core             band release, read pointers, credit return,
-                                                         drain after a core reset
-``sequencer``   u_sequencer         clk_core             job fields, scale store, row ends, activation
-                                                         line, abort walk after a memory reset
-``act_mem``     u_act_mem           clk_core             16 KB activation vector in u_ram0 to u_ram7
-``mac_array``   u_mac_array         clk_core             operand registers, 64 signed 8 x 8 multipliers
-``adder_tree``  u_adder_tree        clk_core             64 products to one sum
-``row_acc``     u_row_acc           clk_core             row accumulation, partial sums in u_ram0, u_ram1
-``scaler``      u_scaler            clk_core             sum times BF16 scale, one rounding to FP32
-``rsp_pack``    u_rsp_pack          clk_core             flit packing, response FIFO, 4-entry register
-                                                         read queue, output arbitration
-=============== =================== ==================== =================================================
+================ =================== ==================== =================================================
+Unit             Instance            Clock                Function
+================ =================== ==================== =================================================
+``host_rx``      u_host_rx           clk_core             request register, kind decode, ordering rules
+``csr``          u_csr               clk_core             registers, counters, error flags, PAUSE
+``job_queue``    u_job_queue         clk_core write,      64 descriptors, memory half in u_ram_memory,
+                                     mclk and clk_core    compute half in u_ram_compute
+                                     read
+``req_issue``    u_req_issue         mclk                 read pairs within credits, mrq0 and mrq1
+``lane_rx``      u_lane_rx0..3       rck0..rck3           capture flops, write pointer, lane buffer writes
+``lane_buffer``  u_lane_buffer0..3   rckN write,          128 words of 128 bits, u_ram_low (bits 63:0)
+                                     clk_core read        and u_ram_high (bits 127:64)
+``beat_release`` u_release           clk_core             band release, read pointers, credit return,
+                                                          drain after a core reset
+``sequencer``    u_sequencer         clk_core             job fields, scale store, row ends, activation
+                                                          line, abort walk after a memory reset
+``act_mem``      u_act_mem           clk_core             16 KB activation vector in u_ram0 to u_ram7
+``mac_array``    u_mac_array         clk_core             operand registers, 64 signed 8 x 8 multipliers
+``adder_tree``   u_adder_tree        clk_core             64 products to one sum
+``row_acc``      u_row_acc           clk_core             row accumulation, partial sums in u_ram0, u_ram1
+``scaler``       u_scaler            clk_core             sum times BF16 scale, one rounding to FP32
+``rsp_pack``     u_rsp_pack          clk_core             flit packing, response FIFO, 4-entry register
+                                                          read queue, output arbitration
+================ =================== ==================== =================================================
 
 1.3 Rate and credits
 --------------------
@@ -490,8 +490,8 @@ Domain      rst_core_n alone                             rst_mem_n alone
 clk_core    clears ``host_rx``, ``csr``, the queue's     clears the lane read pointers with their
             clk_core pointers, ``sequencer``, the        band copies and the freed read count. The
             pipeline, ``row_acc`` (not the partial-sum   ``sequencer`` walks the queue and ends each
-            memory) and ``rsp_pack``. ``release`` then   job not past its last row beat with an
-            discards lane words until every issued       ABORTED marker, running job first.
+            memory) and ``rsp_pack``. The release unit   job not past its last row beat with an
+            then discards lane words until every issued  ABORTED marker, running job first.
             read is freed, and hreq_ready stays low      hreq_ready stays low during the walk.
             until that drain ends.
 mclk        clears the queue's memory-half read          clears ``req_issue``, the issued count and
