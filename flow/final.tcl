@@ -9,8 +9,13 @@ read_db $build/5_route.odb
 set_parasitics
 read_constraints 1
 
-# Fillers only, since decap placed after routing can break wire spacing
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fillers only, since decap placed after routing can break wire spacing.
+# Each flavour needs its own, to continue the implant of its neighbours.
+set fillers {}
+foreach tag $vt_tags {
+    lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement $fillers
 global_connect
 check_placement
 

@@ -123,6 +123,7 @@ module beat_release (
 
     assign permit_copy = {permit_master, permit_band};
 
+    // Each band keeps its own registers, so synthesis must not merge the copies
     for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
         logic [31:0] lane_gray;
         logic [7:0]  read_gray;
@@ -132,6 +133,7 @@ module beat_release (
         logic [3:0]  step_empty;
 
         // Synchronized write pointers
+        (* keep *)
         always_ff @(posedge clk) begin
             if (mem_reset) begin
                 lane_gray <= '0;
@@ -141,6 +143,7 @@ module beat_release (
         end
 
         // Drain level
+        (* keep *)
         always_ff @(posedge clk) begin
             if (core_reset) begin
                 drain_copy[copy] <= 1'b0;
@@ -155,6 +158,7 @@ module beat_release (
         // Read pointer, Gray now and one word on
         assign skip_pointer = read_pointer[copy] + 8'd2;
 
+        (* keep *)
         always_ff @(posedge clk) begin
             if (mem_reset) begin
                 read_pointer[copy] <= '0;

@@ -264,12 +264,12 @@ module scaler (
     // through one more carry-save level here, and the adders' generate and
     // propagate bits are registered. The three copies differ only around
     // bits 15 to 17, and the equal flops are merged in synthesis.
-    localparam logic [2:0][39:0] ROUNDING_UNIT = {40'd1 << 16, 40'd1 << 15, 40'd0};
-
     logic [2:0][1:0][39:0] adder_input;
 
     for (genvar variant = 0; variant < 3; variant++) begin : g_variant
-        assign adder_input[variant] = compress(level4[0], level4[1], ROUNDING_UNIT[variant]);
+        localparam logic [39:0] ROUNDING_UNIT = (variant == 0) ? 40'd0 : (40'd1 << (14 + variant));
+
+        assign adder_input[variant] = compress(level4[0], level4[1], ROUNDING_UNIT);
     end
 
     // Sticky bits from trailing zeros: the product has as many as the sum,
@@ -307,14 +307,19 @@ module scaler (
     logic             multiply_sticky_low;
     logic [2:0][7:0]  multiply_exponent;
     logic [1:0]       multiply_clear;
+    logic [2:0][39:0] generate_next;
+    logic [2:0][39:0] propagate_next;
+
+    for (genvar variant = 0; variant < 3; variant++) begin : g_generate
+        assign generate_next[variant]  = adder_input[variant][0] & adder_input[variant][1];
+        assign propagate_next[variant] = adder_input[variant][0] ^ adder_input[variant][1];
+    end
 
     always_ff @(posedge data_clk[1]) begin
         multiply_sign        <= convert_sign & ~nan;
         multiply_nan         <= nan;
-        for (int variant = 0; variant < 3; variant++) begin
-            multiply_generate[variant]  <= adder_input[variant][0] & adder_input[variant][1];
-            multiply_propagate[variant] <= adder_input[variant][0] ^ adder_input[variant][1];
-        end
+        multiply_generate    <= generate_next;
+        multiply_propagate   <= propagate_next;
         multiply_sticky_high <= trailing_total < 7'd14;
         multiply_sticky_low  <= trailing_total < 7'd13;
         for (int increment = 0; increment < 3; increment++) begin
