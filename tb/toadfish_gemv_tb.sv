@@ -1605,14 +1605,10 @@ module toadfish_gemv_tb;
     // take at least the 64 that the queue holds and then stop. Descriptors
     // held in stages around the queue are not bounded by the specification.
     // The blocked port also holds back the write that would clear PAUSE, so a
-    // core reset ends the test.
-    task automatic registers_queue_full();
-        int     first_job = 0;
+    // core reset ends the check.
+    task automatic queue_full_check(input int first_job, input string label);
         longint accepted_start;
         longint taken;
-
-        while (first_job < request_count && request_job[first_job] != 0)
-            first_job++;
 
         bench_write(REG_CONTROL, 32'h1);
         push_case_range(0, first_job, 0, 0);
@@ -1622,11 +1618,12 @@ module toadfish_gemv_tb;
             push_request(first_job);
         wait_cycles(3000);
         taken = u_host.accepted - accepted_start;
-        $display("toadfish_gemv_tb: %0d of 72 descriptors accepted while PAUSE held them", taken);
+        $display("toadfish_gemv_tb: %0d of 72 descriptors accepted while PAUSE held them, %s", taken, label);
         if (taken < 64)
-            fail($sformatf("only %0d descriptors accepted while PAUSE held them, the queue holds 64", taken));
+            fail($sformatf("only %0d descriptors accepted while PAUSE held them %s, the queue holds 64",
+                           taken, label));
         else if (taken == 72)
-            fail("every descriptor accepted while PAUSE held them, the port never stopped");
+            fail($sformatf("every descriptor accepted while PAUSE held them %s, the port never stopped", label));
 
         // Registers and counters start again from their reset values
         apply_resets(1, 0, 0, -1);
@@ -1634,6 +1631,22 @@ module toadfish_gemv_tb;
         model_error   = 0;
         model_scratch = 0;
         beats_total   = 0;
+    endtask
+
+    task automatic registers_queue_full();
+        int first_job = 0;
+
+        while (first_job < request_count && request_job[first_job] != 0)
+            first_job++;
+        queue_full_check(first_job, "after the case traffic");
+
+        // The full point must not move with the number of jobs run before
+        push_case_range(0, first_job, 0, 0);
+        for (int i = 0; i < 20; i++)
+            push_request(first_job);
+        wait_idle("jobs ahead of the second full queue");
+        queue_full_check(first_job, "after 20 jobs from reset");
+
         bench_read(REG_CONTROL);
         bench_read(REG_BEATS);
         push_case_range(0, first_job, 0, 0);
