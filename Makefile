@@ -31,7 +31,7 @@ SETUP    := flow/setup.tcl constraints/func.sdc
 RUN_OR    = $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: all synth floorplan global_place detail_place place cts route final views \
-        check placed-check early signoff test ci model-test function four-state picture clean FORCE
+        check placed-check lane-report early signoff test ci model-test function four-state picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -122,6 +122,14 @@ early: $(CHECK_ODB)
 placed-check: $(CHECK_ODB)
 	CHECK_ODB=$(CHECK_ODB) CORNERS=slow $(RUN_OR) flow/check_placed.tcl > $(LOGS)/check_placed.log 2>&1; \
 	    status=$$?; grep -E '^(ok|FAIL)|check_placed' $(LOGS)/check_placed.log; exit $$status
+
+# Per-lane rck insertion, capture skew and data offset, at SS and FF
+LANE_ODB ?= $(BUILD_DIR)/6_final.odb
+lane-report: $(LANE_ODB)
+	CORNERS=slow LANE_ODB=$(LANE_ODB) $(RUN_OR) flow/lane_report.tcl > $(LOGS)/lane_report_slow.log 2>&1; \
+	    slow=$$?; CORNERS=fast LANE_ODB=$(LANE_ODB) $(RUN_OR) flow/lane_report.tcl > $(LOGS)/lane_report_fast.log 2>&1; \
+	    fast=$$?; grep -hE '^(lane|rck|limits|lane_report)' $(LOGS)/lane_report_slow.log $(LOGS)/lane_report_fast.log; \
+	    test $$slow -eq 0 -a $$fast -eq 0
 
 # ==============================================================================
 # Tests and continuous integration

@@ -158,8 +158,9 @@ listed below.
      - medium
      - The answer is sampled on the edge at which it enters the output
        register, counting a last response accepted on that edge. A register
-       write waits at the port until every earlier read has been sampled.
-     - test=registers
+       write is held until every earlier read has been sampled.
+     - test=registers, and test=stall, whose 234 JOBS_DONE reads among
+       short jobs are each checked against the last responses seen
 
 Two figures of the architecture were corrected without a finding. clk_core
 has 21 macro clock pins, not 18, and the worst lane setup margin is about
