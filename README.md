@@ -30,7 +30,7 @@ figure, with the run (see `runs/README.rst`) and commit that produced it.
 | mclk, rck0 to rck3 setup at SS, placed | 1,250 ps (target -62 ps) | +104.9 ps, +173.7 ps | place-3, 9981779 |
 | Hold at SS and FF | 8 ps uncertainty | not yet measured by sign-off | |
 | clk_core insertion and skew | 350 ps, 80 ps | about 400 ps latest flop (flow report) | cts-3, 9981779 |
-| rck insertion, capture skew, data offset | 150 ps, 25 ps, 100 ps | not yet measured by the own script | |
+| rck insertion, capture skew, data offset at SS | 150 ps, 25 ps, 100 ps | 127 ps, 35 ps, 116 ps (worst lane, placement parasitics; `make lane-report`) | cts-3, 9981779 |
 | Outline | 1.5 times as tall as wide | 165.89 x 248.40 um (1.497) | place-3 |
 | Utilization | 52% | 51.3% after global placement, 55.4% after the tree | place-3, cts-3 |
 | Signal layers | M1 to M7 | global route uses M2 to M7 only | route-1, 5831f2c |
@@ -79,10 +79,17 @@ numpy.
 ## Open items
 
 - The clock tree: clk_core insertion (about 400 ps against 350 ps), lane capture
-  skew (about 35 ps against 25 ps) and the own per-lane clock report.
+  skew (28 to 35 ps at SS against 25 ps) and the lane data offset (103 to 116 ps
+  at SS against 100 ps), all from cts-3 with placement parasitics.
+- Hold repair after the tree added about 12,500 buffers in route-1, mostly on scan
+  inputs and SRAM pins; the chains are not yet re-stitched by clock-tree leaf.
+- Placed timing of the current HEAD is not measured: place-3 is commit 9981779,
+  and later commits keep the five band copies of the lane pointers apart (they
+  had been merged by synthesis) and rewrite two scaler statements for Icarus.
 - A full `signoff run`, with its misses listed in `signoff/pending`, scan shift
   simulation, IR drop, hold at FF and the hand-off views.
-- Four mutants survive (listed in `runs/` by the sign-off report): a scaler exponent
-  bit, a job-queue synchronizer bit, a lane-buffer read enable held high and a
-  reset term of a row-accumulator marker whose effect falls inside the reset.
+- Mutants that survive the bench: bit 21 of the JOBS_DONE counter (needs two
+  million jobs), a lane-buffer read enable held high (no effect at the pins) and a
+  register write held one cycle longer than needed (the specification sets no
+  limit on that hold).
 - Coverage is not yet in CI; it joins at RTL freeze.
