@@ -25,9 +25,9 @@ figure, with the run (see `runs/README.rst`) and commit that produced it.
 | Sustained rate | at most 1.41 core cycles per beat | 1.4045 | bench `test=workload`, b30ad07 |
 | Short jobs with register reads | at most 1.41 | 1.4045 | bench `test=short_jobs`, b30ad07 |
 | Last beat to last response | at most 13 cycles | assertion holds in all 12 runs | bench, b30ad07 |
-| clk_core setup at SS, placed | 889 ps (placement target WNS -44 ps) | WNS -3.7 ps | place-3, 9981779 |
+| clk_core setup at SS, placed | 889 ps (placement target WNS -44 ps) | WNS -12.2 ps | place-4, 3d85572 |
 | clk_core setup at SS, after the tree | 889 ps | WNS -16.8 ps | cts-3, 9981779 |
-| mclk, rck0 to rck3 setup at SS, placed | 1,250 ps (target -62 ps) | +104.9 ps, +173.7 ps | place-3, 9981779 |
+| mclk, rck0 to rck3 setup at SS, placed | 1,250 ps (target -62 ps) | +133.0 ps, +173.9 ps | place-4, 3d85572 |
 | Hold at SS and FF | 8 ps uncertainty | not yet measured by sign-off | |
 | clk_core insertion and skew | 350 ps, 80 ps | about 400 ps latest flop (flow report) | cts-3, 9981779 |
 | rck insertion, capture skew, data offset at SS | 150 ps, 25 ps, 100 ps | 127 ps, 35 ps, 116 ps (worst lane, placement parasitics; `make lane-report`) | cts-3, 9981779 |
@@ -83,9 +83,8 @@ numpy.
   at SS against 100 ps), all from cts-3 with placement parasitics.
 - Hold repair after the tree added about 12,500 buffers in route-1, mostly on scan
   inputs and SRAM pins; the chains are not yet re-stitched by clock-tree leaf.
-- Placed timing of the current HEAD is not measured: place-3 is commit 9981779,
-  and later commits keep the five band copies of the lane pointers apart (they
-  had been merged by synthesis) and rewrite two scaler statements for Icarus.
+- The clock tree and routing have not been rerun on the RTL of place-4; cts-3 and
+  route-1 are on earlier commits.
 - A full `signoff run`, with its misses listed in `signoff/pending`, scan shift
   simulation, IR drop, hold at FF and the hand-off views.
 - Mutants that survive the bench: bit 21 of the JOBS_DONE counter (needs two
