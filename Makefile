@@ -11,10 +11,12 @@ YOSYS      ?= yosys
 KLAYOUT    ?= klayout
 PYTHON     ?= python3
 
-# Floorplan and placement settings, part of each stage's stamp
+# Floorplan and placement settings, part of each stage's stamp. The core
+# width was fixed at RTL freeze; it is the width that 52% gives for the
+# frozen RTL's cell area.
 UTILIZATION        ?= 52
 PLACE_GROWTH       ?= 1.06
-CORE_WIDTH         ?=
+CORE_WIDTH         ?= 162.000
 PLACE_DENSITY      ?= 0.62
 GPL_TIMING_DRIVEN  ?= 0
 PLACE_REPAIR_TIMING ?= 1
@@ -31,7 +33,8 @@ SETUP    := flow/setup.tcl constraints/func.sdc
 RUN_OR    = $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: all synth floorplan global_place detail_place place cts route final views \
-        check placed-check lane-report early signoff test ci model-test function four-state picture clean FORCE
+        check placed-check lane-report clock-report final-check early signoff test ci model-test function \
+        four-state latency scan-shift picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -123,12 +126,37 @@ placed-check: $(CHECK_ODB)
 	CHECK_ODB=$(CHECK_ODB) CORNERS=slow $(RUN_OR) flow/check_placed.tcl > $(LOGS)/check_placed.log 2>&1; \
 	    status=$$?; grep -E '^(ok|FAIL)|check_placed' $(LOGS)/check_placed.log; exit $$status
 
+# The reports below read the SPEF that lies beside their database, if the
+# flow wrote one
+
 # Per-lane rck insertion, capture skew and data offset, at SS and FF
-LANE_ODB ?= $(BUILD_DIR)/6_final.odb
+LANE_ODB  ?= $(BUILD_DIR)/6_final.odb
+LANE_SPEF ?= $(wildcard $(LANE_ODB:.odb=.spef))
 lane-report: $(LANE_ODB)
-	CORNERS=slow LANE_ODB=$(LANE_ODB) $(RUN_OR) flow/lane_report.tcl > $(LOGS)/lane_report_slow.log 2>&1; \
-	    slow=$$?; CORNERS=fast LANE_ODB=$(LANE_ODB) $(RUN_OR) flow/lane_report.tcl > $(LOGS)/lane_report_fast.log 2>&1; \
-	    fast=$$?; grep -hE '^(lane|rck|limits|lane_report)' $(LOGS)/lane_report_slow.log $(LOGS)/lane_report_fast.log; \
+	@mkdir -p $(LOGS)
+	CORNERS=slow LANE_ODB=$(LANE_ODB) LANE_SPEF=$(LANE_SPEF) $(RUN_OR) flow/lane_report.tcl > $(LOGS)/lane_report_slow.log 2>&1; \
+	    slow=$$?; CORNERS=fast LANE_ODB=$(LANE_ODB) LANE_SPEF=$(LANE_SPEF) $(RUN_OR) flow/lane_report.tcl > $(LOGS)/lane_report_fast.log 2>&1; \
+	    fast=$$?; grep -hE '^(lane|rck|limits|lane_report|Error)' $(LOGS)/lane_report_slow.log $(LOGS)/lane_report_fast.log; \
+	    test $$slow -eq 0 -a $$fast -eq 0
+
+# clk_core and mclk insertion and skew at flops and macro clock pins, at SS and FF
+CLOCK_ODB  ?= $(BUILD_DIR)/6_final.odb
+CLOCK_SPEF ?= $(wildcard $(CLOCK_ODB:.odb=.spef))
+clock-report: $(CLOCK_ODB)
+	@mkdir -p $(LOGS)
+	CORNERS=slow CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_SPEF) $(RUN_OR) flow/clock_report.tcl > $(LOGS)/clock_report_slow.log 2>&1; \
+	    slow=$$?; CORNERS=fast CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_SPEF) $(RUN_OR) flow/clock_report.tcl > $(LOGS)/clock_report_fast.log 2>&1; \
+	    fast=$$?; grep -hE '^(clock|clk_core|mclk|limits|Error)' $(LOGS)/clock_report_slow.log $(LOGS)/clock_report_fast.log; \
+	    test $$slow -eq 0 -a $$fast -eq 0
+
+# Utilization, SLVT share, signal layers and clock-tree slew, at SS and FF
+FINAL_ODB  ?= $(BUILD_DIR)/6_final.odb
+FINAL_SPEF ?= $(wildcard $(FINAL_ODB:.odb=.spef))
+final-check: $(FINAL_ODB)
+	@mkdir -p $(LOGS)
+	CORNERS=slow FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_SPEF) $(RUN_OR) flow/check_final.tcl > $(LOGS)/check_final_slow.log 2>&1; \
+	    slow=$$?; CORNERS=fast FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_SPEF) $(RUN_OR) flow/check_final.tcl > $(LOGS)/check_final_fast.log 2>&1; \
+	    fast=$$?; grep -hE '^(ok|FAIL|n/a|check_final|Error)' $(LOGS)/check_final_slow.log $(LOGS)/check_final_fast.log; \
 	    test $$slow -eq 0 -a $$fast -eq 0
 
 # ==============================================================================
@@ -146,6 +174,14 @@ function:
 four-state:
 	bash tb/four_state/run.sh
 
+# Worst last-response time, from the bench logs of a sign-off run
+LATENCY_RUN ?= build/signoff_full
+latency:
+	bash tb/latency/last_response.sh $(LATENCY_RUN)
+
+scan-shift: $(BUILD_DIR)/6_final.odb
+	bash tb/scan_shift/run.sh $(BUILD_DIR)/6_final.v
+
 picture: $(BUILD_DIR)/3_2_detail_place.odb
 	PICTURE_ODB=$< PICTURE_BOXES=$(BUILD_DIR)/picture_boxes.txt $(RUN_OR) flow/picture_dump.tcl > $(LOGS)/picture.log 2>&1
 	$(KLAYOUT) -zz -rd boxes=$(BUILD_DIR)/picture_boxes.txt -rd image=doc/images/placed.png -r flow/picture.py
@@ -155,8 +191,39 @@ test: model-test function four-state
 ci: test global_place placed-check check early
 	@echo "ci: 7 passed, 0 failed"
 
+# ==============================================================================
+# Sign-off
+# ==============================================================================
+
+# Every part runs even when an earlier one fails, and the target fails at the
+# end if any did. Parts that read the layout are skipped when the flow fails,
+# to avoid judging an older database. The checks are called with -o on the
+# final database, so that none of them starts the flow again.
+SIGNOFF_OUT   ?= build/signoff_full
+SIGNOFF_PARTS := lane-report clock-report final-check four-state latency scan-shift
+
 signoff:
-	@echo "make signoff: the full sign-off run is not scripted yet"; exit 1
+	@mkdir -p $(LOGS); summary=$(LOGS)/signoff_parts.txt; : > $$summary; \
+	part() { name=$$1; shift; \
+	    if "$$@"; then echo "$$name: passed" >> $$summary; else echo "$$name: FAILED" >> $$summary; fi; }; \
+	part flow $(MAKE) --no-print-directory final; \
+	built=0; grep -q '^flow: passed' $$summary && built=1; \
+	if [ $$built -eq 1 ]; then \
+	    part views $(MAKE) --no-print-directory views; \
+	    part "signoff run" signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) -j $(NUM_CORES) --out $(SIGNOFF_OUT); \
+	else \
+	    echo "views: FAILED, not run after the flow failed" >> $$summary; \
+	    echo "signoff run: FAILED, not run after the flow failed" >> $$summary; \
+	fi; \
+	for target in $(SIGNOFF_PARTS); do \
+	    if [ $$built -eq 1 ] || [ $$target = four-state ]; then \
+	        part $$target $(MAKE) --no-print-directory -o $(BUILD_DIR)/6_final.odb LATENCY_RUN=$(SIGNOFF_OUT) $$target; \
+	    else \
+	        echo "$$target: FAILED, not run after the flow failed" >> $$summary; \
+	    fi; \
+	done; \
+	echo "make signoff:"; cat $$summary; \
+	! grep -q FAILED $$summary
 
 clean:
 	rm -rf $(BUILD_DIR)

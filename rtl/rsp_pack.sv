@@ -432,4 +432,33 @@ module rsp_pack (
         end
     end
 
+    // A last response presented with hrsp_ready held since its release is
+    // never older than DEADLINE, and the oldest one seen is printed at the
+    // end of the run. The figure counts as deadline_due does, so N cycles
+    // means the response was loaded into the output register at E(N-1), and
+    // the 13-cycle bound holds while N is at most 14. Every statement here
+    // sits inside an assertion, so synthesis reads none of it, and the worst
+    // case has no reset so that it is kept over core resets.
+    logic [31:0]    last_response_worst = 32'd0;
+
+    always_ff @(posedge clk) begin
+        assert ((reset !== 1'b0)
+                || ((last_presented && hrsp_ready && (track_count != 5'd0) && release_ready[track_head]) !== 1'b1)
+                || ((cycle_count - release_cycle[track_head]) <= 32'(DEADLINE))) begin
+            if ((reset === 1'b0)
+                && ((last_presented && hrsp_ready && (track_count != 5'd0) && release_ready[track_head]) === 1'b1)
+                && ((cycle_count - release_cycle[track_head]) > last_response_worst)) begin
+                last_response_worst <= cycle_count - release_cycle[track_head];
+            end
+        end else $error("rsp_pack: last response presented %0d cycles after its last row beat release",
+                        cycle_count - release_cycle[track_head]);
+    end
+
+    final begin
+        assert (last_response_worst <= 32'(DEADLINE))
+            $display("FIGURE last_response_cycles %0d", last_response_worst);
+        else
+            $error("rsp_pack: worst last response %0d cycles, over the deadline", last_response_worst);
+    end
+
 endmodule

@@ -43,7 +43,7 @@ iverilog -g2012 -o "$work/four_state.vvp" -s four_state_tb \
 vvp -n "$work/four_state.vvp" > "$work/four_state.log" 2>&1 || true
 cat "$work/four_state.log"
 
-last=$(grep -v '^$' "$work/four_state.log" | grep -v 'finish called' | tail -n 1)
+last=$(grep -v '^$' "$work/four_state.log" | grep -v 'finish called' | grep -v '^FIGURE ' | tail -n 1)
 if [ "$last" != "FOUR STATE PASS" ] || grep -q "FOUR STATE FAIL" "$work/four_state.log"; then
     echo "four_state: FAIL"
     exit 1
