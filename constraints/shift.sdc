@@ -29,6 +29,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Scan enable is held high while the chains shift
 set_case_analysis 1 [get_ports scan_en]
 
+# With scan_en high every scan flop takes SI, so a path into its D pin
+# carries no data in this mode. Those paths are left untimed here and are
+# timed in the functional mode. The synchronizers' first stages keep their
+# crossing bounds below.
+set scan_flops [get_cells -filter "ref_name =~ SDFH* && full_name !~ *.meta*" *]
+set_false_path -to [get_pins -of_objects $scan_flops -filter "name == D"]
+
 # ==============================================================================
 # Drivers, loads and derates
 # ==============================================================================
@@ -101,3 +108,25 @@ foreach clock [lsort -unique $chain_clocks] {
 set_max_delay $shift_period -ignore_clock_latency -from [get_ports {rst_core_n rst_mem_n}]
 # Asynchronous reset inputs, see the bound above
 set_false_path -hold -from [get_ports {rst_core_n rst_mem_n}]
+
+# ==============================================================================
+# Clock domain crossings
+# ==============================================================================
+
+# The crossings keep the functional bound of one core period without tree
+# latency, and hold is left to the synchronizer, as in functional mode.
+
+# Job queue pointers and credit returns from the core
+set_max_delay 889 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks mclk]
+# Synchronized crossing from clk_core to mclk, hold absorbed by the synchronizer
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks mclk]
+
+# Issued read counts and queue read pointer into the core
+set_max_delay 889 -ignore_clock_latency -from [get_clocks mclk] -to [get_clocks clk_core]
+# Synchronized crossing from mclk to clk_core, hold absorbed by the synchronizer
+set_false_path -hold -from [get_clocks mclk] -to [get_clocks clk_core]
+
+# Lane write pointers into the core
+set_max_delay 889 -ignore_clock_latency -from [get_clocks {rck0 rck1 rck2 rck3}] -to [get_clocks clk_core]
+# Synchronized crossing from the lane clocks to clk_core, hold absorbed by the synchronizer
+set_false_path -hold -from [get_clocks {rck0 rck1 rck2 rck3}] -to [get_clocks clk_core]

@@ -285,9 +285,25 @@ core height, 1.5 x width (795 rows of 0.27 µm)     214.65 µm
 
 The 20 macros cut the 795 rows into about 3,800 segments. Inserting the
 kit's tap cells into this outline, with the macros at the places of section
-4.2, gives two end cells on every segment and about 800 taps. The final
-outline is fixed at RTL freeze from the measured cell area, and the macro
-places of section 4.2 are then recomputed by the same rules.
+4.2, gives two end cells on every segment and about 800 taps.
+
+The outline was fixed at RTL freeze from the synthesized cell area of the
+frozen RTL, grown by 6% for the buffers that placement repair adds, by the
+same rule. The core width is rounded to the M5 pitch of 0.432 µm, the core
+height to 2.16 µm (eight rows), and a margin of 2.16 µm surrounds the core.
+The frozen outline is given below.
+
+================================================== ==============
+Item                                               Value
+================================================== ==============
+synthesized standard-cell area                     10,261 µm²
+standard cells with 6% growth                      10,877 µm²
+macros                                             9,738 µm²
+core area at 52%                                   39,644 µm²
+core width x height, rounded (39,541 µm²)          162.000 x 244.080 µm
+die width x height                                 166.320 x 248.400 µm
+die aspect ratio (height over width)               1.494
+================================================== ==============
 
 4.2 Bands and macros
 --------------------

@@ -329,6 +329,31 @@ if {$outside} {
 }
 result [expr {![llength $chain_faults]}] "scan chains" [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 5] ", "] : "[llength $flops] flops in 10 chains, none crossing clocks; [llength $async_flops] reset synchronizer flops outside"}]
 
+# The shift SDC leaves paths into D pins untimed. That holds only while
+# every scan flop's SE pin follows scan_en through buffers alone.
+set enable_nets [dict create]
+set pending [list [[$block findBTerm scan_en] getNet]]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $enable_nets [$net getName]]} continue
+    dict set enable_nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            lappend pending [[$inst findITerm Y] getNet]
+        }
+    }
+}
+set off_enable 0
+foreach inst $flops {
+    set enable [$inst findITerm SE]
+    if {$enable eq "NULL" || [$enable getNet] eq "NULL" || ![dict exists $enable_nets [[$enable getNet] getName]]} {
+        incr off_enable
+    }
+}
+result [expr {$off_enable == 0}] "scan enable" [expr {$off_enable ? "$off_enable scan flops with SE not on scan_en" : "SE of all [llength $flops] scan flops on scan_en through buffers only"}]
+
 # ==============================================================================
 # Verdict
 # ==============================================================================

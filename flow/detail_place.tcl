@@ -16,6 +16,12 @@ restrict_cells {*}$slvt_cells
 
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
+
+# Every signal port meets a buffer of its own, the lane inputs too: their
+# capture flops sit next to the pins, so the buffer adds only a little of
+# the data delay that the offset budget allows.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+
 estimate_parasitics -placement
 repair_design
 

@@ -46,10 +46,15 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Macro grids
 # ==============================================================================
 
-# SRAM supply pins run across each macro on M4, met by the core's M5 straps
+# SRAM supply pins run across each macro on M4 every 1.536 um. The core's
+# M5 straps, 5.4 um apart, met a two-clock macro's pins only once or twice
+# and left its 4 mA on a few single cuts, so each macro gets M5 straps of
+# its own every 1.08 um, tied to the core's M6.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
     -orient {R0 MY} -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.300
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 check_power_grid -net VDD

@@ -23,6 +23,11 @@ global_route -congestion_iterations 50 -verbose \
     -congestion_report_file $build/reports/5_1_congestion.rpt
 
 estimate_parasitics -global_routing
+
+# Slew is repaired again on the routed wire lengths, with some margin under
+# the 320 ps limit for the extracted wires
+repair_design -slew_margin 10
+
 # SLVT is offered to setup repair only
 restrict_cells
 repair_timing -setup -skip_pin_swap -repair_tns 100
