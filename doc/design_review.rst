@@ -10,9 +10,9 @@ The architecture of Toadfish-GEMV was reviewed before design work by
 reviewers who had no part in it and were given only the requirements and the
 architecture. They worked concrete cases through it and reported only faults
 that they could show. Findings DR1 to DR11 come from that review. Findings
-R1 to R3 come from a second review of the revised architecture. Each fix is
-part of the Toadfish-GEMV design specification or of the Toadfish-GEMV
-interface specification.
+R1 to R3 come from a second review of the revised architecture. R4 was found
+by a directed testbench case written from the interface specification. Each fix is part of the Toadfish-GEMV design
+specification or of the Toadfish-GEMV interface specification.
 
 1. Findings
 ===========
@@ -161,6 +161,17 @@ listed below.
        write is held until every earlier read has been sampled.
      - test=registers, and test=stall, whose 234 JOBS_DONE reads among
        short jobs are each checked against the last responses seen
+   * - R4
+     - A PAUSE write held behind an unanswered register read (the R3 rule)
+       cannot stop jobs 8 mclk cycles after its acceptance, as the interface
+       specification first said, because it has not taken effect.
+       Queued jobs kept starting for as long as the response port was held.
+     - low
+     - The interface specification, section 7.1, counts the 8 mclk cycles
+       from the write's release, which the port shows as ``hreq_ready``
+       high again. The RTL was not changed.
+     - test=registers, whose last step holds a PAUSE write behind two
+       unanswered reads while jobs are queued
 
 Two figures of the architecture were corrected without a finding. clk_core
 has 21 macro clock pins, not 18, and the worst lane setup margin is about

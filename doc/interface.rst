@@ -387,8 +387,11 @@ below, with the outcome.
    * - Register read after a register write
      - Returns the new value.
    * - CONTROL.PAUSE write against queued jobs
-     - A job whose first read is issued within 8 mclk cycles of the write's
-       acceptance may start either way. The order is free there.
+     - The write takes effect when it is released, which is at once unless
+       it is held behind earlier register reads (see above). The port shows
+       the release as ``hreq_ready`` high again. Jobs keep starting while
+       the write is held. A job whose first read is issued within 8 mclk
+       cycles of the release may start either way, and no job starts later.
 
 7.2 Resets
 ----------

@@ -251,6 +251,34 @@ def find_ties(rng, limit, count):
     return ties
 
 
+def near_ties(rng, low, high):
+    """Sum and scale pairs whose product is one unit off a rounding tie.
+
+    Both sides of the tie, both signs and both odd residues of the sum modulo
+    4 are taken, so that a small error in the low product bits changes the
+    rounding whichever way it goes. The kept bits are even above the tie.
+    """
+    items = []
+    for below in (False, True):
+        for sign in (1, -1):
+            for residue in (1, 3):
+                product_residue = 3 if below else 1
+                significand = rng.randrange(128 + product_residue * residue % 4, 256, 4)
+                total = rng.randint(low, high) // 4 * 4 + residue
+                while True:
+                    product = total * significand
+                    excess = product.bit_length() - 24
+                    half = 1 << (excess - 1)
+                    dropped = product % (1 << excess)
+                    kept_even = not (product >> excess) & 1
+                    if dropped == (half - 1 if below else half + 1) and (below or kept_even):
+                        break
+                    total += 4
+                scale = bf16(rng.getrandbits(1), rng.randint(100, 150), significand - 128)
+                items.append((sign * total, scale))
+    return items
+
+
 # ==============================================================================
 # Cases
 # ==============================================================================
@@ -430,14 +458,25 @@ def case_scales(case):
     scales = [bf16(rng.getrandbits(1), rng.randint(90, 200), rng.getrandbits(7)) for _ in totals]
     case.job(len(totals), tm.MAX_WIDTH, matrix=case.matrix(len(totals), tm.MAX_WIDTH, weights, scales))
 
-    passes = 9
     totals = [sign * binade_sum(rng, bit) for bit in range(28, 31) for sign in (1, -1)]
     totals += [-(1 << 31), (1 << 31) - 1]
+    scales = [bf16(rng.getrandbits(1), rng.randint(60, 220), rng.getrandbits(7)) for _ in totals]
+    scales[-2:] = [bf16(0, 223, 0x7F), bf16(1, 97, 0)]
+    wide_passes(case, totals, scales, 9, lines)
+
+    # Products of sums above 2^29 one unit off a rounding tie, so that an
+    # error in the low product bits carries into the rounding. Three passes
+    # keep every share below the 2.6e8 that a full-width row reaches.
+    items = near_ties(rng, 1 << 29, 3 * 250_000_000)
+    wide_passes(case, [total for total, _ in items], [scale for _, scale in items], 3, lines)
+    case.read(tm.REG_SCRATCH)
+
+
+def wide_passes(case, totals, scales, passes, lines):
+    """Full-width rows whose sums are split evenly over a first pass, middle passes and a last pass."""
     shares = [[total // passes if total >= 0 else -(-total // passes) for total in totals]
               for _ in range(passes - 1)]
     shares.append([total - sum(share[row] for share in shares) for row, total in enumerate(totals)])
-    scales = [bf16(rng.getrandbits(1), rng.randint(60, 220), rng.getrandbits(7)) for _ in totals]
-    scales[-2:] = [bf16(0, 223, 0x7F), bf16(1, 97, 0)]
     for index, share in enumerate(shares):
         pass_type = (tm.PASS_FIRST if index == 0 else
                      tm.PASS_LAST if index == passes - 1 else tm.PASS_MIDDLE)
@@ -445,7 +484,6 @@ def case_scales(case):
         used = scales if pass_type == tm.PASS_LAST else None
         case.job(len(totals), tm.MAX_WIDTH, pass_type=pass_type,
                  matrix=case.matrix(len(totals), tm.MAX_WIDTH, weights, used, used=used is not None))
-    case.read(tm.REG_SCRATCH)
 
 
 WIDEST_PAIRS = 256
@@ -518,6 +556,14 @@ def case_short_jobs(case):
             case.job(1, 1, act_line=rng.randrange(lines), pass_type=tm.PASS_MIDDLE)
         case.job(1, 1, act_line=rng.randrange(lines), pass_type=tm.PASS_LAST)
 
+    # Six flits fill the response room, so with the response port held the
+    # first pass stops at the last beat of its last row (row 512) until its
+    # status is booked. The next pass then runs from buffered beats and reads
+    # row 0, which shares a word with row 512, while that write is buffered.
+    case.job(96, 1, act_line=rng.randrange(lines))
+    for pass_type, width in ((tm.PASS_FIRST, 2), (tm.PASS_MIDDLE, 1), (tm.PASS_LAST, 1)):
+        case.job(513, width, act_line=rng.randrange(lines - width + 1), pass_type=pass_type)
+
 
 def case_invalid(case):
     case.read(tm.REG_ID)
@@ -555,8 +601,8 @@ CASES = [
      "First, middle and last passes over 1,024 one-beat rows and 40 five-beat rows, "
      "and a one-row matrix whose partial sum wraps in both directions."),
     ("scales", 4, case_scales, False,
-     "Special scales, overflow, ties to even, every scale exponent, and sums of "
-     "both signs in every binade up to 2^31, the largest over nine passes."),
+     "Special scales, overflow, ties and near ties, every scale exponent, and sums "
+     "of both signs in every binade up to 2^31, the largest over nine passes."),
     ("widest", 5, case_widest, True,
      "A descriptor with every field at its widest, stopped by a reset after the "
      f"first {WIDEST_PAIRS} read pairs."),
@@ -620,9 +666,10 @@ Test cases
 ==========
 
 Every case folder here is generated by the reference model and is not
-edited by hand. The folder floorplan_check holds hand-written bad settings
-for the floorplan check instead. The files are rebuilt from the repository root with the
-command below, and every case has a fixed seed, so the output is identical
+edited by hand. The folders floorplan_check, check_final, latency and
+scan_shift instead hold hand-written bad inputs for the project's own
+checks, each of which must fail on them. The files are rebuilt from the
+repository root with the command below, and every case has a fixed seed, so the output is identical
 on every run. The model self-test fails when the committed files differ from
 a fresh run.
 

@@ -31,6 +31,7 @@ module memory_model #(
     bit     truncated       = 0;
     bit     extra_ok        = 0;
     int     ready_percent   = 100;
+    bit     follow_valid    = 0;
     int     latency_min_ps  = 30000;
     int     latency_max_ps  = 30000;
     longint issued          = 0;
@@ -166,6 +167,7 @@ module memory_model #(
 
     initial mrq_ready = 1'b0;
 
+    // With follow_valid set, ready rises only for a request already presented
     always @(posedge mclk) begin
         if (!rst_mem_n) begin
             mrq_ready <= 1'b0;
@@ -173,6 +175,8 @@ module memory_model #(
             if (mrq_valid && mrq_ready)
                 accept(mrq_addr);
             if (truncated && expected.size() == 0 && !extra_ok)
+                mrq_ready <= 1'b0;
+            else if (follow_valid && !(mrq_valid && !mrq_ready))
                 mrq_ready <= 1'b0;
             else
                 mrq_ready <= int'($urandom_range(0, 99)) < ready_percent;

@@ -46,6 +46,7 @@ module toadfish_gemv_tb;
     localparam int PAUSE_OFF      = 0;
     localparam int PAUSE_ARMED    = 1;
     localparam int PAUSE_ENFORCED = 2;
+    localparam int PAUSE_HELD     = 3;
 
     typedef struct packed {
         int     job;
@@ -524,6 +525,7 @@ module toadfish_gemv_tb;
     int     pause_state = PAUSE_OFF;
     longint pause_mclk  = 0;
     longint pause_limit = 0;
+    longint pause_accept_cycle = 0;
 
     function automatic longint lane_delivered(input int lane);
         case (lane)
@@ -665,8 +667,8 @@ module toadfish_gemv_tb;
                 if (hreq_addr == REG_CONTROL) begin
                     if (hreq_data[0]) begin
                         if (pause_state == PAUSE_OFF) begin
-                            pause_state = PAUSE_ARMED;
-                            pause_mclk  = mclk_edges;
+                            pause_state        = PAUSE_HELD;
+                            pause_accept_cycle = core_cycle;
                         end
                     end else begin
                         pause_state = PAUSE_OFF;
@@ -830,6 +832,16 @@ module toadfish_gemv_tb;
 
     // Edge 1 is the first clk_core edge after the reset fell. A transfer on
     // edges 1 to 3 is tolerated, and from edge 4 the level must be low.
+    // A register write held behind earlier reads takes effect when it is
+    // released, which the port shows as hreq_ready high again. The 8 mclk
+    // cycles of PAUSE count from there.
+    always @(posedge clk_core) begin
+        if (pause_state == PAUSE_HELD && core_cycle > pause_accept_cycle && hreq_ready) begin
+            pause_state = PAUSE_ARMED;
+            pause_mclk  = mclk_edges;
+        end
+    end
+
     always @(posedge clk_core) begin
         core_cycle++;
         core_reset_edges     = rst_core_n ? 0 : core_reset_edges + 1;
@@ -901,7 +913,7 @@ module toadfish_gemv_tb;
                     fail($sformatf("mrq1 started line %h after the core reset", mrq1_addr));
             end
 
-            // PAUSE: no job may start later than 8 mclk cycles after the write
+            // PAUSE: no job may start later than 8 mclk cycles after the write takes effect
             presented[0] = issued_reads(0) + (mrq0_valid ? 1 : 0);
             presented[1] = issued_reads(1) + (mrq1_valid ? 1 : 0);
             if (pause_state == PAUSE_ARMED && mclk_edges >= pause_mclk + 8) begin
@@ -1097,6 +1109,13 @@ module toadfish_gemv_tb;
         push_case_range(0, request_count, with_registers, 0);
     endtask
 
+    function automatic int job_request(input int job);
+        for (int i = 0; i < request_count; i++)
+            if (request_job[i] == job)
+                return i;
+        return -1;
+    endfunction
+
     function automatic int take_value_slot(input logic [31:0] value, input logic [31:0] mask);
         int slot = bench_value_next;
         bench_value_next    = (bench_value_next + 1) % MAX_VALUES;
@@ -1195,6 +1214,8 @@ module toadfish_gemv_tb;
         u_sink.follow_valid      = $urandom_range(0, 1);
         u_memory0.ready_percent  = 70;
         u_memory1.ready_percent  = 60;
+        u_memory0.follow_valid   = 1;
+        u_memory1.follow_valid   = 1;
         u_memory0.latency_min_ps = 20000;
         u_memory0.latency_max_ps = 90000;
         u_memory1.latency_min_ps = 25000;
@@ -1209,6 +1230,8 @@ module toadfish_gemv_tb;
         u_sink.follow_valid      = 0;
         u_memory0.ready_percent  = 100;
         u_memory1.ready_percent  = 100;
+        u_memory0.follow_valid   = 0;
+        u_memory1.follow_valid   = 0;
         u_memory0.latency_min_ps = 40000;
         u_memory0.latency_max_ps = 40000;
         u_memory1.latency_min_ps = 40000;
@@ -1248,10 +1271,13 @@ module toadfish_gemv_tb;
         rate = (beats < 2) ? 0.0 : real'(last_ps - first_ps) / real'(core_period_ps) / real'(beats - 1);
     endtask
 
+    // ERROR is checked without UNMAPPED, which case traffic sets unfollowed
     task automatic final_counters();
+        logic [31:0] error_mask = error_unknown_invalid ? 32'hFFFF_FFFA : 32'hFFFF_FFFB;
         push_read_rule(SOURCE_JOBS_DONE, REG_JOBS_DONE);
         push_read_rule(SOURCE_STATUS, REG_STATUS);
         push_read_exact(REG_BEATS, beats_total[31:0]);
+        push_read_masked(REG_ERROR, {30'd0, error_aborted, error_invalid}, error_mask);
         wait_idle("final counters");
     endtask
 
@@ -1321,6 +1347,23 @@ module toadfish_gemv_tb;
     endtask
 
     // The response port is held until the block stops reading, then opened
+    task automatic hold_until_stopped(output longint held_ps);
+        longint start_ps = now_ps();
+
+        u_sink.hold_low = 1;
+        forever begin
+            #25_000;
+            if (now_ps() - progress_ps() > 400_000 && now_ps() - start_ps > 400_000)
+                break;
+            if (now_ps() - start_ps > 40_000_000) begin
+                fail("the block kept reading with the response port held for 40 us");
+                break;
+            end
+        end
+        u_sink.hold_low = 0;
+        held_ps = now_ps() - start_ps;
+    endtask
+
     task automatic run_stall();
         int     rounds  = 0;
         longint held_ps;
@@ -1329,20 +1372,9 @@ module toadfish_gemv_tb;
         traffic_full_rate();
         push_case(1);
         while (!bench_idle() && rounds < 40) begin
-            u_sink.hold_low = 1;
-            held_ps = now_ps();
-            forever begin
-                #25_000;
-                if (now_ps() - progress_ps() > 400_000 && now_ps() - held_ps > 400_000)
-                    break;
-                if (now_ps() - held_ps > 40_000_000) begin
-                    fail("the block kept reading with the response port held for 40 us");
-                    break;
-                end
-            end
-            u_sink.hold_low = 0;
-            if (now_ps() - held_ps > longest)
-                longest = now_ps() - held_ps;
+            hold_until_stopped(held_ps);
+            if (held_ps > longest)
+                longest = held_ps;
             wait_cycles(int'($urandom_range(150, 600)));
             rounds++;
         end
@@ -1352,6 +1384,23 @@ module toadfish_gemv_tb;
 
         done_reads_among_jobs();
         final_counters();
+
+        stall_before_status();
+        final_counters();
+    endtask
+
+    // The case ends with a single job of six flits and a three-pass matrix of
+    // 513 rows. With the port held from the start, the first pass stops for
+    // room for its status while the lanes fill, and the passes after it run
+    // from buffered beats once the port opens.
+    task automatic stall_before_status();
+        longint held_ps;
+
+        traffic_full_rate();
+        u_sink.hold_low = 1;
+        push_case_range(job_request(job_count - 4), request_count, 0, 0);
+        hold_until_stopped(held_ps);
+        wait_idle("stall before a status");
     endtask
 
     // One-row jobs finish a few cycles apart and the response port toggles,
@@ -1656,6 +1705,25 @@ module toadfish_gemv_tb;
         final_counters();
     endtask
 
+    // A PAUSE write waits behind a register read that cannot be answered.
+    // Jobs queued ahead of it must stop 8 mclk cycles after the write is
+    // released, which the PAUSE monitor checks.
+    task automatic pause_behind_read(input int long_job, input int short_job);
+        push_case_range(0, job_request(0), 0, 0);
+        wait_idle("activation lines");
+        hold_responses(1);
+        bench_read(REG_ID);
+        bench_read(REG_ID);
+        push_request(job_request(long_job));
+        push_request(job_request(short_job));
+        bench_write(REG_CONTROL, 32'h1);
+        wait_cycles(3000);
+        hold_responses(0);
+        wait_cycles(200);
+        bench_write(REG_CONTROL, 32'h0);
+        wait_idle("PAUSE behind a held read");
+    endtask
+
     task automatic run_registers();
         traffic_random();
         u_sink.ready_percent = 80;
@@ -1686,6 +1754,9 @@ module toadfish_gemv_tb;
         registers_pause();
         final_counters();
         registers_queue_full();
+
+        traffic_full_rate();
+        pause_behind_read(3, 0);
     endtask
 
     // ----------------------------------------------------------------------
@@ -1817,7 +1888,7 @@ module toadfish_gemv_tb;
 
         case (test_name)
             "stall":                                   case_name = "short_jobs";
-            "registers":                               case_name = "basic";
+            "registers", "pause_held":                 case_name = "basic";
             "reset_core", "reset_mem", "reset_both":   case_name = "basic";
             default:                                   case_name = test_name;
         endcase
@@ -1838,6 +1909,10 @@ module toadfish_gemv_tb;
             "short_jobs": run_rate("short jobs");
             "stall":      run_stall();
             "registers":  run_registers();
+            "pause_held": begin
+                traffic_full_rate();
+                pause_behind_read(3, 0);
+            end
             "reset_core": run_resets(1, 0, iterations);
             "reset_mem":  run_resets(0, 1, iterations);
             "reset_both": run_resets(1, 1, iterations);
