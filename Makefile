@@ -32,7 +32,7 @@ RTL      := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("de
 SETUP    := flow/setup.tcl constraints/func.sdc
 RUN_OR    = $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: all synth floorplan global_place detail_place place cts route final views \
+.PHONY: all synth floorplan global_place detail_place place cts route eco final views \
         check placed-check lane-report clock-report final-check early signoff test ci model-test function \
         four-state latency scan-shift picture clean FORCE
 .DELETE_ON_ERROR:
@@ -59,7 +59,8 @@ $(eval $(call stamp,global_place,$(STAMPS)/pdn.sha1 $(SETUP) flow/global_place.t
 $(eval $(call stamp,detail_place,$(STAMPS)/global_place.sha1 $(SETUP) flow/detail_place.tcl flow/report.tcl,$(PLACE_REPAIR_TIMING)))
 $(eval $(call stamp,cts,$(STAMPS)/detail_place.sha1 $(SETUP) flow/cts.tcl flow/report.tcl,))
 $(eval $(call stamp,route,$(STAMPS)/cts.sha1 $(SETUP) flow/route.tcl flow/report.tcl,))
-$(eval $(call stamp,final,$(STAMPS)/route.sha1 $(SETUP) flow/final.tcl flow/gds.py,))
+$(eval $(call stamp,eco,$(STAMPS)/route.sha1 $(SETUP) flow/eco.tcl flow/report.tcl,))
+$(eval $(call stamp,final,$(STAMPS)/eco.sha1 $(SETUP) flow/final.tcl flow/gds.py,))
 $(eval $(call stamp,views,$(STAMPS)/final.sha1 $(SETUP) flow/views.tcl constraints/shift.sdc,))
 
 # ==============================================================================
@@ -95,8 +96,12 @@ route: $(BUILD_DIR)/5_route.odb
 $(BUILD_DIR)/5_route.odb: $(STAMPS)/route.sha1 $(BUILD_DIR)/4_cts.odb
 	$(RUN_OR) flow/route.tcl > $(LOGS)/5_route.log 2>&1 || (tail -20 $(LOGS)/5_route.log; exit 1)
 
+eco: $(BUILD_DIR)/5_3_eco.odb
+$(BUILD_DIR)/5_3_eco.odb: $(STAMPS)/eco.sha1 $(BUILD_DIR)/5_route.odb
+	$(RUN_OR) flow/eco.tcl > $(LOGS)/5_3_eco.log 2>&1 || (tail -20 $(LOGS)/5_3_eco.log; exit 1)
+
 final: $(BUILD_DIR)/6_final.gds
-$(BUILD_DIR)/6_final.odb: $(STAMPS)/final.sha1 $(BUILD_DIR)/5_route.odb
+$(BUILD_DIR)/6_final.odb: $(STAMPS)/final.sha1 $(BUILD_DIR)/5_3_eco.odb
 	$(RUN_OR) flow/final.tcl > $(LOGS)/6_final.log 2>&1 || (tail -20 $(LOGS)/6_final.log; exit 1)
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
 	$(KLAYOUT) -zz -rd design=$(DESIGN) -rd build=$(BUILD_DIR) -rd platform=$(FLOW_HOME)/platforms/asap7 \
@@ -169,7 +174,7 @@ model-test:
 	$(PYTHON) -m pytest -q model
 
 function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(CI_DIR)/function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
 four-state:
 	bash tb/four_state/run.sh
@@ -182,9 +187,11 @@ latency:
 scan-shift: $(BUILD_DIR)/6_final.odb
 	bash tb/scan_shift/run.sh $(BUILD_DIR)/6_final.v
 
-picture: $(BUILD_DIR)/3_2_detail_place.odb
+# Layout picture of the final database, cells coloured by unit
+PICTURE_ODB ?= $(BUILD_DIR)/6_final.odb
+picture: $(PICTURE_ODB)
 	PICTURE_ODB=$< PICTURE_BOXES=$(BUILD_DIR)/picture_boxes.txt $(RUN_OR) flow/picture_dump.tcl > $(LOGS)/picture.log 2>&1
-	$(KLAYOUT) -zz -rd boxes=$(BUILD_DIR)/picture_boxes.txt -rd image=doc/images/placed.png -r flow/picture.py
+	$(KLAYOUT) -zz -rd boxes=$(BUILD_DIR)/picture_boxes.txt -rd image=doc/images/layout.png -r flow/picture.py
 
 test: model-test function four-state
 

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/report.tcl
 
-read_db $build/5_route.odb
+read_db $build/5_3_eco.odb
 set_parasitics
 read_constraints 1
 
@@ -29,4 +29,5 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
+read_spef $build/6_final.spef
 stage_reports 6_final

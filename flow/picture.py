@@ -1,5 +1,5 @@
 # ==============================================================================
-# picture.py                    Placed layout picture, coloured by unit
+# picture.py                    Layout picture, coloured by unit
 # ==============================================================================
 # Run as: klayout -zz -rd boxes=FILE -rd image=PNG -r flow/picture.py
 
