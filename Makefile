@@ -217,7 +217,7 @@ signoff:
 	built=0; grep -q '^flow: passed' $$summary && built=1; \
 	if [ $$built -eq 1 ]; then \
 	    part views $(MAKE) --no-print-directory views; \
-	    part "signoff run" signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) -j $(NUM_CORES) --out $(SIGNOFF_OUT); \
+	    part "signoff run" signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) -j $(NUM_CORES) --record --out $(SIGNOFF_OUT); \
 	else \
 	    echo "views: FAILED, not run after the flow failed" >> $$summary; \
 	    echo "signoff run: FAILED, not run after the flow failed" >> $$summary; \
