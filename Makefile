@@ -34,7 +34,7 @@ RUN_OR    = $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: all synth floorplan global_place detail_place place cts route eco final views \
         check placed-check lane-report clock-report final-check early signoff test ci model-test function \
-        four-state latency scan-shift picture clean FORCE
+        four-state latency scan-shift scan-shift-bad picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -186,6 +186,15 @@ latency:
 
 scan-shift: $(BUILD_DIR)/6_final.odb
 	bash tb/scan_shift/run.sh $(BUILD_DIR)/6_final.v
+
+# Each bad netlist must fail the scan shift check on exactly one chain
+scan-shift-bad: $(BUILD_DIR)/6_final.odb
+	for case in broken_link enable_low; do \
+	    WORK_DIR=build/scan_shift_$$case bash tb/scan_shift/run.sh --bad $$case $(BUILD_DIR)/6_final.v \
+	        > build/scan_shift_$$case.log 2>&1; \
+	    cat build/scan_shift_$$case.log; \
+	    grep -q '^scan_shift: 1 chains failed$$' build/scan_shift_$$case.log || exit 1; \
+	done
 
 # Layout picture of the final database, cells coloured by unit
 PICTURE_ODB ?= $(BUILD_DIR)/6_final.odb
