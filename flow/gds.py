@@ -24,8 +24,40 @@ options = technology.load_layout_options
 options.lefdef_config.lef_files = [os.path.abspath(name) for name in lef_files]
 options.lefdef_config.read_lef_with_def = False
 
+# The router ends some wires with a point a few nm past the last one and no
+# extension. The DEF reader joins such a stub into the segment before it and
+# drops that segment's own end extension, so the GDS lost a few nm of metal
+# at each. Where the point before the stub keeps its default extension of
+# half the wire width, the stub lies inside it, so the copy streamed here
+# leaves the stub out. Only such a stub at the end of a path, at most 9 nm
+# long (the smallest half width), is taken out.
+stub = re.compile(r"\( (\d+) (\*|\d+) \)(\s+)\( (\d+) \* 0 \)(?=\s*(?:NEW|;))"
+                  r"|\( (\*|\d+) (\d+) \)(\s+)\( \* (\d+) 0 \)(?=\s*(?:NEW|;))")
+
+
+stubs = []
+
+
+def drop_stub(match):
+    if match.group(1) is not None:
+        short = abs(int(match.group(1)) - int(match.group(4))) <= 9
+    else:
+        short = abs(int(match.group(6)) - int(match.group(8))) <= 9
+    if not short:
+        return match.group(0)
+    stubs.append(match.group(0).split(")")[-2] + ")")
+    return match.group(0).split(")")[0] + ")"
+
+
+with open(os.path.join(build, "6_final.def")) as handle:
+    text = handle.read()
+text = stub.sub(drop_stub, text)
+streamed = os.path.join(build, "6_final.stream.def")
+with open(streamed, "w") as handle:
+    handle.write(text)
+
 layout = pya.Layout()
-layout.read(os.path.join(build, "6_final.def"), options)
+layout.read(streamed, options)
 top_index = layout.cell(design).cell_index()
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
@@ -49,5 +81,6 @@ for cell in merged.each_cell():
         errors += 1
 
 merged.write(os.path.join(build, "6_final.gds"))
+print("gds: %d wire end stubs left out of the streamed DEF" % len(stubs))
 print("gds: %s written, %d errors" % (os.path.join(build, "6_final.gds"), errors))
 sys.exit(1 if errors else 0)
