@@ -59,7 +59,7 @@ $(eval $(call stamp,global_place,$(STAMPS)/pdn.sha1 $(SETUP) flow/global_place.t
 $(eval $(call stamp,detail_place,$(STAMPS)/global_place.sha1 $(SETUP) flow/detail_place.tcl flow/report.tcl,$(PLACE_REPAIR_TIMING)))
 $(eval $(call stamp,cts,$(STAMPS)/detail_place.sha1 $(SETUP) flow/cts.tcl flow/report.tcl,))
 $(eval $(call stamp,route,$(STAMPS)/cts.sha1 $(SETUP) flow/route.tcl flow/report.tcl,))
-$(eval $(call stamp,eco,$(STAMPS)/route.sha1 $(SETUP) flow/eco.tcl flow/report.tcl,))
+$(eval $(call stamp,eco,$(STAMPS)/route.sha1 $(SETUP) flow/extract.tcl flow/eco.tcl flow/report.tcl,))
 $(eval $(call stamp,final,$(STAMPS)/eco.sha1 $(SETUP) flow/final.tcl flow/gds.py,))
 $(eval $(call stamp,views,$(STAMPS)/final.sha1 $(SETUP) flow/views.tcl constraints/shift.sdc,))
 
@@ -98,6 +98,7 @@ $(BUILD_DIR)/5_route.odb: $(STAMPS)/route.sha1 $(BUILD_DIR)/4_cts.odb
 
 eco: $(BUILD_DIR)/5_3_eco.odb
 $(BUILD_DIR)/5_3_eco.odb: $(STAMPS)/eco.sha1 $(BUILD_DIR)/5_route.odb
+	$(RUN_OR) flow/extract.tcl > $(LOGS)/5_2_extract.log 2>&1 || (tail -20 $(LOGS)/5_2_extract.log; exit 1)
 	$(RUN_OR) flow/eco.tcl > $(LOGS)/5_3_eco.log 2>&1 || (tail -20 $(LOGS)/5_3_eco.log; exit 1)
 
 final: $(BUILD_DIR)/6_final.gds

@@ -5,17 +5,14 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/report.tcl
 
+# The extraction comes from a session of its own (extract.tcl), because
+# extract_parasitics drops the router's patches from the database it runs
+# on, and this one is saved. Used in a session directly, the extraction also
+# gave clock arrivals about 100 ps below the SPEF's.
 read_db $build/5_route.odb
 set_parasitics
 read_constraints 1
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-
-# Timing reads the extraction back from SPEF. Used in the session directly,
-# it gave clock arrivals about 100 ps below the SPEF's on the same design.
-write_spef $build/5_3_eco.spef
-read_spef $build/5_3_eco.spef
+read_spef $build/5_2_route.spef
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
