@@ -39,6 +39,10 @@ stubs = []
 
 
 def drop_stub(match):
+    # A stub right after a path's first point is the whole path, so it stays
+    before = match.string[max(0, match.start() - 16):match.start()].split()
+    if before and re.fullmatch(r"M\d+", before[-1]):
+        return match.group(0)
     if match.group(1) is not None:
         short = abs(int(match.group(1)) - int(match.group(4))) <= 9
     else:
