@@ -221,4 +221,8 @@ typical only, is an estimate.
 
 The block is not signed off yet. The figures in these notes are budgets and
 estimates. Measured figures come from the runs recorded in runs/, and the
-README's table of targets is updated from them.
+README's table of targets is updated from them. The lane clock report of the
+routed block (``make lane-report``) is kept in runs/reports/lane_report.txt.
+On the build of the frozen RTL every lane meets its three limits at SS and
+FF, with at most 81.0 ps of insertion, 15.8 ps of capture skew and 58.9 ps of
+data offset.

@@ -7,11 +7,13 @@ Toadfish-GEMV runs
 ====================
 
 Each run of the flow that decided something is listed below. Setup slack is
-at SS (0.63 V, 100 C) with 5% OCV, the specification's uncertainty, scan
-flops and clock gates in, and ideal clocks before the clock tree. Slack is
-in ps as WNS / TNS for clk_core, WNS for mclk and the worst rck. Area is
-standard-cell area without taps and macros, and utilization counts cells,
-taps and macros over the core. Hold was not reported by these runs.
+the flow's own figure at SS (0.63 V, 100 C) with 5% OCV, the specification's
+uncertainty, scan flops and clock gates in, and ideal clocks before the
+clock tree. After routing it is taken with the extraction read from SPEF.
+Slack is in ps as WNS / TNS for clk_core, WNS for mclk and the worst rck.
+Area is standard-cell area without taps and macros, and utilization counts
+cells, taps and macros over the core. Sign-off runs (signoff-N) are listed
+in the second table with their verdict.
 
 ======= ======= ================ =============== ==== ==== ======== === ====== ====== =====
 Run     Commit  Stage            clk_core        mclk rck  Overflow DRC Cells  Area   Util
@@ -23,7 +25,33 @@ route-1 5831f2c global route     -321 / -5,377   0    +245 0        0   82,830 1
 place-3 9981779 detail placement -4 / -16        +105 +174              69,127 10,571 52.2%
 cts-3   9981779 clock tree       -17 / -65       +75  +246              84,567 11,838 55.4%
 place-4 3d85572 detail placement -12 / -68       +133 +174              69,261 10,633 52.2%
+route-2 3b7fe15 clock tree       -24 / -195      +82  +245              83,318 11,802 55.1%
+route-2 3b7fe15 global route     0 / 0           +51  +245 0            85,640 11,918 55.6%
+route-2 3b7fe15 detailed route                             0        0   85,640 11,918 55.6%
+place-5 1f0b14e detail placement -2 / -5         +57  +149              70,559 10,669 52.3%
+cts-4   1f0b14e clock tree       0 / 0           +33  +222              76,498 11,339 54.0%
+route-3 1f0b14e global route     0 / 0           +9   +214 0            77,563 11,456 54.3%
+route-3 1f0b14e detailed route                             0        0   77,563 11,456 54.3%
+eco-1   18214a1 routed ECO       +1 / 0          +43  +212 0        0   77,563 11,456 54.3%
 ======= ======= ================ =============== ==== ==== ======== === ====== ====== =====
+
+route-2 is the flow of commit 3b7fe15 on the placed database of place-4
+(RTL 3d85572). place-5 to eco-1 are one build of RTL 1f0b14e with the flow
+of commits 62a6451 (placement to routing) and 18214a1 (ECO and final
+stage); the RTL is the frozen RTL. The commit column names the commit whose
+files the run used.
+
+The sign-off runs are listed below.
+
+========= ========= ============================================================= =========================================
+Run       Database  Failed checks                                                 Record
+========= ========= ============================================================= =========================================
+signoff-1 route-2   crossings, ir, slack, clocks, electrical, constrained,         first_full_pass.rst
+                    exceptions, record
+signoff-2 eco-1     routing, ir, drc, lvs, slack, clocks, electrical              first_full_pass.rst
+signoff-3 eco-1     (--only drc, lvs, routing, slack, electrical) slack,          first_full_pass.rst
+          rebuilt   electrical; drc, lvs and routing passed
+========= ========= ============================================================= =========================================
 
 The records are:
 
@@ -32,3 +60,7 @@ The records are:
 * placed_timing.rst: the long paths at placement and the RTL changes that
   removed them (place-1 to place-3). place-4 is the CI build of 3d85572, after
   the five band copies of the lane pointers were kept apart in synthesis.
+* first_full_pass.rst: the first routed builds and full sign-off runs, the
+  clock-tree, scan-order, port-buffer and grid changes they called for, and
+  the routed ECO (route-2 to eco-1, signoff-1 and later).
+* rtl_freeze.rst: the RTL freeze.

@@ -1,5 +1,5 @@
 // ==============================================================================
-// scan_cells.v                   Delayed scan flops and the clock gate
+// scan_cells.v                   Delayed scan flops and the clock gates
 // ==============================================================================
 
 `timescale 1ps / 1ps
@@ -35,7 +35,7 @@ module SDFHx4_delayed (output QN, input D, SE, SI, CLK);
     assign #20 QN = captured;
 endmodule
 
-// The kit's clock gate is described by a state table, which read_liberty
+// The kit's clock gates are described by a state table, which read_liberty
 // leaves out. Its latch is open while CLK is low.
 module ICGx1_ASAP7_75t_R (output GCLK, input ENA, SE, CLK);
     reg enabled;
@@ -43,4 +43,9 @@ module ICGx1_ASAP7_75t_R (output GCLK, input ENA, SE, CLK);
         if (!CLK)
             enabled <= ENA | SE;
     assign GCLK = CLK & enabled;
+endmodule
+
+// The clock tree stage swaps every gate to the x2 drive, whose function is the same
+module ICGx2_ASAP7_75t_R (output GCLK, input ENA, SE, CLK);
+    ICGx1_ASAP7_75t_R gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
 endmodule
