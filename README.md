@@ -84,8 +84,9 @@ not measure:
 Each own check was seen to fail on a bad input (`tests/cases/check_final`,
 `tests/cases/latency`, `tests/cases/scan_shift`, `tests/cases/floorplan_check`, and
 the databases before the tree for the clock report). `make signoff` prints one line
-for each part and fails if any part failed. It was run on the eco-1 build; the run
-and its figures are recorded in `runs/first_full_pass.rst`.
+for each part and fails if any part failed. It was run on the eco-1 build, whose
+stages were already built, and not yet from a clean checkout; the run and its
+figures are recorded in `runs/first_full_pass.rst`.
 
 ## Tools
 
@@ -117,6 +118,10 @@ The sign-off misses stand in `signoff/pending` with their figures, and
   earliest leaves) narrowed it from 178 ps. The same spread makes the host port
   registers miss the port-skew limit by 4 to 9 ps, and one gated leaf in rsp_pack
   has a clock slew of 90 ps at TT against 60 ps.
+- The clk_core tree is the tree builder's: it runs from the east pin to a root
+  near the centre and branches as an H-tree, not as the plan's trunk with one
+  branch per band. The rck trees are the plan's (two levels, local to each band),
+  and mclk is the tree builder's over the request logic.
 - IR drop is 3.96% at the west lane-buffer macros against 3%.
 - Hold at FF misses by up to 5 ps on the lane-buffer write data and a few rsp_pack
   and SI paths, and the scan reordering left two scan inputs without a port buffer
