@@ -214,9 +214,9 @@ clock-report  clk_core 328.4 ps and 86.8 ps at SS, 233.7 ps and        missed
               80.0 ps at FF; mclk 148.8 ps and 27.1 ps
 final-check   utilization 54.3%, SLVT 1.8%, nothing above M7, no       met
               clock-path slew limit in the SDC
-four-state    no control output unknown after reset                   met
+four-state    no control output unknown after reset                    met
 latency       worst 13 in the assertion's count (E12), 5 runs measure  met
-scan-shift    10 chains traced and shifted, 13,069 flops (run3 netlist)  met
+scan-shift    10 chains traced and shifted, 13,069 flops (run3)        met
 ============= ======================================================== =========
 
 In ``make signoff`` the scan shift check failed to compile the netlist,
