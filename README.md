@@ -59,8 +59,8 @@ reset simulation in Icarus, synthesis through global placement,
 `flow/check_placed.tcl` (SDC names that match nothing, unconstrained endpoints,
 macro legality, supply connections), `flow/check_floorplan.tcl` (outline,
 utilization, keep-outs, pin sides, macro orientation, routing layers, scan chains,
-scan enable) and `signoff run --early` on the placed database. It took 15.6 minutes
-on a clean checkout of commit c762151.
+scan enable) and `signoff run --early` on the placed database. It took 13.6 minutes
+on a clean checkout of commit 50a1eba.
 
 ## Sign-off
 
