@@ -80,3 +80,9 @@ macro_mw.fakeregfile_64x64 = 2.5
 [[goal]]
 figure = "bench_cycles_per_beat"
 max = 1.41
+
+# Outline at RTL freeze: 52% utilization, 1.5 times as tall as wide
+# (die 166.320 x 248.400 um)
+[[goal]]
+figure = "die_area_um2"
+max = 41314
