@@ -45,10 +45,12 @@ all: final
 
 # A stamp holds the hash of its inputs and settings and is rewritten only
 # when that hash changes, so a stage reruns on content and not on dates.
+# Only the contents are hashed, not the paths, so that a build folder can be
+# copied or renamed without starting the flow again.
 define stamp
 $(STAMPS)/$(1).sha1: FORCE $(filter $(STAMPS)/%,$(2))
 	@mkdir -p $(STAMPS)
-	@{ sha1sum $(2); echo '$(3)'; } | sha1sum > $$@.new
+	@sums=$$$$(sha1sum $(2)) && { echo "$$$$sums" | cut -d' ' -f1; echo '$(3)'; } | sha1sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
