@@ -109,7 +109,10 @@ restrict_cells {*}$slvt_cells
 # Two levels from the lane's pin: one root buffer at the middle of the
 # capture flops and leaf buffers over groups of about 19 flops, each group a
 # tile of the flops' area, so that every leaf has the same load and a short
-# wire. Each lane-buffer write clock gets a leaf of its own.
+# wire. Each lane-buffer write clock gets a leaf of its own, fed from the
+# lane's pin beside the root buffer. Fed from the root, these leaves arrived
+# 5 to 15 ps after the capture flops at FF, which broke hold at the macros'
+# write data; fed from the pin they arrive about 6 ps before them.
 set leaf_rows    4
 set leaf_columns 2
 foreach lane {0 1 2 3} {
@@ -160,7 +163,7 @@ foreach lane {0 1 2 3} {
         lassign [pin_location $iterm] x y
         set leaf_net [odb::dbNet_create $block rck${lane}_leaf$leaf]
         $leaf_net setSigType CLOCK
-        new_buffer BUFx8_ASAP7_75t_SL rck${lane}_leaf${leaf}_buffer $root_net $leaf_net [expr {$x - 2 * $dbu}] $y
+        new_buffer BUFx8_ASAP7_75t_SL rck${lane}_leaf${leaf}_buffer [$block findNet rck$lane] $leaf_net [expr {$x - 2 * $dbu}] $y
         $iterm connect $leaf_net
         incr leaf
     }
@@ -286,7 +289,15 @@ for {set chain 0} {$chain < 10} {incr chain} {
     foreach iterm [[[$block findBTerm "scan_out\[$chain\]"] getNet] getITerms] {
         if {[$iterm isOutputSignal]} { set output_buffer [$iterm getInst] }
     }
+    # The chain starts behind the port buffer, which stays
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set port_loads [lmap iterm [$net getITerms] {$iterm getInst}]
+    if {[llength $port_loads] == 1 && [string match BUF* [[[lindex $port_loads 0] getMaster] getName]]} {
+        set net [[[lindex $port_loads 0] findITerm Y] getNet]
+    } else {
+        error "cts: scan_in\[$chain\] has no port buffer"
+    }
+    set chain_start $net
     set flops {}
     while {1} {
         lassign [next_in_chain $net $output_buffer] kind next
@@ -320,7 +331,7 @@ for {set chain 0} {$chain < 10} {incr chain} {
     set last [lindex $order $index]
     set order [concat [lreplace $order $index $index] [list $last]]
 
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set previous $chain_start
     foreach inst $order {
         set si [$inst findITerm SI]
         $si disconnect
@@ -350,6 +361,10 @@ while {$removed} {
         }
     }
 }
+
+# Links between leaf groups can be long, and an SDFHx1 QN drives them
+estimate_parasitics -placement
+repair_design -slew_margin 20
 
 # ==============================================================================
 # Timing repair with the built trees

@@ -24,16 +24,18 @@ global_route -congestion_iterations 50 -verbose \
 
 estimate_parasitics -global_routing
 
-# Slew is repaired again on the routed wire lengths, with some margin under
-# the 320 ps limit for the extracted wires
-repair_design -slew_margin 10
+# Slew is repaired again on the routed wire lengths, with margin under the
+# 320 ps limit for the extracted wires. At a margin of 10%, 21 pins in the
+# crowded rsp_pack region still read up to 345 ps after extraction.
+repair_design -slew_margin 20
 
 # SLVT is offered to setup repair only
 restrict_cells
 repair_timing -setup -skip_pin_swap -repair_tns 100
 restrict_cells {*}$slvt_cells
 unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L}]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 8
+repair_design -slew_margin 20
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
