@@ -20,18 +20,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ==============================================================================
 
 # Rails on M1 and M2, a fine mesh on M5 and M6 that reaches the rails and the
-# macros, and a coarse M8 and M9 mesh for the feed, whose M9 straps are the
-# supply pins. M7 carries only short straps where M6 meets M8, so it stays
-# free for signals.
+# macros, and an M7 to M9 mesh for the feed, whose M9 straps are the supply
+# pins. With M7 21.6 um apart most of the drop was in the M6 runs between
+# M7 straps, so M7 is narrower and twice as dense. Its wide spacing puts
+# each M7 strap under the M9 strap of the same net, so the feed drops
+# straight through M8.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 0.8   -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 0.8   -pitch 21.6 -offset 6.0
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 2.112 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 0.8   -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 0.8   -pitch 10.8 -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
