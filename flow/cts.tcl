@@ -94,12 +94,7 @@ foreach lane {0 1 2 3} {
 
 restrict_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
-clock_tree_synthesis \
-    -root_buf BUFx16f_ASAP7_75t_SL \
-    -buf_list $tree_buffers \
-    -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
-    -balance_levels \
-    -repair_clock_nets -apply_ndr none
+source $flow_dir/cts_core.tcl
 restrict_cells {*}$slvt_cells
 
 # ==============================================================================
