@@ -586,9 +586,24 @@ every crossing pointer at its cleared value, so the order does not matter.
 --------
 
 Supplies are VDD and VSS. The grid has M1 and M2 rails along the cell rows,
-M5 (vertical) and M6 (horizontal) straps over the whole core, and M8
-(horizontal) and M9 (vertical) straps that feed it. M7 is kept mostly for
-signals. The macros' M4 supply pins connect to the M5 straps that cross
+M5 (vertical) and M6 (horizontal) straps over the whole core, and M7
+(vertical), M8 (horizontal) and M9 (vertical) straps that feed it. The
+straps are listed below.
+
+===== =========== ========= ===========================================
+Layer Width (µm)  Pitch     Note
+===== =========== ========= ===========================================
+M1    0.018       0.54 µm   rails
+M2    0.018       0.54 µm   rails
+M5    0.12        5.4 µm    and every 1.08 µm over each macro
+M6    0.288       5.4 µm
+M7    0.288       10.8 µm   each under the M9 strap of its net
+M8    1.6         10.8 µm
+M9    1.6         10.8 µm   block supply pins
+===== =========== ========= ===========================================
+
+The M7 straps take about 8% of the M7 tracks, and the rest of M7 is kept
+for signals. The macros' M4 supply pins connect to the M5 straps that cross
 them. The block's supply pins are the M9 straps, and the chip's grid lands
 on them along their length.
 
@@ -608,6 +623,12 @@ logic, at the workload's activity (estimate)    about 25 mW
 total                                           about 80 mW
 current at 0.63 V                               about 130 mA
 =============================================== ==========
+
+The sign-off analysis adds each macro's listed power to the macro model's
+own Liberty power at the workload's activity (about 3.2 mW for a
+single-port macro and 5.3 to 6.2 mW for a two-clock macro), so it works
+with about 142 mW of macro power and about 175 mW in all. The grid of
+section 7.1 is sized for that figure.
 
 The eight activation macros draw 24 mW in two columns of four, so the
 straps over them carry the largest current. The analysed drop is to be
