@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco.tcl                       Core clock skew trim on the routed design
+# eco.tcl                       Routed ECO: clock skew, setup and hold
 # ==============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -12,10 +12,33 @@ source $flow_dir/report.tcl
 read_db $build/5_route.odb
 set_parasitics
 read_constraints 1
-read_spef $build/5_2_route.spef
+
+# Every corner reads the SPEF on its own. One read for all corners left the
+# fast corner's hold about 6 ps away from sign-off's.
+foreach corner $corners {
+    read_spef -corner $corner $build/5_2_route.spef
+}
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
+
+proc corner_slack_report {label} {
+    foreach corner $::corners {
+        set worst [dict create min none max none]
+        foreach min_max {min max} {
+            foreach path [find_timing_paths -corner $corner -path_delay $min_max -group_path_count 1] {
+                set slack [get_property $path slack]
+                if {[dict get $worst $min_max] eq "none" || $slack < [dict get $worst $min_max]} {
+                    dict set worst $min_max $slack
+                }
+            }
+        }
+        puts [format "%-7s %-5s hold %7.1f ps  setup %7.1f ps" $label $corner \
+            [dict get $worst min] [dict get $worst max]]
+    }
+}
+
+corner_slack_report before
 
 # ==============================================================================
 # clk_core sinks and their leaf cells
@@ -136,32 +159,234 @@ proc faster_master {inst} {
     expr {$master eq "NULL" ? "" : $master}
 }
 
+# A cell is left alone while any of its pins has less hold slack than the
+# floor, because SLVT speeds up its short paths too. After each pass, the
+# swaps on the path of an endpoint whose hold slack fell below the margin,
+# or further below it, are undone.
+set hold_margin     6.0
+set swap_hold_floor 14.0
+
+proc hold_misses {} {
+    set misses [dict create]
+    foreach path [find_timing_paths -path_delay min -slack_max $::hold_margin \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+        set cells {}
+        foreach point [get_property $path points] {
+            set cell [get_cells -quiet -of_objects [get_property $point pin]]
+            if {$cell ne ""} { lappend cells $cell }
+        }
+        dict set misses [get_property $path endpoint] [list [get_property $path slack] $cells]
+    }
+    return $misses
+}
+
+proc hold_floor {cell} {
+    set worst 1e9
+    foreach pin [get_pins -of_objects $cell] {
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
 set setup_swaps 0
+set hold_skips  0
+set hold_undos  0
+set misses [hold_misses]
 for {set pass 0} {$pass < 6} {incr pass} {
     set paths [find_timing_paths -path_delay max -slack_max 0 -group_path_count 400 -endpoint_path_count 1]
     if {![llength $paths]} break
-    set changed 0
+
+    # Path ends go stale once hold is timed, so the cells are listed first
+    set cells {}
     foreach path $paths {
         foreach point [get_property $path points] {
             set cell [get_cells -quiet -of_objects [get_property $point pin]]
-            if {$cell eq ""} continue
-            set inst [sta::sta_to_db_inst $cell]
-            set master [faster_master $inst]
-            if {$master eq ""} continue
-            $inst swapMaster $master
-            incr changed
+            if {$cell ne ""} { lappend cells $cell }
         }
     }
+    set endpoints [llength $paths]
+
+    set swapped [dict create]
+    foreach cell [lsort -unique $cells] {
+        set inst [sta::sta_to_db_inst $cell]
+        set master [faster_master $inst]
+        if {$master eq ""} continue
+        if {[hold_floor $cell] < $swap_hold_floor} {
+            incr hold_skips
+            continue
+        }
+        dict set swapped $cell [$inst getMaster]
+        $inst swapMaster $master
+    }
+
+    set undone 0
+    dict for {endpoint miss} [hold_misses] {
+        lassign $miss slack path_cells
+        if {[dict exists $misses $endpoint] && $slack >= [lindex [dict get $misses $endpoint] 0] - 0.1} continue
+        foreach cell $path_cells {
+            if {![dict exists $swapped $cell]} continue
+            [sta::sta_to_db_inst $cell] swapMaster [dict get $swapped $cell]
+            dict unset swapped $cell
+            incr undone
+        }
+    }
+    set misses [hold_misses]
+
+    set changed [dict size $swapped]
     incr setup_swaps $changed
-    puts "setup pass [expr {$pass + 1}]: [llength $paths] failing endpoints, $changed cells to SLVT"
+    incr hold_undos  $undone
+    puts "setup pass [expr {$pass + 1}]: $endpoints failing endpoints, $changed cells to SLVT, $undone undone for hold"
     if {!$changed} break
 }
+puts "setup swaps: $setup_swaps kept, $hold_skips skipped and $hold_undos undone for hold"
+
+# ==============================================================================
+# Hold buffers
+# ==============================================================================
+
+# Endpoints below the hold margin at any corner get a delay cell in front of
+# the endpoint pin. The cell is sized to the shortfall at FF, and is left
+# out where the endpoint's setup slack would not cover about twice its FF
+# delay, which is what it costs at SS.
+set hold_cells {
+    HB1xp67_ASAP7_75t_L 12.0
+    HB2xp67_ASAP7_75t_L 18.0
+    HB3xp67_ASAP7_75t_L 25.0
+    HB4xp67_ASAP7_75t_L 32.0
+}
+unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
+
+set_routing_layers -signal M2-M7
+set_routing_layers -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -start_incremental
+
+set new_insts  [dict create]
+set eco_nets   [dict create]
+set hold_count 0
+set hold_left  0
+for {set pass 0} {$pass < 4} {incr pass} {
+    set misses [hold_misses]
+    if {![dict size $misses]} break
+
+    set targets {}
+    dict for {pin miss} $misses {
+        if {[get_property $pin is_port]} continue
+        set setup [get_property $pin slack_max]
+        if {$setup eq ""} { set setup 1e9 }
+        lappend targets [list $pin [lindex $miss 0] $setup]
+    }
+
+    set inserted 0
+    set skipped  0
+    foreach target $targets {
+        lassign $target pin slack setup
+        set shortfall [expr {$hold_margin - $slack}]
+        set choice ""
+        foreach {cell delay} $hold_cells {
+            if {$setup < 2.0 * $delay + 4.0} break
+            set choice $cell
+            if {$delay >= $shortfall} break
+        }
+        if {$choice eq ""} {
+            incr skipped
+            continue
+        }
+
+        set sink   [sta::sta_to_db_pin $pin]
+        set source [$sink getNet]
+        set box    [$sink getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+        set name hold_eco_$hold_count
+        insert_buffer -buffer_cell $choice -load_pins $pin \
+            -buffer_name $name -net_name ${name}_net
+        set buffer [driver_inst $sink]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        dict set new_insts [$buffer getName] 1
+        dict set eco_nets [$source getName] 1
+        dict set eco_nets [[$sink getNet] getName] 1
+        incr hold_count
+        incr inserted
+    }
+    set hold_left $skipped
+    puts "hold pass [expr {$pass + 1}]: [llength $targets] endpoints below $hold_margin ps, $inserted buffers, $skipped without setup room"
+    if {!$inserted} break
+}
+puts "hold buffers: $hold_count, $hold_left endpoints left without setup room"
+
+# ==============================================================================
+# Placement and routing of the buffers
+# ==============================================================================
+
+# Only the new buffers may move, so every other placed cell is locked for
+# the legalizer and released after it.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $new_insts [$inst getName]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+dict for {name flag} $eco_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+
+# The router can stop with DRT-1231 on a pin of a net that was not touched.
+# That net's wire is then destroyed as well and the route run again. The
+# error carries only its code, so the pin is read from the route's log.
+file mkdir $build/reports
+set drc_report $build/reports/5_3_eco_drc.rpt
+set route_log  $build/reports/5_3_eco_route.log
+for {set attempt 0} {$attempt < 4} {incr attempt} {
+    set failed [catch {
+        tee -file $route_log [list detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1]
+    } message]
+    if {!$failed} break
+
+    set handle [open $route_log]
+    set found [regexp {DRT-1231\] Pin (\S+) does not have} [read $handle] -> pin_name]
+    close $handle
+    if {!$found || $attempt == 3} {
+        error $message
+    }
+    set split [string last / $pin_name]
+    set inst  [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+    set net   [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+    puts "DRT-1231 on [$net getName], rerouting it"
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+
+# The last count of the route's log is the one left in the design
+set handle [open $route_log]
+set counts [regexp -all -inline {Number of violations = (\d+)} [read $handle]]
+close $handle
+if {![llength $counts]} {
+    error "no violation count in $route_log"
+}
+set drc_count [lindex $counts end]
+puts "router violations: $drc_count"
 
 # ==============================================================================
 # Result
 # ==============================================================================
 
 stage_reports 5_3_eco
-report_worst_slack -min -digits 1
-report_worst_slack -max -digits 1
+corner_slack_report after
 save_stage 5_3_eco
+
+if {$drc_count} {
+    error "detailed_route left $drc_count violations, see $drc_report"
+}
