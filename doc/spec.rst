@@ -434,6 +434,43 @@ Clock gates (``clock_gate`` around ICGx1, test enable tied to ``scan_en``)
 gate the multiplier, adder-tree, accumulator and response registers. Lane
 capture flops are never gated.
 
+The clk_core tree is built by the flow's own script, level by level as
+listed below. Sinks are grouped by location. Every group starts either at a
+clock gate, moved to the centroid of its flops, or at a buffer over up to
+240 ungated flops within 80 µm. The host port registers have leaves of
+their own. Delay buffers (BUFx8, about 21.5 ps each at SS) are put ahead of
+the early groups and mids until their arrivals match at SS. Each of the 21
+SRAM clock pins has a BUFx12f of its own, fed one level above the leaf of
+the nearest ungated flop, and that flop gets a leaf of its own (an anchor
+leaf), so that the pin arrives with the flops. All tree cells are SLVT.
+
+===== ======================= ===== ==================================================
+Level Cell                    Count Place
+===== ======================= ===== ==================================================
+1     BUFx16f                 1     root, beside the east clk_core pin
+2     BUFx16f                 1     hub in the middle of the block, at the pin's height
+3     BUFx16f                 5     branch to each band from the hub, and to the east
+                                    strip from the root
+4     BUFx16f                 27    taps, one for up to four groups, at their centroid
+4, 5  BUFx8                    297   delay buffers ahead of early groups and mids
+5     ICGx2 or BUFx12f        63,   group heads: clock gates and buffers over ungated
+                              34    flops
+6     BUFx16f                 44    drive buffers beside a gate with more than one mid
+7     BUFx16f                 185   mids, up to eight leaves within 60 µm
+8     BUFx12f or BUFx8        922,  leaves, up to 20 flops within 24 µm, and anchor
+                              15    leaves
+8     BUFx12f                 21    SRAM clock buffers, fed from the net above an
+                                    anchor leaf
+===== ======================= ===== ==================================================
+
+The east branch takes the sinks east of x = 125 µm, and the band branches
+split the rest at y = 49.2, 107.5 and 174.8 µm. mclk is built by the tree
+builder over its 504 sinks. Each rck tree has one BUFx16f root at the
+middle of the lane's capture flops and eight BUFx8 leaves over tiles of
+those flops, and each lane-buffer write clock has a BUFx8 leaf of its own
+fed from the lane pin beside the root, so that it arrives a few
+picoseconds before the capture flops.
+
 5.2 Crossings
 -------------
 

@@ -1,0 +1,228 @@
+.. ===========================================================================
+.. closure.rst : sign-off misses of the first full pass, class by class
+.. ===========================================================================
+
+==========================
+Run record: closure pass
+==========================
+
+The first full pass (first_full_pass.rst) ended with misses in five
+classes: the clk_core tree, hold, scan links, IR drop and the layout
+picture's legend. Each class is recorded below with its cause, the fix and
+the figures before and after. The closure build (closure-1) carries all the
+fixes and is described in section 7.
+
+1. clk_core tree
+================
+
+1.1 Cause
+---------
+
+The tree builder's H-tree was rooted near the centre of the block. The host
+flops beside the east clk_core pin were reached last (ungated host_rx
+request flops at about 304 ps at SS) and the gated flops eight levels deep
+first (242 ps). The Vt trim of early leaves in the routed ECO moved them
+differently at SS and FF. Three attempts on that tree (178, 93.3 and
+86.8 ps of skew at SS) are in first_full_pass.rst.
+
+1.2 Fix
+-------
+
+The clk_core tree is now built by script (flow/cts_core.tcl), with the
+topology of the specification's clocking section. A trunk runs from a root
+buffer at the east pin to a hub in the middle of the block. One branch
+leaves the hub for each band and one leaves the root for the east strip.
+Sinks are grouped by location under taps. Each clock gate is moved to the
+centroid of its flops and heads a group, as does a buffer over each set of
+ungated flops. The host port registers sit on leaves of their own. Arrivals
+are measured at SS inside the script, and BUFx8 delay buffers are put ahead
+of early mids and groups. mclk stays on the tree builder. Each SRAM clock
+pin still gets its own buffer one level above the leaf of its nearest
+ungated flop, and that flop gets a leaf of its own (an anchor leaf).
+
+1.3 Figures
+-----------
+
+The figures below were taken on the clock-tree database of the same placed
+database (place-5), with wires estimated from placement, by the project's
+clock report at SS. Host spread is the spread of arrivals over the host
+port registers; clock slew is at TT.
+
+============================== ============= =============== ===========
+Figure                         Tool's tree   Scripted tree   Aim
+============================== ============= =============== ===========
+clk_core insertion             243.0 to      237.3 to        310 ps
+                               349.5 ps      292.9 ps
+clk_core skew, all sinks       106.5 ps      55.6 ps         60 ps
+host port register spread      106.5 ps      50.7 ps         40 ps
+worst clock pin slew at TT     103.0 ps      42.2 ps         60 ps
+hold buffers in the tree stage 4,816         2,788
+============================== ============= =============== ===========
+
+A first version with the SRAM clock pins on the mid nets left those pins
+20 to 45 ps after the flops (up to 313.7 ps). The anchor leaves fixed that,
+at the cost of the anchor flops arriving about 10 ps early, and those are
+the earliest host port registers. The tree uses 297 delay buffers, mostly
+to hold ungated groups back to the gated ones.
+
+2. Hold
+=======
+
+2.1 Lane-buffer write data
+--------------------------
+
+At FF the write clocks of the lane-buffer macros arrived 5 to 15 ps after
+the capture flops that drive their write data, because each sat on a leaf
+below the lane's root buffer like the flops' own leaves. signoff-3 read
+-5.2 ps there. Three ways of clocking the two macros of each lane were
+tried on the placed database, with the lane trees alone built and wires
+estimated from placement.
+
+============================ =============== =============== ===============
+Write-clock leaf             Macro wclk, FF  Flops, FF       Flop skew, SS
+============================ =============== =============== ===============
+below the root (eco-1)       51.6 to 55.3 ps 41.1 to 49.6 ps 6.6 to 9.7 ps
+on the root net, no leaf     44.1 to 53.2 ps 47.4 to 75.0 ps 17 to 30 ps
+fed from the lane pin        41.8 to 43.4 ps 47.1 to 54.8 ps 5.7 to 8.8 ps
+============================ =============== =============== ===============
+
+On the root net the macros' clock pins slowed the root and broke the
+capture skew limit. Fed from the lane's pin beside the root buffer, each
+write-clock leaf arrives about 6 ps before the capture flops, and that is
+the form kept in flow/cts.tcl.
+
+2.2 Routed ECO
+--------------
+
+SECTION_ECO
+
+2.3 Global-route repair
+-----------------------
+
+The hold margin of the repair after global routing is 8 ps (was 5 ps).
+
+3. Scan links
+=============
+
+The scan reordering of the clock-tree stage followed each chain from the
+scan_in port net. The port buffer was therefore taken for a repair buffer
+of the chain, and it was removed once the first flop was tied to the port
+net (scan_in[2] and scan_in[4] in signoff-3). The chain now starts behind
+the port buffer, and the stage stops if a scan_in port has none. In a run
+of the clock-tree stage on place-5 with this change, each of the ten
+scan_in ports drove a buffer (eight of them the port buffer itself, two a
+hold buffer ahead of it).
+
+The 21 slew misses of signoff-3 (up to 345 ps against 320 ps at SS) lie
+in the crowded rsp_pack region, on QN nets that also carry an SI link and
+on gate outputs next to them. Slew repair after global routing used a 10%
+margin, and the hold buffers that followed it changed those nets. Slew is
+now repaired after the scan reordering at a 20% margin (507 buffers in 255
+nets on place-5), again after global routing at 20%, and once more after
+the hold repair.
+
+4. IR drop and power
+====================
+
+4.1 Power by group
+------------------
+
+signoff-2 gave the power below at SS on the workload. The figures are the
+sign-off command's own group figures.
+
+====================== ========
+Group                  Power
+====================== ========
+macros                 141.6 mW
+combinational logic    12.4 mW
+registers              11.7 mW
+clock network          8.9 mW
+total                  174.6 mW
+====================== ========
+
+The logic draws 33 mW, close to the specification's estimate of about
+25 mW, and the clock network and registers together draw 20.6 mW. The
+difference from the estimate of about 80 mW lies in the macros. The
+sign-off analysis adds the limits' power for each macro (2.5 or 3 mW) to
+the macro model's own Liberty power at the workload's activity, which is
+3.2 mW for a single-port macro and 5.3 to 6.2 mW for a two-clock macro
+(power/instances.tsv of signoff-2), so a two-clock macro counts about
+8 mW. No register group stands out in clock or register power, so no RTL
+change for clock gating was made. The grid was sized for the analysed
+power.
+
+4.2 Cause
+---------
+
+The drop of 3.96% (VDD) and 3.95% (VSS) was at u_lane_buffer1.u_ram_low.
+The sign-off command's own VDD script was run again with one group of
+layers at almost no resistance each time, on the eco-1 database.
+
+================================ ===============
+Layers at almost no resistance   Worst VDD drop
+================================ ===============
+none                             24.9 mV
+M6 and V5                        13.3 mV
+M6                               13.5 mV
+M8, V7 and V8                    18.5 mV
+M7 and V6                        19.5 mV
+M5 and V4                        19.9 mV
+M1 to M3 and V1 to V3            23.9 mV
+================================ ===============
+
+Most of the drop lay in the M6 straps, which ran up to about 11 µm to the
+nearest M7 strap (21.6 µm apart) where the west lane-buffer macros draw
+their current. The M8 run from an M9 strap across to an M7 strap was the
+second part. The largest branch currents were 6.2 mA on M8 beside
+u_lane_buffer1 and 4.7 mA through one M6 to M7 via.
+
+4.3 Fix
+-------
+
+The grid of eco-1 was replaced on a copy of its routed database and the
+sign-off IR check (signoff run --only ir) was run on each version. New M7
+straps overlap signal wires in that copy, so the figures hold for the drop
+only.
+
+===== ======================== ============== ======== ======== ==============
+Try   M7                       M8 / M9 pitch  VDD      VSS      M7 tracks used
+===== ======================== ============== ======== ======== ==============
+eco-1 0.544 µm every 21.6 µm   21.6 / 21.6 µm 3.96%    3.95%    6.6%
+1     0.544 µm every 21.6 µm   10.8 / 21.6 µm 2.65%    2.54%    6.8%
+2     0.544 µm every 10.8 µm   10.8 / 10.8 µm 1.62%    1.78%    13.0%
+3     0.288 µm every 10.8 µm   10.8 / 10.8 µm 1.75%    2.04%    8.3%
+4     0.16 µm every 10.8 µm    10.8 / 10.8 µm 2.18%    2.60%    6.0%
+5     0.416 µm every 16.2 µm   10.8 / 16.2 µm 2.23%    2.40%    7.0%
+===== ======================== ============== ======== ======== ==============
+
+Try 3 was kept: it leaves 0.96 points of margin on VSS for 1.7 points more
+of M7. Its M9 straps lie over the M7 straps of the same net, so the feed
+drops straight through M8. The worst drop moved to the job-queue macros in
+the east strip. pdngen and check_power_grid pass on a fresh floorplan.
+
+5. Layout picture
+=================
+
+The picture coloured only the cells whose instance names carry a unit, and
+most of the multiplier region's logic, flattened and renamed by synthesis,
+was drawn grey as if it were repair logic. Every placed cell is now
+classified by a stated rule, drawn in the picture's legend. Flops, clock
+gates and macros carry their unit in their names. Logic takes the unit most
+common among the cells it drives, level by level back from those registers
+for at most 32 levels, or else that of the cells that feed it. Clock-tree,
+clock-gate, tie and tap cells are classes of their own. On eco-1 no cell
+was left unclassified: 13,085 flops by name, 61,422 logic cells by the
+cells they drive and 1,160 by the cells that feed them.
+
+6. Build stamps
+===============
+
+A stage's stamp hashed the names of its input files along with their
+contents, and the names of earlier stamps lie inside the build folder, so a
+copied folder rebuilt everything. The stamps now hash contents only, and a
+missing input stops the stamp.
+
+7. Closure build
+================
+
+SECTION_BUILD
