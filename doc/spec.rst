@@ -452,7 +452,7 @@ Level Cell                    Count Place
 3     BUFx16f                 5     branch to each band from the hub, and to the east
                                     strip from the root
 4     BUFx16f                 27    taps, one for up to four groups, at their centroid
-4, 5  BUFx8                    297   delay buffers ahead of early groups and mids
+4, 5  BUFx8                   297   delay buffers ahead of early groups and mids
 5     ICGx2 or BUFx12f        63,   group heads: clock gates and buffers over ungated
                               34    flops
 6     BUFx16f                 44    drive buffers beside a gate with more than one mid
