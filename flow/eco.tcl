@@ -166,16 +166,30 @@ proc faster_master {inst} {
 set hold_margin     6.0
 set swap_hold_floor 14.0
 
+# Paths from an input port count 9 ps short. Their input delay refers to a
+# clock pin near the mean arrival, which this session picks over both
+# corners and sign-off at each corner alone. On eco-1 that put host input
+# paths 8.7 ps lower at FF in a session of that corner alone.
+set port_hold_offset 9.0
+
 proc hold_misses {} {
     set misses [dict create]
-    foreach path [find_timing_paths -path_delay min -slack_max $::hold_margin \
-                      -group_path_count 100000 -endpoint_path_count 1] {
+    foreach path [find_timing_paths -path_delay min -slack_max [expr {$::hold_margin + $::port_hold_offset}] \
+                      -group_path_count 100000 -endpoint_path_count 3] {
+        set slack [get_property $path slack]
+        set start [get_full_name [get_property $path startpoint]]
+        if {[string first / $start] < 0} {
+            set slack [expr {$slack - $::port_hold_offset}]
+        }
+        if {$slack >= $::hold_margin} continue
+        set endpoint [get_property $path endpoint]
+        if {[dict exists $misses $endpoint] && [lindex [dict get $misses $endpoint] 0] <= $slack} continue
         set cells {}
         foreach point [get_property $path points] {
             set cell [get_cells -quiet -of_objects [get_property $point pin]]
             if {$cell ne ""} { lappend cells $cell }
         }
-        dict set misses [get_property $path endpoint] [list [get_property $path slack] $cells]
+        dict set misses $endpoint [list $slack $cells]
     }
     return $misses
 }
