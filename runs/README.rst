@@ -33,9 +33,15 @@ cts-4   1f0b14e clock tree       0 / 0           +33  +222              76,498 1
 route-3 1f0b14e global route     0 / 0           +9   +214 0            77,563 11,456 54.3%
 route-3 1f0b14e detailed route                             0        0   77,563 11,456 54.3%
 eco-1   18214a1 routed ECO       +1 / 0          +43  +212 0        0   77,563 11,456 54.3%
+cl1     70cf66d detail placement -2 / -5         +57  +149              70,559 10,669 52.3%
+cl1     70cf66d clock tree       -1 / -1         +33  +233              75,269 11,452 54.3%
+cl1     70cf66d global route     0 / 0           +11  +232 0            75,936 11,502 54.4%
+cl1     70cf66d detailed route                             0        0   75,936 11,502 54.4%
+cl1     2883539 routed ECO       +2 / 0          +45  +228 0        0   76,563 11,539 54.5%
 ======= ======= ================ =============== ==== ==== ======== === ====== ====== =====
 
-route-2 is the flow of commit 3b7fe15 on the placed database of place-4
+cl1 is the closure build, made by make from a clean checkout (closure.rst,
+section 7). route-2 is the flow of commit 3b7fe15 on the placed database of place-4
 (RTL 3d85572). place-5 to eco-1 are one build of RTL 1f0b14e with the flow
 of commits 62a6451 (placement to routing) and 18214a1 (ECO and final
 stage); the RTL is the frozen RTL. The commit column names the commit whose
@@ -64,3 +70,5 @@ The records are:
   clock-tree, scan-order, port-buffer and grid changes they called for, and
   the routed ECO (route-2 to eco-1, signoff-1 and later).
 * rtl_freeze.rst: the RTL freeze.
+* closure.rst: the misses of the first full pass, class by class, and the
+  closure build (cl1).

@@ -94,7 +94,43 @@ the form kept in flow/cts.tcl.
 2.2 Routed ECO
 --------------
 
-SECTION_ECO
+signoff-3 read -5.2 ps at FF, and the ECO of eco-1 had judged hold with
+the SPEF read once for both corners, which left its fast-corner figures
+about 6 ps away from sign-off's. The routed ECO (flow/eco.tcl) now reads
+the SPEF for each corner, and on eco-1 its fast-corner hold then read
+-5.2 ps, equal to sign-off's. Its setup swaps to SLVT leave alone any cell
+with a pin under 14 ps of hold slack, and undo a swap whose path then falls
+below the hold margin. Endpoints under 6 ps of hold slack at either corner
+get an HB1 to HB4 delay cell sized to the shortfall, in up to four passes,
+unless the endpoint's setup slack is too small for it. The new cells are
+legalized with all other cells locked, their nets' wires are removed, and
+global and detailed routing run incrementally. The stage fails if the
+router leaves a violation.
+
+A trial of this stage on eco-1 (484 delay cells, 0 router violations)
+showed one more gap. After the final extraction, read in a session of the
+fast corner alone, host input paths read -2.7 ps where the ECO had judged
+at least +6 ps. The input delay of a port refers to a clock pin near the
+mean arrival, and a session with both corners picks that pin over both of
+them, while sign-off picks it at each corner alone. For the first path
+(hreq_data[232]) the difference was 8.7 ps. The ECO therefore counts a
+hold path from an input port 9 ps short.
+
+On the closure build the stage read the figures below.
+
+=========================== ============= =============
+Figure                      Before        After
+=========================== ============= =============
+hold, SS                    20.5 ps       25.5 ps
+hold, FF                    -3.2 ps       5.6 ps
+setup, SS                   -37.3 ps      2.2 ps
+clk_core skew, SS           62.4 ps       62.4 ps
+=========================== ============= =============
+
+It swapped 61 cells to SLVT for setup (4 left alone for hold), made no
+clock-skew swap, and inserted 627 delay cells in four passes, leaving 5
+endpoints without setup room for one. The router then ended with 0
+violations.
 
 2.3 Global-route repair
 -----------------------

@@ -9,7 +9,7 @@ It is one flat block in the ASAP7 kit with 20 SRAM macros and five clocks
 (clk_core at 1.125 GHz, mclk and the four forwarded lane clocks rck0 to rck3 at
 800 MHz), in a functional and a scan-shift mode.
 
-![Final layout of run eco-1: macros dark grey, cells coloured by unit (multipliers red, adder tree orange, response path blue, host interface cyan, sequencer green, row accumulator yellow), repair and clock cells light grey](doc/images/layout.png)
+![Final layout of the closure build cl1, cells coloured by unit by the rule given in the legend: macros dark grey, multipliers red, adder tree orange, response path blue, host interface cyan, sequencer green, row accumulator yellow, clock tree black](doc/images/layout.png)
 
 **Status: not signed off.** The full-size design is routed to a GDS with 0 router
 violations, and a full `signoff run` (signoff-2) has been made on it. Its GDS
