@@ -219,10 +219,12 @@ typical only, is an estimate.
 8. Status
 =========
 
-The block is not signed off yet. The figures in these notes are budgets and
-estimates. Measured figures come from the runs recorded in runs/, and the
-README's table of targets is updated from them. The lane clock report of the
-routed block (``make lane-report``) is kept in runs/reports/lane_report.txt.
-On the build of the frozen RTL every lane meets its three limits at SS and
-FF, with at most 81.0 ps of insertion, 15.8 ps of capture skew and 58.9 ps of
-data offset.
+The block is not signed off yet. Its closure build (cl1), made by make
+from a clean checkout, passed every sign-off check except the slew limit at
+SS on 8 pins inside the block, and every project script. The figures in
+these notes are budgets and estimates. Measured figures come from the runs
+recorded in runs/, and the README's table of targets is updated from them.
+The lane clock report of the routed block (``make lane-report``) is kept in
+runs/reports/lane_report.txt. On cl1 every lane meets its three limits at SS
+and FF, with at most 100.9 ps of insertion, 12.3 ps of capture skew and
+78.7 ps of data offset.

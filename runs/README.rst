@@ -57,6 +57,8 @@ signoff-1 route-2   crossings, ir, slack, clocks, electrical, constrained,      
 signoff-2 eco-1     routing, ir, drc, lvs, slack, clocks, electrical              first_full_pass.rst
 signoff-3 eco-1     (--only drc, lvs, routing, slack, electrical) slack,          first_full_pass.rst
           rebuilt   electrical; drc, lvs and routing passed
+signoff-4 cl1       electrical (slew at SS, 8 pins); ir, slack and clocks failed    closure.rst
+                    only on pending rows with nothing left under them
 ========= ========= ============================================================= =========================================
 
 The records are:

@@ -261,4 +261,77 @@ missing input stops the stamp.
 7. Closure build
 ================
 
-SECTION_BUILD
+7.1 Build
+---------
+
+The closure build (cl1) was made by make in a clean clone of the
+repository. ``make route`` ran first on commit 70cf66d, from synthesis to
+detailed routing (synthesis at 16:50, detailed route ended at 18:10, about
+80 minutes on 8 threads). The clone was then brought to commit 2883539,
+whose files differ from 70cf66d only in the routed ECO script and in
+documents, and ``make signoff`` was run there. By the content stamps it
+kept the stages up to routing and ran the ECO, the final stage, the GDS,
+the views, ``signoff run`` in full (signoff-4) and the project's own
+checks. No stage was started by hand. Global routing ended with no
+overflow, detailed routing and the ECO's routing with 0 violations.
+
+7.2 Sign-off
+------------
+
+signoff-4 ended with this verdict::
+
+   SIGNOFF FAIL toadfish_gemv (not signed off): 23 passed; failed: ir,
+   slack, clocks, electrical
+
+ir, slack and clocks failed only on pending rows under which nothing
+failed any more, and those rows were removed. electrical failed on the
+slew limit at SS. The figures of the classes above, before and after, are
+listed below.
+
+=============================== ========================= ========================
+Check                           signoff-2 and signoff-3   signoff-4
+=============================== ========================= ========================
+clk_core port skew, SS          52.9 ps (at most 44.45)   27.9 ps
+clk_core port skew, TT, FF      48.9 ps, 48.3 ps          22.7 ps, 21.3 ps
+clock slew at TT                89.6 ps (at most 60)      30.6 ps
+hold, FF                        -5.2 ps, 17 endpoints     +3.1 ps
+hold, SS                        -0.24 ps, 1 endpoint      +25.5 ps
+setup, SS                       +0.9 ps                   +2.4 ps
+IR drop, VDD / VSS              3.96% / 3.95%             1.56% / 2.04%
+port buffers                    2 scan inputs without     met
+slew at SS                      21 pins over 320 ps,      8 pins over, worst
+                                worst 345 ps              344 ps
+drc, lvs, routing               passed (signoff-3)        passed
+power                           174.6 mW                  177.5 mW
+=============================== ========================= ========================
+
+The worst IR drop is now at the compute-half job-queue macro in the east
+strip (9.8 mV on VDD, 12.9 mV on VSS).
+
+7.3 Slew at SS
+--------------
+
+Eight pins in the rsp_pack region read up to 344 ps against 320 ps at SS
+(``_067348_/A``, ``u_rsp_pack.hrsp_data[183]`` SI and six more), and all
+are below 280 ps at TT and FF. Slew is repaired on global-route wires, and
+in the crowded rsp_pack region the detailed routes are longer than those
+estimates. A 10% margin left 21 pins over and a 20% margin left 8. The
+next fix is slew repair inside the routed ECO on the extracted wires, with
+the hold cells in the same incremental route. It stays in
+signoff/pending.
+
+
+7.4 Project scripts
+-------------------
+
+Every part of ``make signoff`` other than the sign-off run passed on cl1
+(runs/reports). The clock report gave clk_core 231.3 to 293.7 ps and 62.5 ps
+of skew at SS, and 157.6 to 202.4 ps and 44.8 ps at FF, on the extracted
+final database. That meets the limits of 350 ps and 80 ps, and misses the
+60 ps aimed for at SS by 2.5 ps. The earliest sinks are the anchor flops
+beside the SRAM clock pins and the latest are rsp_pack queue flops. The lane
+report met every limit (worst 100.9 ps insertion, 12.3 ps capture skew and
+78.7 ps offset at SS), and the final check read 54.5% utilization and 2.7%
+SLVT. The scan shift simulation passed on all 10 chains of the final
+netlist, the four-state simulation passed, and the worst last response was
+at E12 on every bench run.

@@ -11,42 +11,45 @@ It is one flat block in the ASAP7 kit with 20 SRAM macros and five clocks
 
 ![Final layout of the closure build cl1, cells coloured by unit by the rule given in the legend: macros dark grey, multipliers red, adder tree orange, response path blue, host interface cyan, sequencer green, row accumulator yellow, clock tree black](doc/images/layout.png)
 
-**Status: not signed off.** The full-size design is routed to a GDS with 0 router
-violations, and a full `signoff run` (signoff-2) has been made on it. Its GDS
-faults (lost router patches, joined wire ends) were mended in the flow, and
-drc, lvs and routing then passed on the rebuilt ECO (signoff-3). The misses that
-remain stand in `signoff/pending`, each with its figure and reason. The RTL is frozen at
-commit 1f0b14e (`runs/rtl_freeze.rst`).
+**Status: not signed off.** `make signoff` was run from a clean checkout (build
+cl1, commit 2883539, `runs/closure.rst`). Every project script passed, and the
+sign-off run (signoff-4) passed every check except the slew limit at SS, which
+8 pins in the rsp_pack region miss by up to 24 ps. That miss stands in
+`signoff/pending`. The RTL is frozen at commit 1f0b14e (`runs/rtl_freeze.rst`).
 
 ## Targets and results
 
 The table gives each target of the specification against the latest measured
 figure, with the run (see `runs/README.rst`) and the commit of the files that
-produced it. Run eco-1 is the routed and ECO'd build of the frozen RTL, and
-signoff-2 is the full sign-off run on it.
+produced it. Build cl1 is the closure build of the frozen RTL, made by `make
+signoff` from a clean checkout, and signoff-4 is its sign-off run.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sustained rate | at most 1.41 core cycles per beat | 1.4045 | bench `test=workload`, c93b133 |
-| Last beat to last response | at most 13 cycles (output register by E13) | worst E12 (figure 13 in the assertion's count) | bench, 12 runs, c93b133 |
-| clk_core setup at SS | 889 ps | met | signoff-2, 18214a1 |
-| mclk, rck0 to rck3 setup at SS | 1,250 ps | met | signoff-2, 18214a1 |
-| Hold at SS and FF | 8 ps uncertainty | FF: -5.2 ps, 17 endpoints (lane capture flops to lane-buffer write data); SS: -0.2 ps, 1 endpoint (missed) | signoff-3, 688474d |
-| clk_core insertion and skew at SS | 350 ps, 80 ps | 328.4 ps, 86.8 ps (missed) | eco-1, `make clock-report` |
-| clk_core insertion and skew at FF | 350 ps, 80 ps | 233.7 ps, 80.0 ps | eco-1, `make clock-report` |
-| mclk insertion and skew | 350 ps, 80 ps | 148.8 ps, 27.1 ps (SS) | eco-1, `make clock-report` |
-| rck insertion, capture skew, data offset at SS | 150 ps, 25 ps, 100 ps | 81.0 ps, 15.8 ps, 58.9 ps (worst lane) | eco-1, `make lane-report` |
-| rck insertion, capture skew, data offset at FF | 150 ps, 25 ps, 100 ps | 53.7 ps, 13.6 ps, 41.6 ps (worst lane) | eco-1, `make lane-report` |
-| Outline | 1.5 times as tall as wide | die 166.320 x 248.400 um (1.494) | eco-1 |
-| Utilization | 52% | 52.3% placed, 54.3% final | place-5, eco-1 |
-| Signal layers | M1 to M7 | no signal wire above M7 | eco-1, `make final-check` |
-| Routing | no overflow, no DRC | 0 overflow, 0 router violations; sign-off routing check passed | route-3; signoff-3, 688474d |
-| DRC and LVS | no class of error beyond a stock block's | drc passed (85 of 425 windows), lvs passed | signoff-3, 428ffd9 |
-| IR drop | 3% per rail | 3.96% VDD, 3.95% VSS (missed) | signoff-2, 18214a1 |
-| SLVT share | at most 25% of cells | 1.8% (1,372 of 77,563) | eco-1, `make final-check` |
-| Size | about 50,000 placed cells | 67,130 synthesized, 77,563 final | eco-1 |
-| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | signoff-2, CI |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | signoff-2 |
+| Sustained rate | at most 1.41 core cycles per beat | 1.4045 | signoff-4, 2883539 |
+| Last beat to last response | at most 13 cycles (output register by E13) | worst E12 (figure 13 in the assertion's count) | signoff-4, `make latency` |
+| clk_core setup at SS | 889 ps | met, +2.4 ps | signoff-4, 2883539 |
+| mclk, rck0 to rck3 setup at SS | 1,250 ps | met | signoff-4, 2883539 |
+| Hold at SS and FF | 8 ps uncertainty | met, +3.1 ps at FF, +25.5 ps at SS | signoff-4, 2883539 |
+| clk_core insertion and skew at SS | 350 ps, 80 ps | 293.7 ps, 62.5 ps | cl1, `make clock-report` |
+| clk_core insertion and skew at FF | 350 ps, 80 ps | 202.4 ps, 44.8 ps | cl1, `make clock-report` |
+| Host port skew (clk_core) | 44.45 ps | 27.9 ps at SS, 22.7 ps at TT, 21.3 ps at FF | signoff-4, 2883539 |
+| Clock slew at TT | 60 ps | 30.6 ps | signoff-4, 2883539 |
+| mclk insertion and skew | 350 ps, 80 ps | 140.2 ps, 21.7 ps (SS) | cl1, `make clock-report` |
+| rck insertion, capture skew, data offset at SS | 150 ps, 25 ps, 100 ps | 100.9 ps, 12.3 ps, 78.7 ps (worst lane) | cl1, `make lane-report` |
+| rck insertion, capture skew, data offset at FF | 150 ps, 25 ps, 100 ps | 60.0 ps, 10.4 ps, 48.0 ps (worst lane) | cl1, `make lane-report` |
+| Slew | 320 ps | 344 ps at SS on 8 pins (missed); 280 ps at TT and FF | signoff-4, 2883539 |
+| Outline | 1.5 times as tall as wide, at most 41,314 µm² | die 166.320 x 248.400 um (1.494), 41,314 µm² | signoff-4 |
+| Utilization | 52% | 52.3% placed, 54.5% final | cl1, `make final-check` |
+| Signal layers | M1 to M7 | no signal wire above M7 | cl1, `make final-check` |
+| Routing | no overflow, no DRC | 0 overflow, 0 router violations; sign-off routing check passed | cl1, signoff-4 |
+| DRC and LVS | no class of error beyond a stock block's | drc passed (85 of 425 windows), lvs passed | signoff-4, 2883539 |
+| IR drop | 3% per rail | 1.56% VDD, 2.04% VSS | signoff-4, 2883539 |
+| Power at SS, workload | none set | 177.5 mW, of which macros about 142 mW (`runs/closure.rst`) | signoff-4 |
+| SLVT share | at most 25% of cells | 2.7% (2,034 of 76,563) | cl1, `make final-check` |
+| Size | about 50,000 placed cells | 67,110 synthesized, 76,563 final | cl1 |
+| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | signoff-4, CI |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | signoff-4 |
 
 ## Test command
 
@@ -59,8 +62,8 @@ reset simulation in Icarus, synthesis through global placement,
 `flow/check_placed.tcl` (SDC names that match nothing, unconstrained endpoints,
 macro legality, supply connections), `flow/check_floorplan.tcl` (outline,
 utilization, keep-outs, pin sides, macro orientation, routing layers, scan chains,
-scan enable) and `signoff run --early` on the placed database. It took 13.6 minutes
-on a clean checkout of commit 50a1eba.
+scan enable) and `signoff run --early` on the placed database. It took about 18 minutes
+on a clean checkout of commit 2883539, beside a flow run on the same machine.
 
 ## Sign-off
 
@@ -84,9 +87,11 @@ not measure:
 Each own check was seen to fail on a bad input (`tests/cases/check_final`,
 `tests/cases/latency`, `tests/cases/scan_shift`, `tests/cases/floorplan_check`, and
 the databases before the tree for the clock report). `make signoff` prints one line
-for each part and fails if any part failed. It was run on the eco-1 build, whose
-stages were already built, and not yet from a clean checkout; the run and its
-figures are recorded in `runs/first_full_pass.rst`.
+for each part and fails if any part failed. It takes about four hours on 8
+threads: about 80 minutes to detailed routing, 50 minutes for the ECO, final
+stage, GDS and views, 50 minutes for `signoff run` and 15 minutes for the own
+checks (build cl1). The stamps hash file contents only, so a copied build
+folder is not rebuilt.
 
 ## Tools
 
@@ -111,21 +116,17 @@ numpy.
 ## Open items
 
 The sign-off misses stand in `signoff/pending` with their figures, and
-`runs/first_full_pass.rst` gives their causes. In short:
+`runs/closure.rst` gives their causes and the fixes made so far. In short:
 
-- clk_core skew is 86.8 ps at SS against 80 ps (insertion 328.4 ps is met). Three
-  attempts (stock tree, SLVT tree with SRAM clock buffers, Vt-swap trim of the
-  earliest leaves) narrowed it from 178 ps. The same spread makes the host port
-  registers miss the port-skew limit by 4 to 9 ps, and one gated leaf in rsp_pack
-  has a clock slew of 90 ps at TT against 60 ps.
-- The clk_core tree is the tree builder's: it runs from the east pin to a root
-  near the centre and branches as an H-tree, not as the plan's trunk with one
-  branch per band. The rck trees are the plan's (two levels, local to each band),
-  and mclk is the tree builder's over the request logic.
-- IR drop is 3.96% at the west lane-buffer macros against 3%.
-- Hold at FF misses by up to 5 ps on the lane-buffer write data and a few rsp_pack
-  and SI paths, and the scan reordering left two scan inputs without a port buffer
-  and 21 SI pins over the slew limit. These need a routed ECO with new cells.
+- Slew at SS: 8 pins in the crowded rsp_pack region read up to 344 ps against
+  320 ps after extraction. Slew is repaired on global-route wires with a 20%
+  margin (10% left 21 pins), and the detailed routes there are longer. The next
+  fix is slew repair in the routed ECO on the extracted wires.
+- The sign-off power analysis adds the limits' power of each macro to the macro
+  model's own Liberty power, so macros count about 142 mW of the 177.5 mW. The
+  grid meets the drop limit at that power.
+- clk_core skew is 62.5 ps at SS, within the 80 ps limit but above the 60 ps
+  aimed for. The earliest sinks are the anchor flops beside the SRAM clock pins.
 - The three surviving mutants cannot be seen at the ports within a run: bit 21 of
   the JOBS_DONE counter (about two million jobs), a lane-buffer read enable held
   high, and a register write held one cycle longer than needed (the specification
