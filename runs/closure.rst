@@ -320,6 +320,13 @@ next fix is slew repair inside the routed ECO on the extracted wires, with
 the hold cells in the same incremental route. It stays in
 signoff/pending.
 
+A first look at that fix was taken on a copy of cl1's ECO database with the
+final SPEF read for each corner. The flow's timing then showed the same 8
+pins as sign-off (344.13 ps at ``_067348_/A``), and ``repair_design`` at a
+10% margin found 10 slew violations, inserted 12 buffers in 10 nets and
+resized 2 cells. The cells were not routed or extracted in that look, so it
+is not counted as an attempt.
+
 
 7.4 Project scripts
 -------------------
