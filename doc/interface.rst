@@ -382,15 +382,20 @@ below, with the outcome.
        left on or before that edge, and every error event up to that edge.
    * - Register write after a register read
      - The write is held inside the block until every earlier read has
-       been sampled, so the read returns the old value, and ``hreq_ready``
-       stays low for the next request meanwhile.
+       been sampled, so the read returns the old value. It is released on
+       the later of two clk_core edges: its own acceptance, and the entry of
+       the last earlier answer into the response output register.
+       ``hreq_ready`` is low for the next request from the acceptance to the
+       release, and high in the cycle that follows the release edge. For a
+       held write, this is the first cycle in which that answer is presented
+       on ``hrsp``. The write takes effect on the next edge, which is also
+       the first edge on which the next request can be accepted.
    * - Register read after a register write
      - Returns the new value.
    * - CONTROL.PAUSE write against queued jobs
-     - The write takes effect when it is released, which is at once unless
-       it is held behind earlier register reads (see above). The port shows
-       the release as ``hreq_ready`` high again. Jobs keep starting while
-       the write is held. A job whose first read is issued within 8 mclk
+     - The write is released and takes effect as a register write after a
+       register read does (see above). Jobs keep starting while the write
+       is held. A job whose first read is issued within 8 mclk
        cycles of the release may start either way, and no job starts later.
 
 7.2 Resets

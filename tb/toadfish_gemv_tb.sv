@@ -74,6 +74,7 @@ module toadfish_gemv_tb;
         longint      jobs_at_seen;
         longint      jobs_at_seen_low;
         longint      finals_at_seen;
+        bit          holds_write;
     } answer_t;
 
     // ==========================================================================
@@ -522,6 +523,12 @@ module toadfish_gemv_tb;
     longint core_assert_cycle     = 0;
     bit     core_window           = 0;
 
+    // Register write release, from the write's acceptance edge
+    longint release_write_cycle = -1;
+    longint release_due         = -1;
+    longint releases_held       = 0;
+    longint releases_at_once    = 0;
+
     int     pause_state = PAUSE_OFF;
     longint pause_mclk  = 0;
     longint pause_limit = 0;
@@ -596,6 +603,7 @@ module toadfish_gemv_tb;
         entry.jobs_at_seen     = 0;
         entry.jobs_at_seen_low = 0;
         entry.finals_at_seen   = 0;
+        entry.holds_write      = 0;
         answers.push_back(entry);
     endtask
 
@@ -664,6 +672,8 @@ module toadfish_gemv_tb;
                 foreach (answers[i])
                     if (answers[i].write_cycle < 0)
                         answers[i].write_cycle = core_cycle;
+                if (rst_core_n && rst_mem_n)
+                    watch_release();
                 if (hreq_addr == REG_CONTROL) begin
                     if (hreq_data[0]) begin
                         if (pause_state == PAUSE_OFF) begin
@@ -823,6 +833,50 @@ module toadfish_gemv_tb;
     endtask
 
     // ==========================================================================
+    // Register write release
+    // ==========================================================================
+
+    // A write is released on the edge at which the last register answer
+    // accepted before it enters the output register, or on its own
+    // acceptance edge when that answer is already there. hreq_ready must be
+    // low before the release and high in the cycle after it, which the
+    // monitor sees on the edge that first shows the answer.
+    task automatic watch_release();
+        release_write_cycle = core_cycle;
+        foreach (answers[i])
+            answers[i].holds_write = 0;
+        if (answers.size() == 0 || answers[$].seen_cycle >= 0) begin
+            release_due = core_cycle + 1;
+        end else begin
+            release_due = -1;
+            answers[$].holds_write = 1;
+        end
+    endtask
+
+    task automatic release_check();
+        if (release_due < 0 || core_cycle < release_due) begin
+            if (hreq_ready) begin
+                fail($sformatf("hreq_ready high before edge %0d behind the register write of edge %0d, with an earlier answer not yet in the output register",
+                               core_cycle, release_write_cycle));
+                release_write_cycle = -1;
+            end
+        end else if (hreq_ready) begin
+            if (core_cycle != release_due)
+                fail($sformatf("hreq_ready first high on edge %0d behind the register write of edge %0d, expected on edge %0d, which first showed the last earlier answer",
+                               core_cycle, release_write_cycle, release_due));
+            else if (release_due > release_write_cycle + 1)
+                releases_held++;
+            else
+                releases_at_once++;
+            release_write_cycle = -1;
+        end else if (core_cycle > release_due + 64) begin
+            fail($sformatf("hreq_ready still low 64 cycles after the release of the register write of edge %0d",
+                           release_write_cycle));
+            release_write_cycle = -1;
+        end
+    endtask
+
+    // ==========================================================================
     // Core clock monitor
     // ==========================================================================
 
@@ -870,8 +924,13 @@ module toadfish_gemv_tb;
             if (answers[0].timed && answers[0].next_cycle >= 0 && core_cycle > answers[0].next_cycle + 1)
                 fail($sformatf("request accepted in cycle %0d behind the register write of cycle %0d, before an earlier read of %02h was sampled in cycle %0d",
                                answers[0].next_cycle, answers[0].write_cycle, answers[0].tag, core_cycle - 1));
+            if (answers[0].holds_write && release_write_cycle >= 0)
+                release_due = core_cycle;
         end
         response_shown = hrsp_valid && !hrsp_ready;
+
+        if (release_write_cycle >= 0 && core_cycle > release_write_cycle)
+            release_check();
 
         // A response that leaves while rst_core_n is asserted has been flagged
         if (hrsp_valid && hrsp_ready && !finished && rst_core_n) begin
@@ -950,7 +1009,8 @@ module toadfish_gemv_tb;
 
     // Bookkeeping in the time step of the assertion
     task automatic resets_asserted(input bit core, input bit mem);
-        act_hold_beats = -1;
+        act_hold_beats      = -1;
+        release_write_cycle = -1;
         if (mem) begin
             longint delivered = delivered_beats();
             foreach (job_records[i])
@@ -1558,6 +1618,41 @@ module toadfish_gemv_tb;
             bench_write(REG_SCRATCH, $urandom);
         end
         wait_idle("write then read");
+        registers_write_release();
+    endtask
+
+    // Back-to-back reads, a write and a read of the written value, for every
+    // depth of the read queue. The monitor times each release. The write is
+    // always presented before the last read's answer can reach the output
+    // register, so every one of them is held.
+    task automatic registers_write_release();
+        longint held_start = releases_held;
+        longint once_start = releases_at_once;
+        int     gap        = u_host.gap_percent;
+
+        u_host.gap_percent = 0;
+        for (int reads = 1; reads <= 6; reads++) begin
+            hold_responses(1);
+            for (int i = 0; i < reads; i++)
+                bench_read(REG_SCRATCH);
+            bench_write(REG_SCRATCH, $urandom);
+            bench_read(REG_SCRATCH);
+            wait_cycles(40);
+            hold_responses(0);
+            wait_idle("reads then a write");
+
+            for (int i = 0; i < reads; i++)
+                bench_read(i % 2 ? REG_ID : REG_SCRATCH);
+            bench_write(REG_SCRATCH, $urandom);
+            bench_read(REG_SCRATCH);
+            wait_idle("reads then a write, port open");
+        end
+        u_host.gap_percent = gap;
+
+        $display("toadfish_gemv_tb: 12 register writes after reads, %0d released behind an answer, %0d at once",
+                 releases_held - held_start, releases_at_once - once_start);
+        if (releases_held - held_start != 12)
+            fail($sformatf("%0d of 12 register writes after reads were held", releases_held - held_start));
     endtask
 
     task automatic registers_random(input int operations);
