@@ -172,6 +172,15 @@ set swap_hold_floor 14.0
 # paths 8.7 ps lower at FF in a session of that corner alone.
 set port_hold_offset 9.0
 
+proc path_cells {path} {
+    set cells {}
+    foreach point [get_property $path points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {$cell ne ""} { lappend cells $cell }
+    }
+    return $cells
+}
+
 proc hold_misses {} {
     set misses [dict create]
     foreach path [find_timing_paths -path_delay min -slack_max [expr {$::hold_margin + $::port_hold_offset}] \
@@ -184,12 +193,7 @@ proc hold_misses {} {
         if {$slack >= $::hold_margin} continue
         set endpoint [get_property $path endpoint]
         if {[dict exists $misses $endpoint] && [lindex [dict get $misses $endpoint] 0] <= $slack} continue
-        set cells {}
-        foreach point [get_property $path points] {
-            set cell [get_cells -quiet -of_objects [get_property $point pin]]
-            if {$cell ne ""} { lappend cells $cell }
-        }
-        dict set misses $endpoint [list $slack $cells]
+        dict set misses $endpoint [list $slack [path_cells $path]]
     }
     return $misses
 }
@@ -214,10 +218,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
     # Path ends go stale once hold is timed, so the cells are listed first
     set cells {}
     foreach path $paths {
-        foreach point [get_property $path points] {
-            set cell [get_cells -quiet -of_objects [get_property $point pin]]
-            if {$cell ne ""} { lappend cells $cell }
-        }
+        lappend cells {*}[path_cells $path]
     }
     set endpoints [llength $paths]
 
@@ -256,6 +257,42 @@ for {set pass 0} {$pass < 6} {incr pass} {
 puts "setup swaps: $setup_swaps kept, $hold_skips skipped and $hold_undos undone for hold"
 
 # ==============================================================================
+# Slew on the extracted wires
+# ==============================================================================
+
+# Detailed routes in the crowded rsp_pack region run longer than global
+# routing estimates, so slew is repaired again on the extracted wires. Every
+# cell and connection is recorded first, because repair_design resizes
+# cells and splits nets in place, and each changed net must be rerouted.
+proc connections {} {
+    set masters [dict create]
+    foreach inst [$::block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    set nets [dict create]
+    foreach net [$::block getNets] {
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        dict set nets [$net getName] [lsort $pins]
+    }
+    list $masters $nets
+}
+
+lassign [connections] routed_masters routed_nets
+
+set_routing_layers -signal M2-M7
+set_routing_layers -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -start_incremental
+
+report_check_types -max_slew -violators
+restrict_cells {*}$slvt_cells
+repair_design -slew_margin 10
+report_check_types -max_slew -violators
+
+# ==============================================================================
 # Hold buffers
 # ==============================================================================
 
@@ -271,13 +308,6 @@ set hold_cells {
 }
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 
-set_routing_layers -signal M2-M7
-set_routing_layers -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -start_incremental
-
-set new_insts  [dict create]
-set eco_nets   [dict create]
 set hold_count 0
 set hold_left  0
 for {set pass 0} {$pass < 4} {incr pass} {
@@ -285,8 +315,12 @@ for {set pass 0} {$pass < 4} {incr pass} {
     if {![dict size $misses]} break
 
     set targets {}
+    set ports   0
     dict for {pin miss} $misses {
-        if {[get_property $pin is_port]} continue
+        if {[get_property $pin is_port]} {
+            incr ports
+            continue
+        }
         set setup [get_property $pin slack_max]
         if {$setup eq ""} { set setup 1e9 }
         lappend targets [list $pin [lindex $miss 0] $setup]
@@ -309,7 +343,6 @@ for {set pass 0} {$pass < 4} {incr pass} {
         }
 
         set sink   [sta::sta_to_db_pin $pin]
-        set source [$sink getNet]
         set box    [$sink getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -320,27 +353,44 @@ for {set pass 0} {$pass < 4} {incr pass} {
         set buffer [driver_inst $sink]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
-        dict set new_insts [$buffer getName] 1
-        dict set eco_nets [$source getName] 1
-        dict set eco_nets [[$sink getNet] getName] 1
         incr hold_count
         incr inserted
     }
-    set hold_left $skipped
-    puts "hold pass [expr {$pass + 1}]: [llength $targets] endpoints below $hold_margin ps, $inserted buffers, $skipped without setup room"
+    set hold_left [expr {$skipped + $ports}]
+    puts "hold pass [expr {$pass + 1}]: [dict size $misses] endpoints below $hold_margin ps, $inserted buffers, $skipped without setup room, $ports at output ports"
     if {!$inserted} break
 }
-puts "hold buffers: $hold_count, $hold_left endpoints left without setup room"
+puts "hold buffers: $hold_count, $hold_left endpoints left without a buffer"
 
 # ==============================================================================
 # Placement and routing of the buffers
 # ==============================================================================
 
-# Only the new buffers may move, so every other placed cell is locked for
-# the legalizer and released after it.
+# New and resized cells are the only ones that may move, so every other
+# placed cell is locked for the legalizer and released after it. A net is
+# rerouted if its pins changed or if it reaches a moved cell.
+set moved    [dict create]
+set eco_nets [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $routed_masters $name] && [dict get $routed_masters $name] eq [[$inst getMaster] getName]} continue
+    dict set moved $name 1
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} { dict set eco_nets [$net getName] 1 }
+    }
+}
+lassign [connections] eco_masters eco_net_pins
+dict for {name pins} $eco_net_pins {
+    if {![dict exists $routed_nets $name] || [dict get $routed_nets $name] ne $pins} {
+        dict set eco_nets $name 1
+    }
+}
+puts "ECO cells placed: [dict size $moved], nets rerouted: [dict size $eco_nets]"
+
 set locked {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $new_insts [$inst getName]]} continue
+    if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $moved [$inst getName]]} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
