@@ -63,7 +63,7 @@ $(eval $(call stamp,cts,$(STAMPS)/detail_place.sha1 $(SETUP) flow/cts.tcl flow/c
 $(eval $(call stamp,route,$(STAMPS)/cts.sha1 $(SETUP) flow/route.tcl flow/report.tcl,))
 $(eval $(call stamp,eco,$(STAMPS)/route.sha1 $(SETUP) flow/extract.tcl flow/eco.tcl flow/report.tcl,))
 $(eval $(call stamp,final,$(STAMPS)/eco.sha1 $(SETUP) flow/final.tcl flow/gds.py,))
-$(eval $(call stamp,views,$(STAMPS)/final.sha1 $(SETUP) flow/views.tcl constraints/shift.sdc,))
+$(eval $(call stamp,views,$(STAMPS)/final.sha1 $(SETUP) constraints/shift.sdc flow/views.tcl flow/views_sdc.tcl flow/views_check.tcl flow/views_sta.tcl flow/lane_report.tcl,))
 
 # ==============================================================================
 # Stages
@@ -110,10 +110,35 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
 	$(KLAYOUT) -zz -rd design=$(DESIGN) -rd build=$(BUILD_DIR) -rd platform=$(FLOW_HOME)/platforms/asap7 \
 	    -r flow/gds.py > $(LOGS)/6_gds.log 2>&1 || (tail -20 $(LOGS)/6_gds.log; exit 1)
 
+# The SDC of each mode is written first, since the pin table takes its
+# clocks from there. Every view is then read back, and a failed check fails
+# the target. A lane that misses its limits is judged by lane-report.
 views: $(BUILD_DIR)/views/$(DESIGN).lef
 $(BUILD_DIR)/views/$(DESIGN).lef: $(STAMPS)/views.sha1 $(BUILD_DIR)/6_final.gds
+	rm -rf $(@D)
+	@mkdir -p $(LOGS)
+	for mode in func shift; do \
+	    MODE=$$mode $(RUN_OR) flow/views_sdc.tcl > $(LOGS)/7_views_$$mode.log 2>&1 || { tail -20 $(LOGS)/7_views_$$mode.log; exit 1; }; \
+	done
 	CORNERS=fast $(RUN_OR) flow/views.tcl > $(LOGS)/7_views_fast.log 2>&1 || (tail -20 $(LOGS)/7_views_fast.log; exit 1)
 	CORNERS=slow $(RUN_OR) flow/views.tcl > $(LOGS)/7_views_slow.log 2>&1 || (tail -20 $(LOGS)/7_views_slow.log; exit 1)
+	$(MAKE) -s --no-print-directory -o $(BUILD_DIR)/6_final.odb lane-report > $(@D)/$(DESIGN).lanes.txt; \
+	    test $$(grep -c '^lane_report:' $(@D)/$(DESIGN).lanes.txt) -eq 2 || { echo "FAIL lanes      lane report incomplete"; exit 1; }
+	$(RUN_OR) flow/views_check.tcl > $(LOGS)/7_views_check.log 2>&1; \
+	    status=$$?; grep -E '^(ok|FAIL|views_check|Error|\[ERROR)' $(LOGS)/7_views_check.log; test $$status -eq 0
+	for corner in slow fast; do \
+	    log=$(LOGS)/7_views_yosys_$$corner.log; \
+	    if $(YOSYS) -q -p "read_liberty -lib $(@D)/$(DESIGN)_$$corner.lib" > $$log 2>&1; then \
+	        echo "ok   liberty    $(DESIGN)_$$corner.lib reads in yosys"; \
+	    else \
+	        echo "FAIL liberty    $(DESIGN)_$$corner.lib in yosys: $$(grep -m1 ERROR $$log)"; exit 1; \
+	    fi; \
+	done
+	timer=$$(command -v sta || echo $(OPENROAD)); \
+	for mode in func shift; do \
+	    MODE=$$mode $$timer -no_init -no_splash -threads $(NUM_CORES) -exit flow/views_sta.tcl > $(LOGS)/7_views_sta_$$mode.log 2>&1; \
+	    status=$$?; grep -E '^(ok|FAIL|views_sta|Error)' $(LOGS)/7_views_sta_$$mode.log; test $$status -eq 0 || exit 1; \
+	done
 
 # ==============================================================================
 # Checks
