@@ -6,60 +6,25 @@
 Toadfish-GEMV integration notes
 ===============================
 
-Toadfish-GEMV (``toadfish_gemv``) is a flat hardened block in the ASAP7 kit
-that sits between the CXL controller on its east edge and the memory
+Toadfish-GEMV (``toadfish_gemv``) is a flat hardened block in the ASAP7
+kit that sits between the CXL controller on its east edge and the memory
 controller of one DDR5-6400 channel on its west edge. It contains 20 SRAM
-macros of the kit and, by estimate, 42,000 to 48,000 placed cells. The core
-is planned at about 143.2 µm wide and 214.65 µm tall, and the final outline
-is fixed at RTL freeze from the measured cell area. The LEF of the block
-gives the outline that is handed off.
+macros of the kit and 76,563 standard cells, not counting tap and fill
+cells (build cl1). The die is 166.320 µm wide and 248.400 µm tall, with a
+core of 162.000 x 244.080 µm inside a margin of 2.16 µm. The abstract LEF
+of the block gives the outline that is handed off.
 
 Ports, packets, registers, ordering and the visible effect of the resets are
 defined in the Toadfish-GEMV interface specification. The implementation is
-described in the Toadfish-GEMV design specification.
+described in the Toadfish-GEMV design specification. Every measured figure
+below names the build (cl1) or the sign-off run (signoff-4) it comes from,
+and is replaced when a later build is recorded.
 
-1. Physical
-===========
-
-1.1 Pins
---------
-
-The flow places the pins from the rules below, and the LEF and the pin
-order file record their positions. The pin sides are summarized below.
-
-============ =================================================================
-Edge         Pins, from south to north or from west to east
-============ =================================================================
-west         lane 0, lane 1, then mrq0, mrq1, mclk and rst_mem_n, then lane 2
-             and lane 3. Each lane's 129 pins lie at the height of its band,
-             with its rck in the middle of them.
-east         hreq, hrsp, clk_core and rst_core_n, with clk_core near the
-             middle of the edge
-north, south scan_en, scan_in[9:0] and scan_out[9:0], each chain's pins on
-             the edge nearer its flops
-============ =================================================================
-
-The lanes and request ports should be routed from the memory controller to
-the west edge and the host ports from the CXL controller to the east edge
-without crossing the block.
-
-1.2 Layers and supplies
------------------------
-
-Signals inside the block use M1 to M7. M8 and M9 carry the power feed, so
-chip-level signals should not cross the block. The supplies are VDD and VSS at
-0.63 V nominal, and the block's supply pins are its M9 straps. The chip's
-grid must land on those straps along their length.
-
-The block is held to an IR drop of 3% (18.9 mV on each rail), measured from
-its M9 pins inward at about 80 mW (about 130 mA). The chip's own drop down
-to those pins adds to it and must be budgeted at the chip level.
-
-2. Clocks
+1. Clocks
 =========
 
-2.1 Requirements
-----------------
+1.1 Sources and requirements
+----------------------------
 
 All six clocks are asynchronous to one another, and the block needs no
 phase relation between any two of them. Their requirements are given below.
@@ -71,46 +36,94 @@ clk_core    1.125 GHz  SoC PLL                      whenever either reset is ass
                                                     operation
 mclk        800 MHz    memory PLL                   whenever either reset is asserted, and in
                                                     operation
-rck0..rck3  800 MHz    forwarded by the memory      whenever ``rst_mem_n`` is high, and for at
+rck0..rck3  800 MHz    forwarded by the memory      whenever ``rst_mem_n`` is high, for at
                        controller with its lane     least 16 rising edges before ``rst_mem_n``
-                                                    rises
+                                                    rises, and for at least one rising edge
+                                                    after the last word of every read
 =========== ========== ============================ ==========================================
 
-A word captured on an rck edge reaches the core only on a later edge of
-that clock. An rck that stops after the last word of a read therefore
-leaves that word stranded, and the job hangs.
+A lane word is captured on an rck edge and is written into the lane buffer,
+with its write pointer advanced, on the next rising edge of the same rck.
+The core sees the word only after that pointer has crossed a two-flop
+synchronizer into clk_core. An rck that stops right after a job's last word
+therefore leaves that word stranded, and the job hangs.
 
-2.2 Insertion and port timing
------------------------------
+1.2 Lane capture
+----------------
 
-The block's clock insertion and the outside delay that each port leaves to
-the chip are listed below. Insertion is measured from the clock pin to the
-sinks at SS and FF.
+Lane data and ``laneN_valid`` must be valid at the west pins from 260 ps
+before to 260 ps after each rising edge of rckN. The window is counted from
+the rck pin and not from the tree, because the capture flops sit next to
+their pins behind a two-level rck tree of their own. It is what the memory
+controller's launch and the chip's lane route must leave at the pins, so
+each lane's bits must stay matched to its rck along that route.
 
-============== ========= ========================= =====================================
-Ports          Clock     Insertion in the block    Outside delay allowed
-============== ========= ========================= =====================================
-hreq, hrsp     clk_core  at most 350 ps            355 ps in and out, against the mean
-                                                   clk_core arrival in the block
-mrq0, mrq1     mclk      at most 350 ps            625 ps in and out, against the mean
-                                                   mclk arrival in the block
-lane0..lane3   rckN      at most 150 ps            data valid at the pins from 260 ps
-                                                   before to 260 ps after each rising
-                                                   rck edge
-============== ========= ========================= =====================================
+The lane report of cl1 gives the worst lane at each corner against the
+block's limits, as listed below. Insertion runs from the rck pin to the
+capture flops, skew is taken over the capture flops, and the data offset is
+the difference between data and clock delay from the pins to a capture
+flop.
 
-The clk_core insertion of 350 ps matches the CXL controller's tree, so the
-two can be balanced at the chip level. The lane window is what the memory
-controller's launch and the chip's lane route must leave at the west pins.
-Each lane's bits must stay matched to its rck along that route.
+======== ============== ============ ============
+Corner   rck insertion  Capture skew Data offset
+======== ============== ============ ============
+SS       100.9 ps       12.3 ps      78.7 ps
+FF       60.0 ps        10.4 ps      48.0 ps
+limit    150 ps         25 ps        100 ps
+======== ============== ============ ============
 
-3. Resets
+1.3 Port budgets
+----------------
+
+The port delays of the host and request ports count from the mean arrival
+of their clock at the block's registers. That is the clock edge at the
+block's clock pin, delayed by the average insertion of the tree over its
+flops, with the SRAM macros and clock gates left out and each flop taken
+midway between its early and late arrival. The SDC ties every such delay
+to the clock pin of the one flop whose arrival lies nearest that mean, and
+sign-off picks that flop at each corner alone. Before the clock tree is
+built the delays count from the clock pin itself.
+
+The budgets are listed below. The outside delay is the time that the chip
+may use outside the block, from the reference arrival to the pin for an
+input and from the pin to the next reference edge for an output. The
+minimum is 0 ps in every case. An input must therefore not change at its
+pin before the reference arrival, and an output does not change before it.
+
+============== ========= ================ ===================================
+Ports          Clock     Outside delay    Counted from
+============== ========= ================ ===================================
+hreq, hrsp     clk_core  355 ps           mean clk_core arrival at the flops
+mrq0, mrq1     mclk      625 ps           mean mclk arrival at the flops
+lane0..lane3   rckN      window of        the rckN pin
+                         section 1.2
+scan           own chain a quarter period mean arrival of the chain's clock
+============== ========= ================ ===================================
+
+The mean arrivals that signoff-4 used and the insertion range of each tree
+in cl1 are given below. The clk_core insertion limit of 350 ps matches the
+CXL controller's tree, so the two can be balanced at the chip level. The
+355 ps of an hreq or hrsp path belong to the chip in full only when the
+controller's registers are clocked at the block's mean arrival.
+
+========= ============ ============ ============ ================== ================== ==========
+Clock     Mean, SS     Mean, TT     Mean, FF     Insertion, SS      Insertion, FF      Limit
+========= ============ ============ ============ ================== ================== ==========
+clk_core  243.7 ps     191.8 ps     165.2 ps     231.3 to 293.7 ps  157.6 to 202.4 ps  350 ps
+mclk      120.8 ps     94.5 ps      81.8 ps      118.5 to 140.2 ps  76.6 to 97.4 ps    350 ps
+========= ============ ============ ============ ================== ================== ==========
+
+2. Resets
 =========
 
-Both resets are asynchronous and active low. Each is synchronized inside
-the block into every domain that it clears, so it may be asserted and
-released at any time relative to the clocks. Their minimum lengths are
-given below.
+Both resets are asynchronous and active low. Each reaches every domain that
+it clears through a synchronizer of its own, made of two flops with an
+asynchronous reset followed by two plain flops. The reset inside a domain
+asserts on the second or third rising edge of its clock after the pin falls
+and releases on the fourth or fifth edge after the pin rises, so the pins
+may change at any time relative to the clocks. Their minimum lengths are
+given below and derived in the Toadfish-GEMV design specification, section
+6.3.
 
 ============= ======================================================= ===========
 Reset         Held low for at least                                   At nominal
@@ -122,9 +135,9 @@ rst_mem_n     16 cycles of mclk, of clk_core and of each of rck0..3   20 ns
 
 The following rules apply to the sequence.
 
-* At power-up both resets must be asserted, with the clocks running as
-  section 2.1 requires. The partial-sum memory is not cleared by either
-  reset.
+* At power-up both resets must be asserted, with clk_core and mclk running.
+  Each rck must run for at least 16 rising edges before ``rst_mem_n``
+  rises. The partial-sum memory is not cleared by either reset.
 * The resets are independent. Either can be asserted alone in the middle of
   traffic, and the two can be released in either order.
 * The memory controller must be reset together with ``rst_mem_n``, so that
@@ -132,6 +145,72 @@ The following rules apply to the sequence.
 * ``hreq_ready`` stays low after a reset until the block has drained or
   ended the affected jobs. The first cycle after a reset ends may carry any
   request, which is held until accepted.
+
+3. Physical
+===========
+
+3.1 Pins
+--------
+
+The flow places every pin by rule. ``make views`` writes the full table of
+pins, with name, direction, side, layer, position in µm and clock, to
+views/toadfish_gemv.pins.csv. The sides and layers are summarized below,
+with positions from the south-west corner of the die.
+
+============ ===================================== ====== ===== ==================================
+Edge         Pins                                  Layer  Count Order
+============ ===================================== ====== ===== ==================================
+west         lane N data, valid and rckN           M4     520   130 pins a lane, 0.258 µm apart
+                                                                along its lane-buffer macros, with
+                                                                rckN in the middle. Lanes 0 and 1
+                                                                lie south of the request pins, 2
+                                                                and 3 north of them.
+west         mrq0, mclk, rst_mem_n, mrq1           M4     70    0.288 µm apart in that order, in
+                                                                the middle of the edge (114.4 to
+                                                                134.3 µm)
+east         hreq_data, hrsp_data                  M4, M6 1,024 bits of the two alternating, 0.164
+                                                                µm apart, 256 at the height of each
+                                                                band's activation macros, with
+                                                                hreq_data on M4 and hrsp_data on M6
+east         the other hreq and hrsp pins,         M4     35    0.288 µm apart in the middle of the
+             clk_core, rst_core_n                               edge (122.2 to 132.0 µm), clk_core
+                                                                at 127.9 µm
+south        scan_in[9:0], scan_en                 M5     11    each scan_in at the x of its
+                                                                chain's flops
+north        scan_out[9:0]                         M5     10    each above its scan_in
+============ ===================================== ====== ===== ==================================
+
+The lanes and request ports should be routed from the memory controller to
+the west edge and the host ports from the CXL controller to the east edge
+without crossing the block.
+
+3.2 Layers and supplies
+-----------------------
+
+Signals inside the block use M1 to M7, and cl1 has no signal wire above M7.
+M8 and M9 carry the power feed, so chip-level signals should not cross the
+block. The supplies are VDD and VSS at 0.63 V nominal. The block's supply
+pins are its M9 straps, 15 for each net, 1.6 µm wide and 10.8 µm apart
+within a net, running the full height of the core. The VDD straps start at
+x = 5.76 µm and the VSS straps at x = 3.36 µm. The chip's grid must land on
+those straps along their length.
+
+The block is held to an IR drop of 3% (18.9 mV on each rail), measured from
+its M9 pins inward at SS on the sign-off workload. The share that the block
+uses in signoff-4 is given below. The worst drop on both rails lies at the
+compute-half queue macro in the east strip.
+
+====== ========= =============== ============
+Rail   Drop      Share of 0.63 V Limit
+====== ========= =============== ============
+VDD    9.8 mV    1.56%           3%, 18.9 mV
+VSS    12.9 mV   2.04%           3%, 18.9 mV
+====== ========= =============== ============
+
+The analysis was run at 177.5 mW (about 280 mA). It adds each macro's
+listed power to the macro model's own Liberty power, so the macros count
+141.6 mW of it and the drop is an upper figure. The chip's own drop down to
+the M9 pins adds to the block's and must be budgeted at the chip level.
 
 4. Memory controller obligations
 ================================
@@ -151,7 +230,7 @@ The memory controller must keep the following rules.
   cycles. A presented request is held until accepted, also through a core
   reset.
 * The controller is reset with ``rst_mem_n`` and keeps each rck running as
-  section 2.1 requires.
+  section 1.1 requires.
 
 5. Host obligations
 ===================
@@ -193,38 +272,54 @@ will be given in the scan report.
 7. Hand-off views
 =================
 
-The Makefile builds every view from the routed database, and none is
-committed. The views are listed below.
+``make views`` writes every view from the final database into views/ of
+the build folder, and none is committed. The views are listed below.
 
 =================== ==============================================================
 View                Content
 =================== ==============================================================
 GDS                 layout of the block. The kit ships no layout for its SRAM
                     macros, so they appear as empty cells of their LEF size.
-LEF                 abstract with the outline, pins, obstructions and M9 supply
-                    pins
-Liberty             timing model of the block at SS and FF in functional mode
-netlist             Verilog netlist after scan insertion, clock tree and repair
-SPEF                extracted parasitics at each corner
-SDC                 constraints of the functional mode and of the shift mode
-pin order           position, layer and edge of every pin
-lane clock report   for each lane at SS and FF, rck insertion, skew at the
-                    capture flops and worst data-to-clock offset against 150 ps,
-                    25 ps and 100 ps
+LEF                 abstract with the outline, pins on their layers,
+                    obstructions and the M9 supply pins
+netlist             Verilog netlist after scan insertion, clock trees and
+                    repair, without taps, fill or other physical-only cells.
+                    Every register, clock gate and macro carries its unit in
+                    its instance name. Combinational cells keep the numbered
+                    names that synthesis gave them.
+SPEF                extracted parasitics (toadfish_gemv.nominal.spef). The kit
+                    has one set of extraction rules, so the one SPEF serves SS
+                    and FF.
+Liberty             timing model of the block in functional mode, one at SS and
+                    one at FF, each written in a session of its own corner and
+                    without the SDC's port driving cell
+SDC                 constraints of the functional and of the shift mode, written
+                    by the timing tool on the final database with every port
+                    delay and reference pin resolved
+pin table           every pin with direction, side, layer, position and clock
+                    (section 3.1). Each M9 supply strap has a row of its own,
+                    with the side given as core.
+lane report         rck insertion, capture skew and worst data offset of each
+                    lane at SS and FF (section 1.2)
 =================== ==============================================================
 
-Every figure that rests on the kit's SRAM macros, whose timing view is
-typical only, is an estimate.
+The Liberty models stand for the block in a chip-level timing run. Their
+arcs start at the block's clock pins and include its own clock insertion.
+They leave out the SDC's port driving cell, so the chip's own drivers are
+counted once. A flat chip-level run reads the netlist with the SPEF, the
+kit's cell and macro Liberty files and the written SDC of the mode, which
+needs no other file of the project. The SRAM macros have a typical timing
+view only, so every figure that rests on them is an estimate, and the SDC
+keeps their derate of 10%.
 
 8. Status
 =========
 
-The block is not signed off yet. Its closure build (cl1), made by make
-from a clean checkout, passed every sign-off check except the slew limit at
-SS on 8 pins inside the block, and every project script. The figures in
-these notes are budgets and estimates. Measured figures come from the runs
-recorded in runs/, and the README's table of targets is updated from them.
-The lane clock report of the routed block (``make lane-report``) is kept in
-runs/reports/lane_report.txt. On cl1 every lane meets its three limits at SS
-and FF, with at most 100.9 ps of insertion, 12.3 ps of capture skew and
-78.7 ps of data offset.
+The block is not signed off yet. Its closure build (cl1) was made by make
+from a clean checkout. Every project script passed on it, and its sign-off
+run (signoff-4) passed every check except the slew limit at SS. In signoff-4, 8 pins in the rsp_pack
+region read up to 344 ps against 320 ps at SS, on nets whose detailed
+routes are longer than the global-route estimates that slew repair used.
+All 8 are below 280 ps at TT and FF. Slew repair in the routed ECO, on the
+extracted wires, is under way in build cl2. The figures of cl1 stand until
+that build is recorded.

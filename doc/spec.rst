@@ -305,6 +305,10 @@ die width x height                                 166.320 x 248.400 µm
 die aspect ratio (height over width)               1.494
 ================================================== ==============
 
+The frozen core holds 904 rows. In cl1 the kit's tap pass placed 9,163 tap
+and end cells (267 µm²), and utilization was 52.3% after placement and
+54.5% in the final database.
+
 4.2 Bands and macros
 --------------------
 
@@ -312,60 +316,67 @@ The block is cut into four horizontal bands, one per lane, so that the
 weight bytes and activation bytes of one multiplier column lie at one
 height. Band N holds, from west to east, lane N's pins and capture flops,
 its two lane-buffer macros, multiplier columns 16N to 16N+15 with the first
-four adder levels and the band's release copy, and activation macros 2N and
-2N+1 in two columns. The band sums meet in a middle strip between bands 1
-and 2, which holds the last adder levels, ``row_acc``, the master release
-logic and the ``sequencer``. The west end of the middle strip holds
-``req_issue``, the memory-half queue macro, mclk and the request pins. An
-east strip holds ``scaler``, ``rsp_pack``, ``host_rx``, ``csr``, the two
-partial-sum macros and the compute-half queue macro, with the host pins
-along the east edge. The arrangement, not to scale, is shown below.
+adder levels, and activation macros 2N and 2N+1 in two columns. The band
+sums meet in a middle strip between bands 1 and 2. Its west end holds
+``req_issue``, the memory-half queue macro, mclk and the request pins, with
+the release logic and its band copies beside the lane buffers of bands 1
+and 2. The ``sequencer`` and the last adder levels lie in the middle of the
+strip, and ``row_acc`` and ``scaler`` at its east end between the
+activation columns. An east strip holds the two partial-sum macros and the
+compute-half queue macro, with ``rsp_pack`` around them, ``host_rx`` along
+the east edge and ``csr`` beside the queue macro. The arrangement as built,
+not to scale, is shown below.
 
 ::
 
-    x (µm) 0   10.0           31.7          70.0          108.5       131.2  143.2
-           +---+--------------+-------------+-------------+-----------+------+ 214.65
-           | L3| LB3 low, high| MAC 48-63   | AM6    AM7  | scaler,   |      |
-           +---+--------------+-------------+-------------+ rsp_pack  |      | 172.65
-           | L2| LB2 low, high| MAC 32-47   | AM4    AM5  |           | host |
-           +---+--------------+-------------+-------------+ PS1       | pins,| 125.65
-           | req_issue,       | tree root, row_acc,       |           | host |
-           | DQ memory half   | release, sequencer        | PS0       | _rx, |
-           +---+--------------+-------------+-------------+           | csr  |  89.0
-           | L1| LB1 low, high| MAC 16-31   | AM2    AM3  | DQ        |      |
-           +---+--------------+-------------+-------------+ compute   |      |  47.0
-           | L0| LB0 low, high| MAC 0-15    | AM0    AM1  |           |      |
-           +---+--------------+-------------+-------------+-----------+------+   0
-                                                                             y (µm)
+    x (µm) 0  8.64     32.12         85.97         125.58               162.0
+           +--+--------+-------------+-------------+--------------------+ 244.08
+           |L3| LB3    | MAC 48-63   | AM6    AM7  |                    |
+           +--+--------+-------------+-------------+                    | 202.08
+           |L2| LB2    | MAC 32-47   | AM4    AM5  | rsp_pack, host_rx  |
+           +--+--------+-------------+-------------+                    | 152.40
+           | req_issue,| sequencer,  adder tree    | PS1                |
+           | DQ memory,| root,       row_acc,      |                    |
+           | release   |             scaler        | PS0                |
+           +--+--------+-------------+-------------+                    |  91.68
+           |L1| LB1    | MAC 16-31   | AM2    AM3  | DQ compute, csr    |
+           +--+--------+-------------+-------------+                    |  49.68
+           |L0| LB0    | MAC 0-15    | AM0    AM1  |                    |
+           +--+--------+-------------+-------------+--------------------+   0
+                                                                       y (µm)
 
 In the figure L is a lane's pins and capture flops, LB a lane buffer, AM an
 activation macro, PS a partial-sum macro and DQ a descriptor queue macro.
-The activation macros are stacked flush with the south and north core edges
-with 5 µm between bands 0 and 1 and between bands 2 and 3, which leaves
-36.65 µm for the middle strip. Every macro pin faces the logic that it
-serves. The places below are lower-left corners in core coordinates for the
-outline of section 4.1.
+The activation macros are stacked flush with the south and north core edges.
+A channel of 6.48 µm, rounded up to the 2.16 µm row pair, gives 7.68 µm
+between bands 0 and 1 and between bands 2 and 3, which leaves 60.72 µm for
+the middle strip. Every macro pin faces the logic that it serves. The places
+of the frozen outline of section 4.1 are listed below, as lower-left corners
+in core coordinates.
 
 ============================== ====== ========= ================================= ==========================================
 Macros                         Orient x (µm)    y (µm)                            Pins face
 ============================== ====== ========= ================================= ==========================================
-u_lane_bufferN/u_ram_low       MY     10.0      4.2, 51.2, 129.85, 176.85         east, to band N's release and multipliers
-u_lane_bufferN/u_ram_high      MY     23.36     as u_ram_low                      east, as above
-u_act_mem/u_ram(2N)            R0     70.04     0, 47.0, 125.65, 172.65           west, to the multipliers
-u_act_mem/u_ram(2N+1)          R0     91.76     as u_ram(2N)                      west, as above
-u_row_acc/u_ram0, u_ram1       R0     114.48    62.8, 109.8                       west, to ``row_acc`` in the middle strip
-u_job_queue/u_ram_compute      R0     114.48    29.8                              west, to the ``sequencer``
-u_job_queue/u_ram_memory       R0     10.0      93.3                              west, to ``req_issue``
+u_lane_bufferN/u_ram_low       MY     8.64      0, 49.68, 160.80, 210.48          east, to band N's release and multipliers
+u_lane_bufferN/u_ram_high      MY     23.76     as u_ram_low                      east, as above
+u_act_mem/u_ram(2N)            R0     85.968    0, 49.68, 152.40, 202.08          west, to the multipliers
+u_act_mem/u_ram(2N+1)          R0     108.864   as u_ram(2N)                      west, as above
+u_row_acc/u_ram0, u_ram1       R0     132.192   75.60, 125.28                     west, to ``row_acc`` in the middle strip
+u_job_queue/u_ram_compute      R0     132.192   41.04                             west, to the ``sequencer``
+u_job_queue/u_ram_memory       R0     8.64      108.00                            west, to ``req_issue``
 ============================== ====== ========= ================================= ==========================================
 
 The lane-buffer macros face east because their read side, in clk_core, is
 the critical one. Their write side runs on the lane clock with a full
 1,250 ps period, and its wires cross the macros on M5 to M7. Activation
 write data from ``host_rx`` crosses the activation macros in the same way.
-Macros stay in R0 or MY. Each lies flush with the core edge or at least
-5 µm from its neighbours. Every gap is 5.0 µm except the 6.0 µm channel
-between the activation columns and the east macros and the 8.5 µm between
-the memory-half queue macro and the lane buffers of bands 1 and 2.
+Macros stay in R0 or MY. The lane buffers of bands 2 and 3 align with the
+top of their band, which leaves the middle of the west edge to the
+memory-half queue macro. Each macro lies flush with a core edge or at least
+6.1 µm from its neighbours. Across the bands the channels are 6.48 µm
+rounded to the 0.432 µm M5 pitch (6.18 to 6.76 µm), and along them 6.56 to
+7.68 µm. The lane strip west of the lane buffers is 8.64 µm wide and the
+logic strip east of the partial-sum macros 13.09 µm.
 
 4.3 Hold buffers and channels
 -----------------------------
@@ -375,11 +386,11 @@ about 1,500 inputs that are not tied (80 on each lane-buffer macro, 74 on each
 single-port macro and 78 on each queue macro). At the worst case of five
 HB1xp67 cells (0.058 µm² each) on each input of one macro, a lane-buffer
 macro needs about 23 µm² of buffers beside its pins and an activation macro
-about 22 µm². A 5 µm channel beside a 33.6 µm or 42 µm pin edge offers 168
-or 210 µm², so every pin-side channel has room. Macro clock pins may arrive
-early within the skew limit, which reduces the number of hold buffers and
-also helps the read path of section 9.3. The kit's HB delay cells are
-allowed for hold repair.
+about 22 µm². A 6.48 µm channel beside a 33.6 µm or 42 µm pin edge offers
+about 218 or 272 µm², so every pin-side channel has room. Macro clock pins
+may arrive early within the skew limit, which reduces the number of hold
+buffers and also helps the read path of section 9.3. The kit's HB delay
+cells are allowed for hold repair.
 
 Signals run on M1 to M7 and cross macros on M5 to M7, above their M1 to M4
 obstructions.
@@ -387,20 +398,27 @@ obstructions.
 4.4 Pins
 --------
 
-The pin sides are given below. The flow places the pins from these rules by
-query, and the LEF of the block records the result.
+The flow places the pins by rule, and the LEF of the block records the
+result. The sides and layers are given below.
 
-============ ======================================================================
-Edge         Pins
-============ ======================================================================
-west         lane N's 129 pins at band N's height with rckN in the middle of
-             them, and at the middle strip mrq0, mrq1, mclk and rst_mem_n
-             (590 pins in all)
-east         hreq, hrsp, clk_core and rst_core_n, with clk_core near the
-             middle (1,059 pins, one every 0.2 µm)
-north, south scan_en, scan_in[9:0] and scan_out[9:0], each chain's pins on
-             the edge nearer its flops
-============ ======================================================================
+============ ============================================================= ======
+Edge         Pins                                                          Layer
+============ ============================================================= ======
+west         lane N's 130 pins along its two lane-buffer macros, 0.258 µm  M4
+             apart with rckN in the middle, then at the middle of the edge
+             mrq0, mclk, rst_mem_n and mrq1, 0.288 µm apart (590 pins in
+             all)
+east         hreq_data and hrsp_data bit by bit alternating, 256 at the    M4, M6
+             height of each band's activation macros, 0.164 µm apart, with
+             hreq_data on M4 and hrsp_data on M6. The other hreq and hrsp
+             pins, clk_core and rst_core_n lie at the middle of the edge,
+             0.288 µm apart (1,059 pins in all).
+south        scan_in[9:0] and scan_en, each scan_in at the x of its        M5
+             chain's flops. Chains 0 to 3 lie near the west edge, chain 4
+             between the two lane-buffer columns and chains 5 to 9 at the
+             middle of five vertical stripes of the core.
+north        scan_out[9:0], each above its scan_in                         M5
+============ ============================================================= ======
 
 5. Clocks
 =========
@@ -415,14 +433,18 @@ and their budgets are given below.
 =========== ========= ======================================= ============================== =========== ===========
 Clock       Period    Tree                                    Sinks                          Insertion   Skew
 =========== ========= ======================================= ============================== =========== ===========
-clk_core    889 ps    trunk from the east pin to the centre   about 9,000 flops and 21       350 ps      80 ps
-                      of the block, then one branch per band  macro pins
+clk_core    889 ps    trunk from the east pin to the middle   11,990 flops and 21 macro      350 ps      80 ps
+                      of the block, then one branch per band  pins
                       and one for the east strip
-mclk        1,250 ps  local to the middle of the west edge    ``req_issue``, memory-half     350 ps      80 ps
-                                                              queue read, synchronizers
-rck0..rck3  1,250 ps  from the lane's pin, at most two        129 capture flops, two macro   150 ps      25 ps at
-                      buffer levels, local to the band        write clocks, write pointer,               capture
-                                                              reset synchronizer                         flops
+mclk        1,250 ps  built by the tool, local to the middle  503 flops (``req_issue``, the  350 ps      80 ps
+                      of the west edge                        queue's memory-half read side,
+                                                              synchronizers) and the read
+                                                              clock of the memory-half queue
+                                                              macro
+rck0..rck3  1,250 ps  from the lane's pin, at most two        148 flops (capture flops,      150 ps      25 ps at
+                      buffer levels, local to the band        write pointer, reset                       capture
+                                                              synchronizer) and two macro                flops
+                                                              write clocks
 =========== ========= ======================================= ============================== =========== ===========
 
 The 21 macro clock pins on clk_core are the eight lane-buffer read clocks,
@@ -431,18 +453,21 @@ compute-half queue macro and the write clock of the memory-half queue
 macro. They sit on the register tree, not on a separate macro tree.
 
 Clock gates (``clock_gate`` around ICGx1, test enable tied to ``scan_en``)
-gate the multiplier, adder-tree, accumulator and response registers. Lane
-capture flops are never gated.
+gate the multiplier, adder-tree, accumulator, scaler and response
+registers. The clock-tree stage swaps all 63 to ICGx2 in SLVT. Lane capture
+flops are never gated.
 
 The clk_core tree is built by the flow's own script, level by level as
 listed below. Sinks are grouped by location. Every group starts either at a
 clock gate, moved to the centroid of its flops, or at a buffer over up to
-240 ungated flops within 80 µm. The host port registers have leaves of
-their own. Delay buffers (BUFx8, about 21.5 ps each at SS) are put ahead of
-the early groups and mids until their arrivals match at SS. Each of the 21
-SRAM clock pins has a BUFx12f of its own, fed one level above the leaf of
-the nearest ungated flop, and that flop gets a leaf of its own (an anchor
-leaf), so that the pin arrives with the flops. All tree cells are SLVT.
+240 ungated flops within 80 µm. The 1,052 host port registers have leaves
+of their own. Delay buffers (BUFx8, about 21.5 ps each at SS) are put ahead
+of the early group heads and mids until their arrivals match at SS. Each of
+the 21 SRAM clock pins has a BUFx12f of its own on the output net of a
+group head. The nearest ungated flop of that group gets a leaf of its own
+on the same net (an anchor leaf), so that the pin arrives with the flops.
+All tree cells are SLVT. Mids and leaves lie one level deeper below a gate
+that has drive buffers.
 
 ===== ======================= ===== ==================================================
 Level Cell                    Count Place
@@ -452,24 +477,27 @@ Level Cell                    Count Place
 3     BUFx16f                 5     branch to each band from the hub, and to the east
                                     strip from the root
 4     BUFx16f                 27    taps, one for up to four groups, at their centroid
-4, 5  BUFx8                   297   delay buffers ahead of early groups and mids
+      BUFx8                   270   delay buffers between a tap and an early group head
 5     ICGx2 or BUFx12f        63,   group heads: clock gates and buffers over ungated
                               34    flops
-6     BUFx16f                 44    drive buffers beside a gate with more than one mid
-7     BUFx16f                 185   mids, up to eight leaves within 60 µm
-8     BUFx12f or BUFx8        922,  leaves, up to 20 flops within 24 µm, and anchor
-                              15    leaves
-8     BUFx12f                 21    SRAM clock buffers, fed from the net above an
-                                    anchor leaf
+6     BUFx16f                 44    drive buffers beside a gate with more than one mid,
+                                    up to three mids each
+6     BUFx8                   15    anchor leaves, on the group head's net
+6     BUFx12f                 21    SRAM clock buffers, on the group head's net
+      BUFx8                   27    delay buffers ahead of early mids
+6, 7  BUFx16f                 185   mids, up to eight leaves within 60 µm
+7, 8  BUFx12f                 922   leaves, up to 20 flops within 24 µm
 ===== ======================= ===== ==================================================
 
-The east branch takes the sinks east of x = 125 µm, and the band branches
-split the rest at y = 49.2, 107.5 and 174.8 µm. mclk is built by the tree
-builder over its 504 sinks. Each rck tree has one BUFx16f root at the
-middle of the lane's capture flops and eight BUFx8 leaves over tiles of
-those flops, and each lane-buffer write clock has a BUFx8 leaf of its own
-fed from the lane pin beside the root, so that it arrives a few
-picoseconds before the capture flops.
+The east branch takes the groups whose centroid lies east of x = 125 µm,
+and the band branches split the rest at y = 49.2, 107.5 and 174.8 µm, all
+in die coordinates. mclk is built by the tree builder over its 503 flops. The memory-half
+queue's read clock gets a BUFx12f of its own on the net that feeds the leaf
+of its nearest flop. Each rck tree has one BUFx16f root at the middle of the
+lane's flops and eight BUFx8 leaves over tiles of those flops, and each
+lane-buffer write clock has a BUFx8 leaf of its own fed from the lane pin
+beside the root, so that it arrives a few picoseconds before the capture
+flops.
 
 5.2 Crossings
 -------------
@@ -668,8 +696,9 @@ with about 142 mW of macro power and about 175 mW in all. The grid of
 section 7.1 is sized for that figure.
 
 The eight activation macros draw 24 mW in two columns of four, so the
-straps over them carry the largest current. The analysed drop is to be
-measured on the routed design.
+straps over them carry the largest current. On cl1 the analysed drop was
+1.56% on VDD and 2.04% on VSS (signoff-4), worst at the compute-half queue
+macro in the east strip.
 
 8. Scan
 =======
@@ -752,10 +781,13 @@ internal paths are set by the macros, as follows.
 A macro clock that arrives early shortens the second path and lengthens the
 first, so it is used only within the skew limit.
 
-10. Size estimate
-=================
+10. Size
+========
 
-The size estimate below is the one that the first synthesis is checked
+10.1 Plan
+---------
+
+The size estimate below is the one that the first synthesis was checked
 against.
 
 ========================================================= =================
@@ -773,7 +805,95 @@ placed total                                              about 42,000 to 48,000
 ========================================================= =================
 
 The hold-buffer line assumes five buffers on each macro input. Early macro
-clock pins and HB delay cells should bring it well down, and the count after
-clock-tree repair is to be measured. SLVT is held to 25% of cells. LVT is
-the base flavour, with SLVT only where repair needs it. The synthesized
-count is to be measured at the first synthesis.
+clock pins and HB delay cells were expected to bring it well down. SLVT is
+held to 25% of cells. LVT is the base flavour, with SLVT only where repair
+needs it.
+
+10.2 As built
+-------------
+
+The plan set a target of about 50,000 placed cells at 64 columns. The
+closure build cl1 has 67,110 cells after synthesis and 76,563 in the final
+database, standard cells only, with taps, fill and macros left out.
+Flops and clock gates carry their unit in their instance names
+(``u_<unit>``). Logic that synthesis renamed, and every cell that the flow
+added, is counted by the rule of the layout picture. It takes the unit most
+common among the cells that it drives, working back from the registers for
+at most 32 levels, or else that of the cells that feed it. Clock-tree and
+tie cells are counted apart. The command below gives the count, here on the
+synthesized netlist and on the final database of cl1.
+
+::
+
+    UNIT_SIZE_INPUT=build/toadfish_gemv/1_synth.v openroad -exit flow/unit_size.tcl
+    UNIT_SIZE_INPUT=build/toadfish_gemv/6_final.odb openroad -exit flow/unit_size.tcl
+
+The counts by unit are listed below. The four lane units, the four lane
+buffers and the eight reset synchronizers are each counted as one unit.
+
+================= ============ ============ ===========
+Unit              Synthesized  Final        Final share
+================= ============ ============ ===========
+u_mac_array       27,130       27,533       36.0%
+u_rsp_pack        12,605       14,140       18.5%
+u_sequencer       6,492        6,571        8.6%
+u_adder_tree      4,462        4,475        5.8%
+u_row_acc         3,870        4,191        5.5%
+u_host_rx         1,739        3,804        5.0%
+u_req_issue       2,959        3,046        4.0%
+u_scaler          2,937        2,975        3.9%
+u_act_mem         547          1,880        2.5%
+u_release         1,521        1,559        2.0%
+u_lane_rx         816          1,363        1.8%
+u_lane_buffer     597          1,036        1.4%
+u_csr             999          1,036        1.4%
+u_job_queue       364          562          0.7%
+u_reset           60           71           0.1%
+clock tree        0            1,627        2.1%
+tie cells         2            694          0.9%
+no unit reached   10           0            0.0%
+total             67,110       76,563       100%
+================= ============ ============ ===========
+
+The same counts are set against the parts of the plan below.
+
+======================================================= ======== ============ ========
+Part, units                                             Plan     Synthesized  Final
+======================================================= ======== ============ ========
+multipliers (u_mac_array)                               17,000   27,130       27,533
+adder tree (u_adder_tree)                               3,000    4,462        4,475
+lanes, release, sequencer (u_lane_rx, u_lane_buffer,    5,000    9,426        10,529
+u_release, u_sequencer)
+host, activation write and response paths (u_host_rx,   6,000    14,891       19,824
+u_act_mem, u_rsp_pack)
+scaler, row accumulate, queue, requests, registers      4,000    11,129       11,810
+(u_scaler, u_row_acc, u_job_queue, u_req_issue, u_csr)
+reset synchronizers, tie cells, no unit                          72           765
+clock tree                                                       0            1,627
+total                                                   35,000   67,110       76,563
+======================================================= ======== ============ ========
+
+The excess over the plan lies in synthesis. The synthesized count is 1.9
+times the plan's 35,000, and every part is over its estimate. Most of the
+32,110 extra cells are in the multipliers (10,130 more, with the carry-save
+registers at E2 and the 16-bit products at E3), in the response path
+(``rsp_pack`` alone has 12,605 cells, with its 523-bit output register,
+partial flit and response queue) and in the scaler, row accumulate and
+request logic (7,129 more). The sequencer, with its 64-entry scale store,
+accounts for most of the 4,426 cells over the lane and release estimate.
+
+The final database has 9,453 cells more than the synthesized netlist, within
+the plan's 7,000 to 12,700 for hold buffers, repair and clock tree. They are
+1,627 clock-tree cells, 692 more tie cells and 7,155 buffers and delay cells,
+less 21 cells of synthesis that the flow removed. Of the buffers and delay
+cells, 3,460 are hold cells (627 of them from the routed ECO), well under the
+plan's 7,700, 1,664 are port buffers and 2,013 are slew and wire repair
+buffers. The rule counts them with the units that they drive, so ``host_rx``
+(2,065 more), ``act_mem`` (1,333 more) and the lane units (986 more) grow
+the most. They take the input buffers of the hreq and lane pins and the hold
+cells on the host input paths and at the macro inputs.
+
+The function is unchanged by the size. ``MAC_COLUMNS`` stays at 64, for the
+reasons given in the Toadfish-GEMV run record of the first synthesis,
+section 2, and the outline was sized from the measured area at RTL freeze
+(section 4.1).

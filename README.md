@@ -5,7 +5,7 @@ CXL memory expander. It streams an INT8 weight matrix from one DDR5-6400 channel
 the channel's full read rate of 51.2 GB/s, multiplies every 64-byte beat against an
 INT8 activation vector held on chip in a row of 64 multipliers and an adder tree,
 scales each row sum by a BF16 factor and returns FP32 results to the CXL controller.
-It is one flat block in the ASAP7 kit with 20 SRAM macros and five clocks
+It is one flat block in the ASAP7 kit with 20 SRAM macros and six clocks
 (clk_core at 1.125 GHz, mclk and the four forwarded lane clocks rck0 to rck3 at
 800 MHz), in a functional and a scan-shift mode.
 
