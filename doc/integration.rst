@@ -9,15 +9,15 @@ Toadfish-GEMV integration notes
 Toadfish-GEMV (``toadfish_gemv``) is a flat hardened block in the ASAP7
 kit that sits between the CXL controller on its east edge and the memory
 controller of one DDR5-6400 channel on its west edge. It contains 20 SRAM
-macros of the kit and 76,563 standard cells, not counting tap and fill
-cells (build cl1). The die is 166.320 µm wide and 248.400 µm tall, with a
+macros of the kit and 76,575 standard cells, not counting tap and fill
+cells (build cl2, release 1.0). The die is 166.320 µm wide and 248.400 µm tall, with a
 core of 162.000 x 244.080 µm inside a margin of 2.16 µm. The abstract LEF
 of the block gives the outline that is handed off.
 
 Ports, packets, registers, ordering and the visible effect of the resets are
 defined in the Toadfish-GEMV interface specification. The implementation is
 described in the Toadfish-GEMV design specification. Every measured figure
-below names the build (cl1) or the sign-off run (signoff-4) it comes from,
+below names the build (cl2) or the sign-off run (signoff-5) it comes from,
 and is replaced when a later build is recorded.
 
 1. Clocks
@@ -58,7 +58,7 @@ their pins behind a two-level rck tree of their own. It is what the memory
 controller's launch and the chip's lane route must leave at the pins, so
 each lane's bits must stay matched to its rck along that route.
 
-The lane report of cl1 gives the worst lane at each corner against the
+The lane report of cl2 gives the worst lane at each corner against the
 block's limits, as listed below. Insertion runs from the rck pin to the
 capture flops, skew is taken over the capture flops, and the data offset is
 the difference between data and clock delay from the pins to a capture
@@ -100,8 +100,8 @@ lane0..lane3   rckN      window of        the rckN pin
 scan           own chain a quarter period mean arrival of the chain's clock
 ============== ========= ================ ===================================
 
-The mean arrivals that signoff-4 used and the insertion range of each tree
-in cl1 are given below. The clk_core insertion limit of 350 ps matches the
+The mean arrivals that signoff-5 used and the insertion range of each tree
+in cl2 are given below. The clk_core insertion limit of 350 ps matches the
 CXL controller's tree, so the two can be balanced at the chip level. The
 355 ps of an hreq or hrsp path belong to the chip in full only when the
 controller's registers are clocked at the block's mean arrival.
@@ -109,7 +109,7 @@ controller's registers are clocked at the block's mean arrival.
 ========= ============ ============ ============ ================== ================== ==========
 Clock     Mean, SS     Mean, TT     Mean, FF     Insertion, SS      Insertion, FF      Limit
 ========= ============ ============ ============ ================== ================== ==========
-clk_core  243.7 ps     191.8 ps     165.2 ps     231.3 to 293.7 ps  157.6 to 202.4 ps  350 ps
+clk_core  243.7 ps     191.8 ps     165.2 ps     231.3 to 293.8 ps  157.6 to 202.4 ps  350 ps
 mclk      120.8 ps     94.5 ps      81.8 ps      118.5 to 140.2 ps  76.6 to 97.4 ps    350 ps
 ========= ============ ============ ============ ================== ================== ==========
 
@@ -187,7 +187,7 @@ without crossing the block.
 3.2 Layers and supplies
 -----------------------
 
-Signals inside the block use M1 to M7, and cl1 has no signal wire above M7.
+Signals inside the block use M1 to M7, and cl2 has no signal wire above M7.
 M8 and M9 carry the power feed, so chip-level signals should not cross the
 block. The supplies are VDD and VSS at 0.63 V nominal. The block's supply
 pins are its M9 straps, 15 for each net, 1.6 µm wide and 10.8 µm apart
@@ -197,7 +197,7 @@ those straps along their length.
 
 The block is held to an IR drop of 3% (18.9 mV on each rail), measured from
 its M9 pins inward at SS on the sign-off workload. The share that the block
-uses in signoff-4 is given below. The worst drop on both rails lies at the
+uses in signoff-5 is given below. The worst drop on both rails lies at the
 compute-half queue macro in the east strip.
 
 ====== ========= =============== ============
@@ -315,11 +315,9 @@ keeps their derate of 10%.
 8. Status
 =========
 
-The block is not signed off yet. Its closure build (cl1) was made by make
-from a clean checkout. Every project script passed on it, and its sign-off
-run (signoff-4) passed every check except the slew limit at SS. In signoff-4, 8 pins in the rsp_pack
-region read up to 344 ps against 320 ps at SS, on nets whose detailed
-routes are longer than the global-route estimates that slew repair used.
-All 8 are below 280 ps at TT and FF. Slew repair in the routed ECO, on the
-extracted wires, is under way in build cl2. The figures of cl1 stand until
-that build is recorded.
+Release 1.0 (commit 1edceea) is signed off. Its build (cl2) was made by
+make from a clean checkout, every project script passed on it, and both
+its sign-off run (signoff-5) and the release run (release-1) gave SIGNOFF
+PASS. Nothing is left open against a limit. Hold at FF has the least
+margin (+0.6 ps on one rsp_pack path) and clk_core skew is 62.5 ps at SS
+against the 80 ps limit.

@@ -696,8 +696,8 @@ with about 142 mW of macro power and about 175 mW in all. The grid of
 section 7.1 is sized for that figure.
 
 The eight activation macros draw 24 mW in two columns of four, so the
-straps over them carry the largest current. On cl1 the analysed drop was
-1.56% on VDD and 2.04% on VSS (signoff-4), worst at the compute-half queue
+straps over them carry the largest current. On cl2 the analysed drop was
+1.56% on VDD and 2.04% on VSS (signoff-5), worst at the compute-half queue
 macro in the east strip.
 
 8. Scan
@@ -813,7 +813,7 @@ needs it.
 -------------
 
 The plan set a target of about 50,000 placed cells at 64 columns. The
-closure build cl1 has 67,110 cells after synthesis and 76,563 in the final
+closure build cl2 (release 1.0) has 67,110 cells after synthesis and 76,575 in the final
 database, standard cells only, with taps, fill and macros left out.
 Flops and clock gates carry their unit in their instance names
 (``u_<unit>``). Logic that synthesis renamed, and every cell that the flow
@@ -821,7 +821,7 @@ added, is counted by the rule of the layout picture. It takes the unit most
 common among the cells that it drives, working back from the registers for
 at most 32 levels, or else that of the cells that feed it. Clock-tree and
 tie cells are counted apart. The command below gives the count, here on the
-synthesized netlist and on the final database of cl1.
+synthesized netlist and on the final database of cl2.
 
 ::
 
@@ -835,7 +835,7 @@ buffers and the eight reset synchronizers are each counted as one unit.
 Unit              Synthesized  Final        Final share
 ================= ============ ============ ===========
 u_mac_array       27,130       27,533       36.0%
-u_rsp_pack        12,605       14,140       18.5%
+u_rsp_pack        12,605       14,150       18.5%
 u_sequencer       6,492        6,571        8.6%
 u_adder_tree      4,462        4,475        5.8%
 u_row_acc         3,870        4,191        5.5%
@@ -843,7 +843,7 @@ u_host_rx         1,739        3,804        5.0%
 u_req_issue       2,959        3,046        4.0%
 u_scaler          2,937        2,975        3.9%
 u_act_mem         547          1,880        2.5%
-u_release         1,521        1,559        2.0%
+u_release         1,521        1,561        2.0%
 u_lane_rx         816          1,363        1.8%
 u_lane_buffer     597          1,036        1.4%
 u_csr             999          1,036        1.4%
@@ -852,7 +852,7 @@ u_reset           60           71           0.1%
 clock tree        0            1,627        2.1%
 tie cells         2            694          0.9%
 no unit reached   10           0            0.0%
-total             67,110       76,563       100%
+total             67,110       76,575       100%
 ================= ============ ============ ===========
 
 The same counts are set against the parts of the plan below.
@@ -862,15 +862,15 @@ Part, units                                             Plan     Synthesized  Fi
 ======================================================= ======== ============ ========
 multipliers (u_mac_array)                               17,000   27,130       27,533
 adder tree (u_adder_tree)                               3,000    4,462        4,475
-lanes, release, sequencer (u_lane_rx, u_lane_buffer,    5,000    9,426        10,529
+lanes, release, sequencer (u_lane_rx, u_lane_buffer,    5,000    9,426        10,531
 u_release, u_sequencer)
-host, activation write and response paths (u_host_rx,   6,000    14,891       19,824
+host, activation write and response paths (u_host_rx,   6,000    14,891       19,834
 u_act_mem, u_rsp_pack)
 scaler, row accumulate, queue, requests, registers      4,000    11,129       11,810
 (u_scaler, u_row_acc, u_job_queue, u_req_issue, u_csr)
 reset synchronizers, tie cells, no unit                          72           765
 clock tree                                                       0            1,627
-total                                                   35,000   67,110       76,563
+total                                                   35,000   67,110       76,575
 ======================================================= ======== ============ ========
 
 The excess over the plan lies in synthesis. The synthesized count is 1.9
@@ -882,12 +882,12 @@ partial flit and response queue) and in the scaler, row accumulate and
 request logic (7,129 more). The sequencer, with its 64-entry scale store,
 accounts for most of the 4,426 cells over the lane and release estimate.
 
-The final database has 9,453 cells more than the synthesized netlist, within
+The final database has 9,465 cells more than the synthesized netlist, within
 the plan's 7,000 to 12,700 for hold buffers, repair and clock tree. They are
-1,627 clock-tree cells, 692 more tie cells and 7,155 buffers and delay cells,
+1,627 clock-tree cells, 692 more tie cells and 7,167 buffers and delay cells,
 less 21 cells of synthesis that the flow removed. Of the buffers and delay
 cells, 3,460 are hold cells (627 of them from the routed ECO), well under the
-plan's 7,700, 1,664 are port buffers and 2,013 are slew and wire repair
+plan's 7,700, 1,664 are port buffers and 2,025 are slew and wire repair
 buffers. The rule counts them with the units that they drive, so ``host_rx``
 (2,065 more), ``act_mem`` (1,333 more) and the lane units (986 more) grow
 the most. They take the input buffers of the hreq and lane pins and the hold

@@ -38,10 +38,17 @@ cl1     70cf66d clock tree       -1 / -1         +33  +233              75,269 1
 cl1     70cf66d global route     0 / 0           +11  +232 0            75,936 11,502 54.4%
 cl1     70cf66d detailed route                             0        0   75,936 11,502 54.4%
 cl1     2883539 routed ECO       +2 / 0          +45  +228 0        0   76,563 11,539 54.5%
+eco3    c244031 routed ECO       +2 / 0          +45  +228 0        0   76,575 11,540 54.5%
+cl2     7704eac detail placement -2 / -5         +57  +149              70,559 10,669 52.3%
+cl2     7704eac detailed route                             0        0   75,936 11,502 54.4%
+cl2     c244031 routed ECO       +2 / 0          +45  +228 0        0   76,575 11,540 54.5%
 ======= ======= ================ =============== ==== ==== ======== === ====== ====== =====
 
-cl1 is the closure build, made by make from a clean checkout (closure.rst,
-section 7). route-2 is the flow of commit 3b7fe15 on the placed database of place-4
+cl1 and cl2 are closure builds, made by make from a clean checkout
+(closure.rst, sections 7 and 8). cl2's stages up to detailed routing gave
+the same databases as cl1's (equal wire length and via count), and eco3 is
+the trial of cl2's ECO script on a copy of cl1's routed database, whose
+final DEF equals cl2's. route-2 is the flow of commit 3b7fe15 on the placed database of place-4
 (RTL 3d85572). place-5 to eco-1 are one build of RTL 1f0b14e with the flow
 of commits 62a6451 (placement to routing) and 18214a1 (ECO and final
 stage); the RTL is the frozen RTL. The commit column names the commit whose
@@ -59,6 +66,9 @@ signoff-3 eco-1     (--only drc, lvs, routing, slack, electrical) slack,        
           rebuilt   electrical; drc, lvs and routing passed
 signoff-4 cl1       electrical (slew at SS, 8 pins); ir, slack and clocks failed    closure.rst
                     only on pending rows with nothing left under them
+signoff-5 cl2       none, SIGNOFF PASS                                            closure.rst,
+                                                                                  release_1_0.rst
+release-1 cl2       none, SIGNOFF PASS (--release)                                release_1_0.rst
 ========= ========= ============================================================= =========================================
 
 The records are:
@@ -73,4 +83,6 @@ The records are:
   the routed ECO (route-2 to eco-1, signoff-1 and later).
 * rtl_freeze.rst: the RTL freeze.
 * closure.rst: the misses of the first full pass, class by class, and the
-  closure build (cl1).
+  closure builds (cl1, cl2).
+* release_1_0.rst: release 1.0, ``make signoff`` and ``signoff run
+  --release`` on cl2.

@@ -327,6 +327,42 @@ pins as sign-off (344.13 ps at ``_067348_/A``), and ``repair_design`` at a
 resized 2 cells. The cells were not routed or extracted in that look, so it
 is not counted as an attempt.
 
+The third attempt puts that repair into the routed ECO (flow/eco.tcl). After
+the setup swaps, and before the hold cells are chosen, ``repair_design``
+runs at a 10% slew margin on the routed database with the extracted wires
+of each corner. Every cell's master and every net's pins are recorded
+before it. Once the hold cells are in, every new or resized cell is the
+only kind left free for the legalizer, and each net whose pins changed or
+that reaches such a cell loses its wires before the incremental global and
+detailed route. A trial ran the stage on a copy of cl1's routed database
+(eco3), followed by the final stage and ``signoff run --only
+electrical,timing``.
+
+::
+
+    [INFO RSZ-0034] Found 10 slew violations.
+    [INFO RSZ-0039] Resized 2 instances.
+    [INFO RSZ-0038] Inserted 12 buffers in 10 nets.
+    hold buffers: 627, 5 endpoints left without a buffer
+    ECO cells placed: 641, nets rerouted: 1134
+    router violations: 0
+
+The trial's figures at sign-off are listed below against signoff-4.
+
+=============================== ================= =================
+Check                           signoff-4 (cl1)   eco3 trial
+=============================== ================= =================
+slew at SS, pins over 320 ps    8                 0
+worst slew at SS                344.1 ps          282.4 ps
+setup, SS                       +2.4 ps           +2.4 ps
+hold, FF                        +3.1 ps           +0.6 ps
+hold, SS                        +25.5 ps          +25.5 ps
+=============================== ================= =================
+
+The worst slew now lies on a queue flop's SI pin in rsp_pack
+(``u_rsp_pack.g_queue[3].stored_data[197]``). Hold at FF fell from +3.1 to
++0.6 ps (section 8).
+
 
 7.4 Project scripts
 -------------------
@@ -342,3 +378,46 @@ report met every limit (worst 100.9 ps insertion, 12.3 ps capture skew and
 SLVT. The scan shift simulation passed on all 10 chains of the final
 netlist, the four-state simulation passed, and the worst last response was
 at E12 on every bench run.
+
+8. Closure build cl2
+====================
+
+cl2 was made by make in a clean clone of the repository. ``make route`` ran
+on commit 7704eac, and its routed database matched cl1's (623 mm of wire
+in both, 780,971 vias). The clone was brought to commit c244031, which adds
+the slew repair of section 7.3 to the routed ECO, and ``make final`` ran the
+ECO, the final stage and the GDS. Its final DEF equals that of the eco3
+trial. The clone was then brought to commit 1edceea, whose files differ
+from c244031 in the views scripts, the testbench and documents, and ``make
+signoff`` ran the views, ``signoff run`` in full with ``--record``
+(signoff-5) and the project's own checks. No stage was started by hand.
+``signoff run --release`` (release-1) ran on the same database and commit
+beside it. Both gave SIGNOFF PASS, and runs/release_1_0.rst records them.
+
+The slew class is closed by its third attempt. The figures of signoff-5
+against signoff-4 are listed below.
+
+=============================== ================= =================
+Check                           signoff-4 (cl1)   signoff-5 (cl2)
+=============================== ================= =================
+verdict                         FAIL, electrical  PASS
+slew at SS, worst               344.1 ps, 8 over  282.4 ps, 0 over
+setup, SS                       +2.4 ps           +2.4 ps
+hold, FF                        +3.1 ps           +0.6 ps
+hold, SS                        +25.5 ps          +25.5 ps
+clk_core port skew, SS          27.9 ps           27.9 ps
+clock slew at TT                30.6 ps           30.6 ps
+IR drop, VDD / VSS              1.56% / 2.04%     1.56% / 2.04%
+power, SS                       177.5 mW          177.5 mW
+cells                           76,563            76,575
+mutants, control draw           19 of 20          20 of 20
+=============================== ================= =================
+
+The control-draw mutant that had survived (a register write held one
+cycle longer behind register reads) is caught by the testbench's timing of
+the write's release, which the interface specification now gives to the
+edge. Hold at FF has the least margin of any check, +0.6 ps from
+``u_rsp_pack.g_partial[1].stored[13]`` to ``g_queue[2].stored_data[45]``,
+against +3.1 ps in signoff-4. The ECO judges hold with a 6 ps margin before
+its incremental route, which rerouted 1,134 nets this time. Why that path
+lost the margin was not traced.

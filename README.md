@@ -9,47 +9,48 @@ It is one flat block in the ASAP7 kit with 20 SRAM macros and six clocks
 (clk_core at 1.125 GHz, mclk and the four forwarded lane clocks rck0 to rck3 at
 800 MHz), in a functional and a scan-shift mode.
 
-![Final layout of the closure build cl1, cells coloured by unit by the rule given in the legend: macros dark grey, multipliers red, adder tree orange, response path blue, host interface cyan, sequencer green, row accumulator yellow, clock tree black](doc/images/layout.png)
+![Final layout of release 1.0 (closure build cl2), cells coloured by unit by the rule given in the legend: macros dark grey, multipliers red, adder tree orange, response path blue, host interface cyan, sequencer green, row accumulator yellow, clock tree black](doc/images/layout.png)
 
-**Status: not signed off.** `make signoff` was run from a clean checkout (build
-cl1, commit 2883539, `runs/closure.rst`). Every project script passed, and the
-sign-off run (signoff-4) passed every check except the slew limit at SS, which
-8 pins in the rsp_pack region miss by up to 24 ps. That miss stands in
-`signoff/pending`. The RTL is frozen at commit 1f0b14e (`runs/rtl_freeze.rst`).
+**Status: release 1.0, signed off.** Release 1.0 is commit 1edceea. `make
+signoff` was run on it from a clean checkout (build cl2) and every part passed,
+with SIGNOFF PASS from its sign-off run (signoff-5), and `signoff run --release`
+on the same build also gave SIGNOFF PASS (release-1). `runs/release_1_0.rst`
+records both. `signoff/pending` is empty. The RTL is frozen at commit 1f0b14e
+(`runs/rtl_freeze.rst`).
 
 ## Targets and results
 
-The table gives each target of the specification against the latest measured
-figure, with the run (see `runs/README.rst`) and the commit of the files that
-produced it. Build cl1 is the closure build of the frozen RTL, made by `make
-signoff` from a clean checkout, and signoff-4 is its sign-off run.
+The table gives each target of the specification against the figure measured
+on release 1.0, with the run (see `runs/README.rst`). Every figure comes from
+commit 1edceea: build cl2, its sign-off run signoff-5, the release run release-1,
+and the project's own reports of `make signoff` (`runs/reports`).
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate | at most 1.41 core cycles per beat | 1.4045 | signoff-4, 2883539 |
-| Last beat to last response | at most 13 cycles (output register by E13) | worst E12 (figure 13 in the assertion's count) | signoff-4, `make latency` |
-| clk_core setup at SS | 889 ps | met, +2.4 ps | signoff-4, 2883539 |
-| mclk, rck0 to rck3 setup at SS | 1,250 ps | met | signoff-4, 2883539 |
-| Hold at SS and FF | 8 ps uncertainty | met, +3.1 ps at FF, +25.5 ps at SS | signoff-4, 2883539 |
-| clk_core insertion and skew at SS | 350 ps, 80 ps | 293.7 ps, 62.5 ps | cl1, `make clock-report` |
-| clk_core insertion and skew at FF | 350 ps, 80 ps | 202.4 ps, 44.8 ps | cl1, `make clock-report` |
-| Host port skew (clk_core) | 44.45 ps | 27.9 ps at SS, 22.7 ps at TT, 21.3 ps at FF | signoff-4, 2883539 |
-| Clock slew at TT | 60 ps | 30.6 ps | signoff-4, 2883539 |
-| mclk insertion and skew | 350 ps, 80 ps | 140.2 ps, 21.7 ps (SS) | cl1, `make clock-report` |
-| rck insertion, capture skew, data offset at SS | 150 ps, 25 ps, 100 ps | 100.9 ps, 12.3 ps, 78.7 ps (worst lane) | cl1, `make lane-report` |
-| rck insertion, capture skew, data offset at FF | 150 ps, 25 ps, 100 ps | 60.0 ps, 10.4 ps, 48.0 ps (worst lane) | cl1, `make lane-report` |
-| Slew | 320 ps | 344 ps at SS on 8 pins (missed); 280 ps at TT and FF | signoff-4, 2883539 |
-| Outline | 1.5 times as tall as wide, at most 41,314 µm² | die 166.320 x 248.400 um (1.494), 41,314 µm² | signoff-4 |
-| Utilization | 52% | 52.3% placed, 54.5% final | cl1, `make final-check` |
-| Signal layers | M1 to M7 | no signal wire above M7 | cl1, `make final-check` |
-| Routing | no overflow, no DRC | 0 overflow, 0 router violations; sign-off routing check passed | cl1, signoff-4 |
-| DRC and LVS | no class of error beyond a stock block's | drc passed (85 of 425 windows), lvs passed | signoff-4, 2883539 |
-| IR drop | 3% per rail | 1.56% VDD, 2.04% VSS | signoff-4, 2883539 |
-| Power at SS, workload | none set | 177.5 mW, of which macros about 142 mW (`runs/closure.rst`) | signoff-4 |
-| SLVT share | at most 25% of cells | 2.7% (2,034 of 76,563) | cl1, `make final-check` |
-| Size | about 50,000 placed cells | 67,110 synthesized, 76,563 final | cl1 |
-| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | signoff-4, CI |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | signoff-4 |
+| Sustained rate | at most 1.41 core cycles per beat | 1.4045 | release-1 |
+| Last beat to last response | at most 13 cycles (output register by E13) | worst E12 (figure 13 in the assertion's count) | signoff-5, `make latency` |
+| clk_core setup at SS | 889 ps | met, +2.4 ps | release-1 |
+| mclk, rck0 to rck3 setup at SS | 1,250 ps | met | release-1 |
+| Hold at SS, TT and FF | 8 ps uncertainty | met, +25.5, +12.6 and +0.6 ps | release-1 |
+| clk_core insertion and skew at SS | 350 ps, 80 ps | 293.8 ps, 62.5 ps | cl2, `make clock-report` |
+| clk_core insertion and skew at FF | 350 ps, 80 ps | 202.4 ps, 44.8 ps | cl2, `make clock-report` |
+| Host port skew (clk_core) | 44.45 ps | 27.9 ps at SS, 22.7 ps at TT, 21.3 ps at FF | release-1 |
+| Clock slew at TT | 60 ps | 30.6 ps | release-1 |
+| mclk insertion and skew | 350 ps, 80 ps | 140.2 ps, 21.7 ps (SS) | cl2, `make clock-report` |
+| rck insertion, capture skew, data offset at SS | 150 ps, 25 ps, 100 ps | 100.9 ps, 12.3 ps, 78.7 ps (worst lane) | cl2, `make lane-report` |
+| rck insertion, capture skew, data offset at FF | 150 ps, 25 ps, 100 ps | 60.0 ps, 10.4 ps, 48.0 ps (worst lane) | cl2, `make lane-report` |
+| Slew | 320 ps | 282.4 ps at SS, 0 pins over | release-1 |
+| Outline | 1.5 times as tall as wide, at most 41,314 µm² | die 166.320 x 248.400 µm (1.494), 41,314 µm² | release-1 |
+| Utilization | 52% | 52.3% placed, 54.5% final | cl2, `make final-check` |
+| Signal layers | M1 to M7 | no signal wire above M7 | cl2, `make final-check` |
+| Routing | no overflow, no DRC | 0 overflow, 0 router violations; sign-off routing check passed | cl2, release-1 |
+| DRC and LVS | no class of error beyond a stock block's | drc passed (85 of 425 windows), lvs passed | release-1 |
+| IR drop | 3% per rail | 1.56% VDD, 2.04% VSS | release-1 |
+| Power at SS, workload | none set | 177.5 mW, of which macros 141.6 mW (`runs/closure.rst`) | release-1 |
+| SLVT share | at most 25% of cells | 2.7% (2,034 of 76,575) | cl2, `make final-check` |
+| Size | about 50,000 placed cells | 67,110 synthesized, 76,575 final (by unit in the design specification) | cl2 |
+| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | release-1 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | release-1 |
 
 ## Test command
 
@@ -87,11 +88,32 @@ not measure:
 Each own check was seen to fail on a bad input (`tests/cases/check_final`,
 `tests/cases/latency`, `tests/cases/scan_shift`, `tests/cases/floorplan_check`, and
 the databases before the tree for the clock report). `make signoff` prints one line
-for each part and fails if any part failed. It takes about four hours on 8
-threads: about 80 minutes to detailed routing, 50 minutes for the ECO, final
-stage, GDS and views, 50 minutes for `signoff run` and 15 minutes for the own
-checks (build cl1). The stamps hash file contents only, so a copied build
+for each part and fails if any part failed. It takes a little over three hours
+on 8 threads: about 80 minutes to detailed routing, 30 minutes for the ECO,
+final stage and GDS, 12 minutes for the views, 50 minutes for `signoff run` and
+25 minutes for the own checks (build cl2). The stamps hash file contents only, so a copied build
 folder is not rebuilt.
+
+## Hand-off views
+
+    make views
+
+The target needs the final database (`make final`) and writes into
+`build/toadfish_gemv/views/`. The views are not committed. Each is listed below
+with the script that writes it, and the target fails if any read-back check fails.
+
+| View | File | Generator | Checked by |
+|---|---|---|---|
+| GDS | `toadfish_gemv.gds` | `flow/gds.py`, copied by `flow/views.tcl` | sign-off drc and lvs |
+| Abstract LEF | `toadfish_gemv.lef` | `flow/views.tcl` (write_abstract_lef) | `flow/views_check.tcl`: reads back in OpenROAD, every port and VDD, VSS a pin with a layer |
+| Netlist | `toadfish_gemv.v` | `flow/views.tcl` (write_verilog without taps and fill) | `flow/views_check.tcl`: no physical-only cell, registers named by unit |
+| SPEF | `toadfish_gemv.nominal.spef` | `flow/final.tcl` (one set of extraction rules in the kit) | |
+| Liberty, SS and FF | `toadfish_gemv_slow.lib`, `toadfish_gemv_fast.lib` | `flow/views.tcl`, one session a corner, SDC without the port driving cell | reads in OpenSTA (`flow/views_check.tcl`) and yosys (Makefile) |
+| SDC, func and shift | `toadfish_gemv.func.sdc`, `toadfish_gemv.shift.sdc` | `flow/views_sdc.tcl` (write_sdc after the mode is read on the final database) | `flow/views_check.tcl`: resolved text; `flow/views_sta.tcl`: timed alone in sta, slack equal to the flow's |
+| Pin table | `toadfish_gemv.pins.csv` | `flow/views.tcl` | |
+| Lane report | `toadfish_gemv.lanes.txt` | `flow/lane_report.tcl` | limits of the specification, both corners |
+
+`doc/integration.rst` describes how to read them.
 
 ## Tools
 
@@ -115,21 +137,23 @@ numpy.
 
 ## Open items
 
-The sign-off misses stand in `signoff/pending` with their figures, and
-`runs/closure.rst` gives their causes and the fixes made so far. In short:
+No sign-off check is open. `runs/closure.rst` gives each class that the closure
+fixed, with its cause. The points below are within the limits or outside
+what the sign-off judges, and are stated so that nobody mistakes them:
 
-- Slew at SS: 8 pins in the crowded rsp_pack region read up to 344 ps against
-  320 ps after extraction. Slew is repaired on global-route wires with a 20%
-  margin (10% left 21 pins), and the detailed routes there are longer. The next
-  fix is slew repair in the routed ECO on the extracted wires.
-- The sign-off power analysis adds the limits' power of each macro to the macro
-  model's own Liberty power, so macros count about 142 mW of the 177.5 mW. The
-  grid meets the drop limit at that power.
+- Hold at FF has 0.6 ps of margin, on one rsp_pack queue path
+  (`u_rsp_pack.g_partial[1].stored[13]` to `g_queue[2].stored_data[45]`). It was
+  +3.1 ps before the slew repair of the routed ECO, and the change was not traced.
 - clk_core skew is 62.5 ps at SS, within the 80 ps limit but above the 60 ps
   aimed for. The earliest sinks are the anchor flops beside the SRAM clock pins.
-- The three surviving mutants cannot be seen at the ports within a run: bit 21 of
-  the JOBS_DONE counter (about two million jobs), a lane-buffer read enable held
-  high, and a register write held one cycle longer than needed (the specification
-  sets no limit on that hold).
+- The sign-off power analysis adds the limits' power of each macro to the macro
+  model's own Liberty power, so macros count 141.6 mW of the 177.5 mW. The
+  grid meets the drop limit at that power. The SRAM macros have typical views
+  only, so every figure that rests on them is an estimate.
+- Two mutants of the all draw survive and cannot be seen at the ports within a
+  bench run: bit 21 of the JOBS_DONE counter (about two million jobs) and a
+  lane-buffer read enable held high (the read data does not change).
+- The hand-off netlist names every register, clock gate and macro by unit;
+  combinational cells keep the numbered names of synthesis.
 - The scan shift simulation shifts 128 random bits through each clk_core chain, not
   a full chain length, to keep its run near two minutes.
