@@ -264,11 +264,7 @@ puts "setup swaps: $setup_swaps kept, $hold_skips skipped and $hold_undos undone
 # routing estimates, so slew is repaired again on the extracted wires. Every
 # cell and connection is recorded first, because repair_design resizes
 # cells and splits nets in place, and each changed net must be rerouted.
-proc connections {} {
-    set masters [dict create]
-    foreach inst [$::block getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
-    }
+proc net_pins {} {
     set nets [dict create]
     foreach net [$::block getNets] {
         set pins {}
@@ -277,10 +273,14 @@ proc connections {} {
         }
         dict set nets [$net getName] [lsort $pins]
     }
-    list $masters $nets
+    return $nets
 }
 
-lassign [connections] routed_masters routed_nets
+set routed_masters [dict create]
+foreach inst [$block getInsts] {
+    dict set routed_masters [$inst getName] [[$inst getMaster] getName]
+}
+set routed_nets [net_pins]
 
 set_routing_layers -signal M2-M7
 set_routing_layers -clock M4-M7
@@ -380,8 +380,7 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL"} { dict set eco_nets [$net getName] 1 }
     }
 }
-lassign [connections] eco_masters eco_net_pins
-dict for {name pins} $eco_net_pins {
+dict for {name pins} [net_pins] {
     if {![dict exists $routed_nets $name] || [dict get $routed_nets $name] ne $pins} {
         dict set eco_nets $name 1
     }
