@@ -118,3 +118,15 @@ misses and are stated in the README.
 * The SRAM macros have typical timing and power views only, so the
   figures that rest on them are estimates, and the power analysis adds the
   limits' macro power to the Liberty power.
+
+6. Changes after the release
+============================
+
+Two later commits restructure scripts without changing what they write.
+e2c2be0 moves the unit classification shared by the layout picture and the
+unit count into flow/units.tcl. On cl2's final database the picture boxes
+and the unit counts of the final database and of the synthesized netlist
+stayed byte-identical. dd23a27 drops a second, unused record of the cells'
+masters from the routed ECO. The ECO and final stage, run again on a copy
+of cl2's routed database, gave a final DEF and netlist byte-identical to
+cl2's.
