@@ -301,20 +301,26 @@ Code Name     Meaning
 
 Registers are 32 bits wide and addressed by ``hreq_addr``. A read of an
 unmapped address returns 0, a write to it is ignored, and both set
-ERROR.UNMAPPED. Writes to read-only registers are ignored. Every register is
-reset by ``rst_core_n``. The map is given below.
+ERROR.UNMAPPED. Writes to read-only registers are ignored, and in release
+1.1 they set ERROR.READ_ONLY. Every register is reset by ``rst_core_n``.
+Release 1.1 differs from release 1.0 in the ID and ERROR rows only, and
+each release has its own row there. The map is given below.
 
-======= ========= ====== ============ ===========================================
-Address Name      Access Reset        Fields
-======= ========= ====== ============ ===========================================
-0x0000  ID        RO     0x54470040   bits 7:0 are MAC_COLUMNS (64)
-0x0001  CONTROL   RW     0x00000000   bit 0 PAUSE, bits 31:1 read as 0
-0x0002  STATUS    RO     0x00000000   bits 7:0 PENDING
-0x0003  JOBS_DONE RO     0x00000000   jobs completed, modulo 2\ :sup:`32`
-0x0004  ERROR     RW1C   0x00000000   bit 0 INVALID, bit 1 ABORTED, bit 2 UNMAPPED
-0x0005  BEATS     RO     0x00000000   beats consumed, modulo 2\ :sup:`32`
-0x0006  SCRATCH   RW     0x00000000   free for software
-======= ========= ====== ============ ===========================================
+======= ========= ====== ======= ============ =====================================================
+Address Name      Access Release Reset        Fields
+======= ========= ====== ======= ============ =====================================================
+0x0000  ID        RO     1.0     0x54470040   bits 15:8 REVISION (0x00), bits 7:0 MAC_COLUMNS (64)
+0x0000  ID        RO     1.1     0x54470140   bits 15:8 REVISION (0x01), bits 7:0 MAC_COLUMNS (64)
+0x0001  CONTROL   RW     both    0x00000000   bit 0 PAUSE, bits 31:1 read as 0
+0x0002  STATUS    RO     both    0x00000000   bits 7:0 PENDING
+0x0003  JOBS_DONE RO     both    0x00000000   jobs completed, modulo 2\ :sup:`32`
+0x0004  ERROR     RW1C   1.0     0x00000000   bit 0 INVALID, bit 1 ABORTED, bit 2 UNMAPPED
+0x0004  ERROR     RW1C   1.1     0x00000000   bit 0 INVALID, bit 1 ABORTED, bit 2 UNMAPPED, bit 3 READ_ONLY
+0x0005  BEATS     RO     both    0x00000000   beats consumed, modulo 2\ :sup:`32`
+0x0006  SCRATCH   RW     both    0x00000000   free for software
+======= ========= ====== ======= ============ =====================================================
+
+Bits not listed read as 0, and writes to them are ignored.
 
 6.2 Fields
 ----------
@@ -331,11 +337,22 @@ JOBS_DONE
   Jobs whose last response (last flit or status) has left the east pins,
   whatever their outcome.
 
+REVISION
+  The stepping of the block. Release 1.0 reads 0x00 and release 1.1 reads
+  0x01, so firmware can tell the two apart.
+
 ERROR
   Each bit is set when its event occurs and cleared by writing 1 to it.
   INVALID is set by an invalid descriptor, ABORTED when a job ends ABORTED,
   UNMAPPED by an access to an unmapped address. A set and a clear in the
   same cycle leave the bit set.
+
+READ_ONLY (release 1.1)
+  Set by a register write to ID, STATUS, JOBS_DONE or BEATS, on the edge at
+  which that write takes effect (section 7.1). The register written is not
+  changed. A write to ERROR or to an unmapped address never sets it, and an
+  unmapped write sets UNMAPPED only. In release 1.0 bit 3 reads as 0 and
+  such a write is dropped without a flag.
 
 BEATS
   Beats taken from the lanes by jobs, scale and pad beats included. Words
@@ -389,7 +406,9 @@ below, with the outcome.
        release, and high in the cycle that follows the release edge. For a
        held write, this is the first cycle in which that answer is presented
        on ``hrsp``. The write takes effect on the next edge, which is also
-       the first edge on which the next request can be accepted.
+       the first edge on which the next request can be accepted. A write
+       to a read-only register sets ERROR.READ_ONLY (release 1.1) on that
+       same edge.
    * - Register read after a register write
      - Returns the new value.
    * - CONTROL.PAUSE write against queued jobs
