@@ -4,12 +4,17 @@
 
 DESIGN     := toadfish_gemv
 BUILD_DIR  ?= build/$(DESIGN)
-NUM_CORES  ?= 4
+NUM_CORES  ?= 8
 FLOW_HOME  ?= /opt/orfs/flow
 OPENROAD   ?= openroad
 YOSYS      ?= yosys
 KLAYOUT    ?= klayout
 PYTHON     ?= python3
+
+# Placement and routing repeat exactly only at one thread count. Release
+# 1.0 was built at RELEASE_CORES, and a build at another count is not its
+# layout, which make signoff reports from the stage logs.
+RELEASE_CORES := 8
 
 # Floorplan and placement settings, part of each stage's stamp. The core
 # width was fixed at RTL freeze; it is the width that 52% gives for the
@@ -34,7 +39,8 @@ RUN_OR    = $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: all synth floorplan global_place detail_place place cts route eco final views \
         check placed-check lane-report clock-report final-check early signoff test ci model-test function \
-        four-state latency scan-shift scan-shift-bad picture clean FORCE
+        four-state latency scan-shift scan-shift-bad picture clean FORCE threads \
+        eco-src eco-synth eco-patch eco-1.1 final-1.1 views-1.1 signoff-1.1
 .DELETE_ON_ERROR:
 
 all: final
@@ -198,11 +204,20 @@ final-check: $(FINAL_ODB)
 
 CI_DIR ?= build/ci
 
-model-test:
+model-test: eco-src
 	$(PYTHON) -m pytest -q model
+	cd $(ECO_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider model
 
-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
+# Release 1.0's function checks and release 1.1's bench, side by side
+function: eco-src
+	@mkdir -p $(CI_DIR)
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function \
+	    > $(CI_DIR)/function.log 2>&1 & base=$$!; \
+	( cd $(ECO_SRC) && signoff run signoff/$(DESIGN)_1_1.toml --only design,bench \
+	    --out $(abspath $(CI_DIR))/function_1_1 ) > $(CI_DIR)/function_1_1.log 2>&1 & eco=$$!; \
+	wait $$base; base_status=$$?; wait $$eco; eco_status=$$?; \
+	cat $(CI_DIR)/function.log $(CI_DIR)/function_1_1.log; \
+	test $$base_status -eq 0 -a $$eco_status -eq 0
 
 four-state:
 	bash tb/four_state/run.sh
@@ -236,6 +251,142 @@ ci: test global_place placed-check check early
 	@echo "ci: 7 passed, 0 failed"
 
 # ==============================================================================
+# Release 1.1, functional ECO on the release 1.0 layout
+# ==============================================================================
+
+# The patch in eco/ is applied to a copy of the sources, which is synthesized
+# by the frozen script. The gate difference is then patched into release
+# 1.0's final database, and the frozen extraction, final and views steps run
+# on the ECO's build folder.
+ECO_DIR         ?= build/$(DESIGN)_1_1
+ECO_SRC         := $(ECO_DIR)/src
+ECO_STAMPS      := $(ECO_DIR)/stamps
+ECO_PATCH       := eco/release_1_1.patch
+ECO_SIGNOFF_OUT ?= build/signoff_1_1
+ECO_FILES       := design.json $(wildcard doc/*.rst) $(shell find rtl tb tests model constraints signoff -type f \
+                                   -not -path '*/__pycache__/*' | sort)
+ECO_RTL         := $(ECO_SRC)/design.json $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_RUN_OR       = BUILD_DIR=$(ECO_DIR) $(RUN_OR)
+
+define eco_stamp
+$(ECO_STAMPS)/$(1).sha1: FORCE $(filter $(STAMPS)/% $(ECO_STAMPS)/% $(ECO_SRC)/design.json,$(2))
+	@mkdir -p $(ECO_STAMPS)
+	@sums=$$$$(sha1sum $(2)) && { echo "$$$$sums" | cut -d' ' -f1; echo '$(3)'; } | sha1sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call eco_stamp,src,$(ECO_PATCH) $(ECO_FILES),))
+$(eval $(call eco_stamp,synth,$(ECO_RTL) flow/synth.tcl,))
+$(eval $(call eco_stamp,patch,$(ECO_STAMPS)/synth.sha1 $(STAMPS)/final.sha1 eco/netlist_patch.py,))
+$(eval $(call eco_stamp,eco,$(ECO_STAMPS)/patch.sha1 $(SETUP) eco/eco_1_1.tcl eco/eco_1_1_repair.tcl flow/extract.tcl flow/report.tcl,))
+$(eval $(call eco_stamp,final,$(ECO_STAMPS)/eco.sha1 $(SETUP) flow/final.tcl flow/gds.py,))
+$(eval $(call eco_stamp,views,$(ECO_STAMPS)/final.sha1 $(SETUP) constraints/shift.sdc flow/views.tcl flow/views_sdc.tcl flow/views_check.tcl flow/views_sta.tcl flow/lane_report.tcl,))
+
+eco-src: $(ECO_SRC)/design.json
+$(ECO_SRC)/design.json: $(ECO_STAMPS)/src.sha1
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	@echo "copying $(words $(ECO_FILES)) source files to $(ECO_SRC)"
+	@cp --parents $(ECO_FILES) $(ECO_SRC)
+	patch -s -p1 -d $(ECO_SRC) < $(ECO_PATCH)
+
+eco-synth: $(ECO_DIR)/1_synth.v
+$(ECO_DIR)/1_synth.v: $(ECO_STAMPS)/synth.sha1
+	@mkdir -p $(ECO_DIR)/logs
+	cd $(ECO_SRC) && BUILD_DIR=$(abspath $(ECO_DIR)) $(YOSYS) -c $(abspath flow/synth.tcl) \
+	    > $(abspath $(ECO_DIR))/logs/1_synth.log 2>&1 || (tail -20 $(ECO_DIR)/logs/1_synth.log; exit 1)
+
+# The gate patch and its summary, from the two synthesized netlists and the
+# names of release 1.0's final netlist
+eco-patch: $(ECO_DIR)/eco_patch.txt
+$(ECO_DIR)/eco_patch.txt: $(ECO_STAMPS)/patch.sha1 $(ECO_DIR)/1_synth.v $(BUILD_DIR)/6_final.odb
+	$(PYTHON) eco/netlist_patch.py $(BUILD_DIR)/1_synth.v $(ECO_DIR)/1_synth.v --layout $(BUILD_DIR)/6_final.v \
+	    --patch $@.new --summary $(ECO_DIR)/eco_patch_summary.txt > $(ECO_DIR)/logs/eco_patch.log 2>&1 \
+	    || (cat $(ECO_DIR)/logs/eco_patch.log; exit 1)
+	mv $@.new $@
+	head -9 $(ECO_DIR)/eco_patch_summary.txt
+
+eco-1.1: $(ECO_DIR)/5_3_eco.odb
+$(ECO_DIR)/5_3_eco.odb: $(ECO_STAMPS)/eco.sha1 $(ECO_DIR)/eco_patch.txt $(BUILD_DIR)/6_final.odb
+	ECO_START_ODB=$(BUILD_DIR)/6_final.odb ECO_PATCH=$(ECO_DIR)/eco_patch.txt $(ECO_RUN_OR) eco/eco_1_1.tcl \
+	    > $(ECO_DIR)/logs/5_eco_1_1.log 2>&1 || (tail -20 $(ECO_DIR)/logs/5_eco_1_1.log; exit 1)
+	$(ECO_RUN_OR) flow/extract.tcl > $(ECO_DIR)/logs/5_2_extract.log 2>&1 || (tail -20 $(ECO_DIR)/logs/5_2_extract.log; exit 1)
+	$(ECO_RUN_OR) eco/eco_1_1_repair.tcl > $(ECO_DIR)/logs/5_3_eco_1_1_repair.log 2>&1 \
+	    || (tail -20 $(ECO_DIR)/logs/5_3_eco_1_1_repair.log; exit 1)
+
+final-1.1: $(ECO_DIR)/6_final.gds
+$(ECO_DIR)/6_final.odb: $(ECO_STAMPS)/final.sha1 $(ECO_DIR)/5_3_eco.odb
+	$(ECO_RUN_OR) flow/final.tcl > $(ECO_DIR)/logs/6_final.log 2>&1 || (tail -20 $(ECO_DIR)/logs/6_final.log; exit 1)
+$(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb
+	$(KLAYOUT) -zz -rd design=$(DESIGN) -rd build=$(ECO_DIR) -rd platform=$(FLOW_HOME)/platforms/asap7 \
+	    -r flow/gds.py > $(ECO_DIR)/logs/6_gds.log 2>&1 || (tail -20 $(ECO_DIR)/logs/6_gds.log; exit 1)
+
+# The views rule of release 1.0 runs on the ECO's folder, with its final
+# database taken as built. The pin table and the LEF pins must equal 1.0's.
+views-1.1: $(ECO_DIR)/views/$(DESIGN).pins.diff
+$(ECO_DIR)/views/$(DESIGN).pins.diff: $(ECO_STAMPS)/views.sha1 $(ECO_DIR)/6_final.gds $(BUILD_DIR)/views/$(DESIGN).lef
+	rm -rf $(ECO_DIR)/views
+	$(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) -o $(ECO_DIR)/6_final.gds -o $(ECO_DIR)/6_final.odb \
+	    -o $(ECO_DIR)/stamps/views.sha1 views
+	for view in pins.csv lef; do \
+	    if [ $$view = lef ]; then \
+	        filter() { awk '/^ *PIN /,/^ *END /' $$1; }; \
+	    else \
+	        filter() { cat $$1; }; \
+	    fi; \
+	    filter $(BUILD_DIR)/views/$(DESIGN).$$view > $(ECO_DIR)/views/1_0.$$view.pins; \
+	    filter $(ECO_DIR)/views/$(DESIGN).$$view > $(ECO_DIR)/views/1_1.$$view.pins; \
+	done
+	{ diff $(ECO_DIR)/views/1_0.pins.csv.pins $(ECO_DIR)/views/1_1.pins.csv.pins && \
+	  diff $(ECO_DIR)/views/1_0.lef.pins $(ECO_DIR)/views/1_1.lef.pins; } > $@.new; \
+	    status=$$?; cat $@.new; \
+	    if [ $$status -eq 0 ]; then \
+	        echo "ok   pins       pin table and LEF pins of release 1.1 equal release 1.0's ($$(grep -c '^ *PIN ' $(ECO_DIR)/views/1_1.lef.pins) LEF pins)"; \
+	        mv $@.new $@; \
+	    else \
+	        echo "FAIL pins       pin table or LEF pins differ from release 1.0's"; exit 1; \
+	    fi
+
+# The ECO's sign-off run starts in the patched copy, whose design.json and
+# testbench are release 1.1's. The project's own checks then read the ECO's
+# database, netlist and bench logs.
+signoff-1.1:
+	@mkdir -p $(ECO_DIR)/logs; summary=$(ECO_DIR)/logs/signoff_parts.txt; : > $$summary; \
+	part() { name=$$1; shift; \
+	    if "$$@"; then echo "$$name: passed" >> $$summary; else echo "$$name: FAILED" >> $$summary; fi; }; \
+	part flow $(MAKE) --no-print-directory final-1.1; \
+	built=0; grep -q '^flow: passed' $$summary && built=1; \
+	if [ $$built -eq 1 ]; then \
+	    part views $(MAKE) --no-print-directory views-1.1; \
+	    part "signoff run" sh -c 'cd $(ECO_SRC) && signoff run signoff/$(DESIGN)_1_1.toml \
+	        -D build=$(abspath $(ECO_DIR)) -D start=$(abspath $(BUILD_DIR)) -j $(NUM_CORES) --out $(abspath $(ECO_SIGNOFF_OUT))'; \
+	    for target in lane-report clock-report final-check; do \
+	        part $$target $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) -o $(ECO_DIR)/6_final.odb $$target; \
+	    done; \
+	    part latency bash tb/latency/last_response.sh $(ECO_SIGNOFF_OUT); \
+	    part scan-shift env WORK_DIR=$(ECO_DIR)/scan_shift bash tb/scan_shift/run.sh $(ECO_DIR)/6_final.v; \
+	else \
+	    for name in views "signoff run" lane-report clock-report final-check latency scan-shift; do \
+	        echo "$$name: FAILED, not run after the flow failed" >> $$summary; \
+	    done; \
+	fi; \
+	part four-state env WORK_DIR=$(abspath $(ECO_DIR))/four_state bash $(ECO_SRC)/tb/four_state/run.sh; \
+	echo "make signoff-1.1:"; cat $$summary; \
+	! grep -q FAILED $$summary
+
+# Thread count of each placement and routing stage, from its log
+threads:
+	@for log in $(LOGS)/2_1_floorplan.log $(LOGS)/2_2_pdn.log $(LOGS)/3_1_global_place.log \
+	            $(LOGS)/3_2_detail_place.log $(LOGS)/4_cts.log $(LOGS)/5_route.log $(LOGS)/5_3_eco.log \
+	            $(LOGS)/6_final.log; do \
+	    count=$$(sed -n 's/.*ORD-0030\] Using \([0-9]*\) thread.*/\1/p' $$log 2> /dev/null | head -1); \
+	    printf "%-22s %s threads\n" $$(basename $$log .log) $${count:-unknown}; \
+	    if [ "$$count" != "$(RELEASE_CORES)" ]; then \
+	        echo "note: $$(basename $$log .log) was not built at $(RELEASE_CORES) threads, so this is not release 1.0's layout"; \
+	    fi; \
+	done
+
+# ==============================================================================
 # Sign-off
 # ==============================================================================
 
@@ -266,6 +417,8 @@ signoff:
 	        echo "$$target: FAILED, not run after the flow failed" >> $$summary; \
 	    fi; \
 	done; \
+	part "release 1.1" $(MAKE) --no-print-directory signoff-1.1; \
+	$(MAKE) --no-print-directory -s threads; \
 	echo "make signoff:"; cat $$summary; \
 	! grep -q FAILED $$summary
 
