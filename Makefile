@@ -40,7 +40,7 @@ RUN_OR    = $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit
 .PHONY: all synth floorplan global_place detail_place place cts route eco final views \
         check placed-check lane-report clock-report final-check early signoff test ci model-test function \
         four-state latency scan-shift scan-shift-bad picture clean FORCE threads \
-        eco-src eco-synth eco-patch eco-1.1 final-1.1 views-1.1 signoff-1.1
+        eco-src eco-synth eco-patch eco-patch-bad eco-1.1 final-1.1 views-1.1 signoff-1.1
 .DELETE_ON_ERROR:
 
 all: final
@@ -301,10 +301,10 @@ $(ECO_DIR)/1_synth.v: $(ECO_STAMPS)/synth.sha1
 eco-patch: $(ECO_DIR)/eco_patch.txt
 $(ECO_DIR)/eco_patch.txt: $(ECO_STAMPS)/patch.sha1 $(ECO_DIR)/1_synth.v $(BUILD_DIR)/6_final.odb
 	$(PYTHON) eco/netlist_patch.py $(BUILD_DIR)/1_synth.v $(ECO_DIR)/1_synth.v --layout $(BUILD_DIR)/6_final.v \
-	    --patch $@.new --summary $(ECO_DIR)/eco_patch_summary.txt > $(ECO_DIR)/logs/eco_patch.log 2>&1 \
+	    --patch $@.new --summary $(ECO_DIR)/eco_patch_summary.txt --work $(ECO_DIR)/terms > $(ECO_DIR)/logs/eco_patch.log 2>&1 \
 	    || (cat $(ECO_DIR)/logs/eco_patch.log; exit 1)
 	mv $@.new $@
-	head -9 $(ECO_DIR)/eco_patch_summary.txt
+	head -11 $(ECO_DIR)/eco_patch_summary.txt
 
 eco-1.1: $(ECO_DIR)/5_3_eco.odb
 $(ECO_DIR)/5_3_eco.odb: $(ECO_STAMPS)/eco.sha1 $(ECO_DIR)/eco_patch.txt $(BUILD_DIR)/6_final.odb
@@ -320,6 +320,18 @@ $(ECO_DIR)/6_final.odb: $(ECO_STAMPS)/final.sha1 $(ECO_DIR)/5_3_eco.odb
 $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb
 	$(KLAYOUT) -zz -rd design=$(DESIGN) -rd build=$(ECO_DIR) -rd platform=$(FLOW_HOME)/platforms/asap7 \
 	    -r flow/gds.py > $(ECO_DIR)/logs/6_gds.log 2>&1 || (tail -20 $(ECO_DIR)/logs/6_gds.log; exit 1)
+
+# Each bad input must stop the patch generator: the frozen netlist given as
+# the patched one, and a patched netlist without one ERROR register
+eco-patch-bad: $(ECO_DIR)/1_synth.v $(BUILD_DIR)/6_final.odb
+	@mkdir -p $(ECO_DIR)/bad
+	sed -E -f tests/cases/eco_patch/drop_register.sed $(ECO_DIR)/1_synth.v > $(ECO_DIR)/bad/drop_register.v
+	for patched in $(BUILD_DIR)/1_synth.v $(ECO_DIR)/bad/drop_register.v; do \
+	    if $(PYTHON) eco/netlist_patch.py $(BUILD_DIR)/1_synth.v $$patched --layout $(BUILD_DIR)/6_final.v \
+	        --patch $(ECO_DIR)/bad/patch.txt --summary $(ECO_DIR)/bad/summary.txt --work $(ECO_DIR)/bad/terms; then \
+	        echo "eco-patch-bad: $$patched was accepted"; exit 1; \
+	    fi; \
+	done
 
 # The views rule of release 1.0 runs on the ECO's folder, with its final
 # database taken as built. The pin table and the LEF pins must equal 1.0's.
@@ -364,9 +376,10 @@ signoff-1.1:
 	        part $$target $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) -o $(ECO_DIR)/6_final.odb $$target; \
 	    done; \
 	    part latency bash tb/latency/last_response.sh $(ECO_SIGNOFF_OUT); \
+	    part eco-patch-bad $(MAKE) --no-print-directory -o $(BUILD_DIR)/6_final.odb eco-patch-bad; \
 	    part scan-shift env WORK_DIR=$(ECO_DIR)/scan_shift bash tb/scan_shift/run.sh $(ECO_DIR)/6_final.v; \
 	else \
-	    for name in views "signoff run" lane-report clock-report final-check latency scan-shift; do \
+	    for name in views "signoff run" lane-report clock-report final-check latency eco-patch-bad scan-shift; do \
 	        echo "$$name: FAILED, not run after the flow failed" >> $$summary; \
 	    done; \
 	fi; \

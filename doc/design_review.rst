@@ -11,7 +11,8 @@ reviewers who had no part in it and were given only the requirements and the
 architecture. They worked concrete cases through it and reported only faults
 that they could show. Findings DR1 to DR11 come from that review. Findings
 R1 to R3 come from a second review of the revised architecture. R4 was found
-by a directed testbench case written from the interface specification. Each fix is part of the Toadfish-GEMV design
+by a directed testbench case written from the interface specification. R5
+comes from the review of the release 1.1 change against the earlier findings. Each fix is part of the Toadfish-GEMV design
 specification or of the Toadfish-GEMV interface specification.
 
 1. Findings
@@ -172,6 +173,19 @@ listed below.
        high again. The RTL was not changed.
      - test=registers, whose last step holds a PAUSE write behind two
        unanswered reads while jobs are queued
+   * - R5
+     - Release 1.1 sets ERROR.READ_ONLY on a write to a read-only register.
+       Set on the write's acceptance, the flag of a write held behind
+       register reads (the R3 rule) shows in the answer to an ERROR read
+       accepted before the write. Set one edge after the write takes
+       effect, it survives an ERROR clear accepted on that edge.
+     - low
+     - The flag is set by the write's commit strobe, on the edge at which
+       the write takes effect, as the interface specification, section 7.1,
+       states for release 1.1.
+     - test=registers of release 1.1, whose read-only writes are held
+       behind one to six ERROR reads, with an ERROR clear accepted on the
+       release edge
 
 Two figures of the architecture were corrected without a finding. clk_core
 has 21 macro clock pins, not 18, and the worst lane setup margin is about
