@@ -308,7 +308,8 @@ $(ECO_DIR)/eco_patch.txt: $(ECO_STAMPS)/patch.sha1 $(ECO_DIR)/1_synth.v $(BUILD_
 
 eco-1.1: $(ECO_DIR)/5_3_eco.odb
 $(ECO_DIR)/5_3_eco.odb: $(ECO_STAMPS)/eco.sha1 $(ECO_DIR)/eco_patch.txt $(BUILD_DIR)/6_final.odb
-	ECO_START_ODB=$(BUILD_DIR)/6_final.odb ECO_PATCH=$(ECO_DIR)/eco_patch.txt $(ECO_RUN_OR) eco/eco_1_1.tcl \
+	ECO_START_ODB=$(BUILD_DIR)/6_final.odb ECO_START_SPEF=$(BUILD_DIR)/6_final.spef ECO_PATCH=$(ECO_DIR)/eco_patch.txt \
+	    CORNERS=slow $(ECO_RUN_OR) eco/eco_1_1.tcl \
 	    > $(ECO_DIR)/logs/5_eco_1_1.log 2>&1 || (tail -20 $(ECO_DIR)/logs/5_eco_1_1.log; exit 1)
 	$(ECO_RUN_OR) flow/extract.tcl > $(ECO_DIR)/logs/5_2_extract.log 2>&1 || (tail -20 $(ECO_DIR)/logs/5_2_extract.log; exit 1)
 	$(ECO_RUN_OR) eco/eco_1_1_repair.tcl > $(ECO_DIR)/logs/5_3_eco_1_1_repair.log 2>&1 \

@@ -9,7 +9,11 @@ set start_odb  $::env(ECO_START_ODB)
 set patch_file $::env(ECO_PATCH)
 
 read_db $start_odb
+set_parasitics
 read_constraints 1
+foreach corner $corners {
+    read_spef -corner $corner $::env(ECO_START_SPEF)
+}
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
@@ -117,6 +121,48 @@ set handle [open $patch_file]
 set patch_lines [split [string trim [read $handle]] \n]
 close $handle
 
+# A start net with less setup slack than the margin feeds the patch through
+# a buffer beside its driver, so that its own paths keep about their old
+# load. The OR and AND gates that take a register's old input are left out,
+# since that input is the late path itself.
+set isolation_margin 60.0
+set isolation_nets [dict create]
+set isolation_buffers {}
+
+proc start_slack {net} {
+    set sta_net [get_nets -quiet [string map {\\ ""} [$net getName]]]
+    if {$sta_net eq ""} { return 1e9 }
+    set worst 1e9
+    foreach pin [get_pins -quiet -of_objects $sta_net -filter "direction == output"] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack < $worst} { set worst $slack }
+    }
+    foreach port [get_ports -quiet -of_objects $sta_net] {
+        set slack [get_property $port slack_max]
+        if {$slack ne "" && $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+proc isolated_net {net} {
+    set name [$net getName]
+    if {[dict exists $::isolation_nets $name]} { return [dict get $::isolation_nets $name] }
+    set slack [start_slack $net]
+    if {$slack >= $::isolation_margin} {
+        dict set ::isolation_nets $name $net
+        return $net
+    }
+    set buffer_name eco_1_1_isolation_[llength $::isolation_buffers]
+    set buffer [odb::dbInst_create $::block [$::db findMaster BUFx2_ASAP7_75t_L] $buffer_name]
+    set output [odb::dbNet_create $::block ${buffer_name}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    lappend ::isolation_buffers $buffer
+    dict set ::isolation_nets $name $output
+    puts [format "isolation: %s on %s (%.1f ps of setup slack)" $buffer_name $name $slack]
+    return $output
+}
+
 set new_cells {}
 set registers {}
 set reconnects {}
@@ -128,7 +174,13 @@ foreach line $patch_lines {
             set inst [odb::dbInst_create $block [$db findMaster $master] $name]
             if {$inst eq "NULL"} { error "eco: cannot create $name ($master)" }
             foreach connection $connections {
-                [$inst findITerm [lindex $connection 0]] connect [reference_net [lrange $connection 1 end]]
+                set iterm [$inst findITerm [lindex $connection 0]]
+                set reference [lrange $connection 1 end]
+                set net [reference_net $reference]
+                if {[lindex $reference 0] ne "net" && ![$iterm isOutputSignal] && ![string match *rectify* $name]} {
+                    set net [isolated_net $net]
+                }
+                $iterm connect $net
             }
             lappend new_cells $inst
         }
@@ -212,11 +264,21 @@ proc center {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
 }
 
+# Isolation buffers stay beside their drivers
+set new_cells [concat $new_cells $isolation_buffers]
 set is_new [dict create]
 foreach inst $new_cells { dict set is_new [$inst getName] 1 }
 set estimate [dict create]
+set fixed_estimate [dict create]
+foreach buffer $isolation_buffers {
+    set driver [driver_iterm [[$buffer findITerm A] getNet]]
+    if {$driver eq ""} { error "eco: [$buffer getName] has no driver" }
+    dict set estimate [$buffer getName] [center [$driver getInst]]
+    dict set fixed_estimate [$buffer getName] 1
+}
 for {set pass 0} {$pass < 20} {incr pass} {
     foreach inst $new_cells {
+        if {[dict exists $fixed_estimate [$inst getName]]} continue
         set sum_x 0.0
         set sum_y 0.0
         set count 0

@@ -55,16 +55,64 @@ proc through_slack {label} {
 
 through_slack before
 
+proc is_patch_cell {inst} {
+    set name [$inst getName]
+    expr {[string match eco_1_1_* $name] || [string match {u_csr.error\\\[3\\\]*} $name]}
+}
+
+proc driver_inst {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { return [$other getInst] }
+    }
+    return ""
+}
+
+# ==============================================================================
+# Start nets on failing paths
+# ==============================================================================
+
+# A start net that feeds the patch and lies on a failing setup path gets a
+# buffer in front of the patch's pins, beside its driver, so that the start
+# path sees about its old load again
+set isolation_buffers {}
+set isolated [dict create]
+foreach path [find_timing_paths -path_delay max -through $eco_nets -slack_max 0 \
+                  -group_path_count 100 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+        set driver [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[is_patch_cell $driver]} continue
+        set net [get_nets -of_objects $pin]
+        set name [get_full_name $net]
+        if {[dict exists $isolated $name]} continue
+        set loads {}
+        foreach load [get_pins -of_objects $net -filter "direction == input"] {
+            if {[is_patch_cell [sta::sta_to_db_inst [get_cells -of_objects $load]]]} { lappend loads $load }
+        }
+        if {![llength $loads]} continue
+        dict set isolated $name 1
+        set buffer_name eco_1_1_repair_isolation_[llength $isolation_buffers]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $loads -buffer_name $buffer_name \
+            -net_name ${buffer_name}_net
+        set buffer [$block findInst $buffer_name]
+        set box [$driver getBBox]
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        lappend isolation_buffers $buffer
+        puts "isolation: $buffer_name on $name for [llength $loads] patch pins"
+    }
+}
+puts "isolation: [llength $isolation_buffers] buffers"
+
 # ==============================================================================
 # Setup by threshold-voltage swaps
 # ==============================================================================
 
 # Patched cells on a failing path are swapped to SLVT, which keeps their
 # footprints, so no wire changes
-proc is_patch_cell {inst} {
-    set name [$inst getName]
-    expr {[string match eco_1_1_* $name] || [string match {u_csr.error\\\[3\\\]*} $name]}
-}
 
 proc faster_master {inst} {
     set name [[$inst getMaster] getName]
@@ -166,15 +214,6 @@ set hold_cells {
 }
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 
-proc driver_inst {iterm} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} { return "" }
-    foreach other [$net getITerms] {
-        if {[$other isOutputSignal]} { return [$other getInst] }
-    }
-    return ""
-}
-
 set hold_buffers {}
 for {set pass 0} {$pass < 4} {incr pass} {
     set misses [dict create]
@@ -225,9 +264,10 @@ through_slack after
 # Placement and routing of the changes
 # ==============================================================================
 
-if {[llength $hold_buffers] || [llength $resized]} {
+set changed_cells [concat $isolation_buffers $hold_buffers $resized]
+if {[llength $changed_cells]} {
     set movable [dict create]
-    foreach inst [concat $hold_buffers $resized] { dict set movable [$inst getName] 1 }
+    foreach inst $changed_cells { dict set movable [$inst getName] 1 }
     set locked {}
     foreach inst [$block getInsts] {
         if {[dict exists $movable [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
@@ -245,7 +285,7 @@ if {[llength $hold_buffers] || [llength $resized]} {
     set_global_routing_layer_adjustment M2-M7 0.25
     global_route -start_incremental
     set rerouted [dict create]
-    foreach inst [concat $hold_buffers $resized] {
+    foreach inst $changed_cells {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
