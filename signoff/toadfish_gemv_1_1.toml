@@ -109,21 +109,25 @@ reason = "the ECO adds READ_ONLY's flop to the clk_core leaf of the other ERROR 
 # ----------------------------------------------------------------------------
 # ECO targets
 # ----------------------------------------------------------------------------
-# No cell of release 1.0 may move, since the ECO only fills free sites.
+# The ceilings count from the gate patch of the synthesized difference: 49
+# cells, 49 new nets, 96 nets of release 1.0 that it reads, and 5 endpoints
+# (two rewired register inputs, the new flop's D and SI, and the SI pin after
+# it in the chain).
+
+# The ECO fills free sites only, so no cell of release 1.0 may move
 [[goal]]
 figure = "cells_moved"
 max    = 0
 
-# The synthesized difference is 29 gates, 10 inverters and one flop (40
-# cells). Each of its 5 endpoints (3 register inputs, 2 scan inputs) may
-# take one delay cell, and each of its 39 driven nets one repair buffer.
+# The patch's cells, a buffer for each net read, and a delay cell for each
+# endpoint: 49 + 96 + 5
 [[goal]]
 figure = "cells_added"
-max    = 84
+max    = 150
 
-# The difference's 40 new nets, the 44 nets of release 1.0 that it reads or
-# rewires, two delay-cell nets for each of the 5 endpoints, and the clock
-# leaf and scan enable that the flop joins.
+# The new nets, the nets read, two for each rewired input, two for the scan
+# link, the clock leaf and scan enable, one for each buffer on a net read and
+# two for each delay cell: 49 + 96 + 4 + 2 + 2 + 96 + 10
 [[goal]]
 figure = "nets_rerouted"
-max    = 96
+max    = 259

@@ -86,13 +86,20 @@ not measure:
 | `scan-shift` | `tb/scan_shift/run.sh` | every chain traced and shifted in shift mode on the final netlist |
 
 Each own check was seen to fail on a bad input (`tests/cases/check_final`,
-`tests/cases/latency`, `tests/cases/scan_shift`, `tests/cases/floorplan_check`, and
-the databases before the tree for the clock report). `make signoff` prints one line
-for each part and fails if any part failed. It takes a little over three hours
-on 8 threads: about 80 minutes to detailed routing, 30 minutes for the ECO,
-final stage and GDS, 12 minutes for the views, 50 minutes for `signoff run` and
-25 minutes for the own checks (build cl2). The stamps hash file contents only, so a copied build
-folder is not rebuilt.
+`tests/cases/latency`, `tests/cases/scan_shift`, `tests/cases/floorplan_check`,
+`tests/cases/eco_patch`, and the databases before the tree for the clock
+report). `make signoff` then runs `make signoff-1.1` (below), prints one line
+for each part and fails if any part failed. The release 1.0 part takes a little
+over three hours on 8 threads: about 80 minutes to detailed routing, 30 minutes
+for the routed ECO, final stage and GDS, 12 minutes for the views, 50 minutes
+for `signoff run` and 25 minutes for the own checks (build cl2). The stamps hash
+file contents only, so a copied build folder is not rebuilt.
+
+Placement and routing repeat exactly only at one thread count. `NUM_CORES`
+defaults to 8, the count that built release 1.0 (cl2) and release 1.1, and
+`make threads`, run at the end of `make signoff`, prints the count of each
+stage from its log. A stage built at another count gets a note that the layout
+is not release 1.0's.
 
 ## Hand-off views
 
