@@ -278,8 +278,9 @@ endef
 $(eval $(call eco_stamp,src,$(ECO_PATCH) $(ECO_FILES),))
 $(eval $(call eco_stamp,synth,$(ECO_RTL) flow/synth.tcl,))
 $(eval $(call eco_stamp,patch,$(ECO_STAMPS)/synth.sha1 $(STAMPS)/final.sha1 eco/netlist_patch.py,))
-$(eval $(call eco_stamp,eco,$(ECO_STAMPS)/patch.sha1 $(SETUP) eco/eco_1_1.tcl eco/eco_1_1_repair.tcl flow/extract.tcl flow/report.tcl,))
-$(eval $(call eco_stamp,final,$(ECO_STAMPS)/eco.sha1 $(SETUP) flow/final.tcl flow/gds.py,))
+$(eval $(call eco_stamp,eco,$(ECO_STAMPS)/patch.sha1 $(SETUP) eco/eco_1_1.tcl flow/extract.tcl flow/report.tcl,))
+$(eval $(call eco_stamp,repair,$(ECO_STAMPS)/eco.sha1 $(SETUP) eco/eco_1_1_repair.tcl flow/report.tcl,))
+$(eval $(call eco_stamp,final,$(ECO_STAMPS)/repair.sha1 $(SETUP) flow/final.tcl flow/gds.py,))
 $(eval $(call eco_stamp,views,$(ECO_STAMPS)/final.sha1 $(SETUP) constraints/shift.sdc flow/views.tcl flow/views_sdc.tcl flow/views_check.tcl flow/views_sta.tcl flow/lane_report.tcl,))
 
 eco-src: $(ECO_SRC)/design.json
@@ -307,11 +308,12 @@ $(ECO_DIR)/eco_patch.txt: $(ECO_STAMPS)/patch.sha1 $(ECO_DIR)/1_synth.v $(BUILD_
 	head -11 $(ECO_DIR)/eco_patch_summary.txt
 
 eco-1.1: $(ECO_DIR)/5_3_eco.odb
-$(ECO_DIR)/5_3_eco.odb: $(ECO_STAMPS)/eco.sha1 $(ECO_DIR)/eco_patch.txt $(BUILD_DIR)/6_final.odb
+$(ECO_DIR)/5_2_route.spef: $(ECO_STAMPS)/eco.sha1 $(ECO_DIR)/eco_patch.txt $(BUILD_DIR)/6_final.odb
 	ECO_START_ODB=$(BUILD_DIR)/6_final.odb ECO_START_SPEF=$(BUILD_DIR)/6_final.spef ECO_PATCH=$(ECO_DIR)/eco_patch.txt \
 	    CORNERS=slow $(ECO_RUN_OR) eco/eco_1_1.tcl \
 	    > $(ECO_DIR)/logs/5_eco_1_1.log 2>&1 || (tail -20 $(ECO_DIR)/logs/5_eco_1_1.log; exit 1)
 	$(ECO_RUN_OR) flow/extract.tcl > $(ECO_DIR)/logs/5_2_extract.log 2>&1 || (tail -20 $(ECO_DIR)/logs/5_2_extract.log; exit 1)
+$(ECO_DIR)/5_3_eco.odb: $(ECO_STAMPS)/repair.sha1 $(ECO_DIR)/5_2_route.spef
 	$(ECO_RUN_OR) eco/eco_1_1_repair.tcl > $(ECO_DIR)/logs/5_3_eco_1_1_repair.log 2>&1 \
 	    || (tail -20 $(ECO_DIR)/logs/5_3_eco_1_1_repair.log; exit 1)
 

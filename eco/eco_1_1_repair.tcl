@@ -97,12 +97,12 @@ foreach path [find_timing_paths -path_delay max -through $eco_nets -slack_max 0 
         set buffer_name eco_1_1_repair_isolation_[llength $isolation_buffers]
         insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $loads -buffer_name $buffer_name \
             -net_name ${buffer_name}_net
-        set buffer [$block findInst $buffer_name]
+        set buffer [driver_inst [sta::sta_to_db_pin [lindex $loads 0]]]
         set box [$driver getBBox]
         $buffer setLocation [$box xMin] [$box yMin]
         $buffer setPlacementStatus PLACED
         lappend isolation_buffers $buffer
-        puts "isolation: $buffer_name on $name for [llength $loads] patch pins"
+        puts "isolation: [$buffer getName] on $name for [llength $loads] patch pins"
     }
 }
 puts "isolation: [llength $isolation_buffers] buffers"
@@ -111,8 +111,13 @@ puts "isolation: [llength $isolation_buffers] buffers"
 # Setup by threshold-voltage swaps
 # ==============================================================================
 
-# Patched cells on a failing path are swapped to SLVT, which keeps their
-# footprints, so no wire changes
+# The cells of a failing path through the patch are swapped to SLVT, which
+# keeps every footprint, so no wire changes. Patched cells go first in each
+# pass, and start cells of the path follow in the next pass while the path
+# still fails. A cell is left alone while any of its pins has less hold slack
+# than the floor, because SLVT speeds up its short paths too. Flops and
+# clock cells keep their threshold voltage.
+set swap_hold_floor 14.0
 
 proc faster_master {inst} {
     set name [[$inst getMaster] getName]
@@ -131,23 +136,48 @@ proc path_cells {path} {
     return [lsort -unique $cells]
 }
 
-set setup_swaps 0
-for {set pass 0} {$pass < 4} {incr pass} {
-    set changed 0
-    foreach path [find_timing_paths -path_delay max -through $eco_nets -slack_max 0 \
-                      -group_path_count 100 -endpoint_path_count 1] {
-        foreach inst [path_cells $path] {
-            if {![is_patch_cell $inst]} continue
-            set master [faster_master $inst]
-            if {$master eq ""} continue
-            $inst swapMaster $master
-            incr changed
-        }
+proc hold_floor {inst} {
+    set worst 1e9
+    foreach pin [get_pins -of_objects [get_cells [string map {\\ ""} [$inst getName]]]] {
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && $slack < $worst} { set worst $slack }
     }
-    incr setup_swaps $changed
+    return $worst
+}
+
+set patch_swaps 0
+set start_swaps 0
+set hold_skips  0
+for {set pass 0} {$pass < 6} {incr pass} {
+    set paths [find_timing_paths -path_delay max -through $eco_nets -slack_max 0 \
+                   -group_path_count 100 -endpoint_path_count 1]
+    if {![llength $paths]} break
+    set cells {}
+    foreach path $paths {
+        lappend cells {*}[path_cells $path]
+    }
+    set patch_cells {}
+    set start_cells {}
+    foreach inst [lsort -unique $cells] {
+        if {[faster_master $inst] eq ""} continue
+        if {[is_patch_cell $inst]} { lappend patch_cells $inst } else { lappend start_cells $inst }
+    }
+    set candidates [expr {[llength $patch_cells] ? $patch_cells : $start_cells}]
+    set changed 0
+    foreach inst $candidates {
+        if {[hold_floor $inst] < $swap_hold_floor} {
+            incr hold_skips
+            continue
+        }
+        $inst swapMaster [faster_master $inst]
+        incr changed
+        if {[is_patch_cell $inst]} { incr patch_swaps } else { incr start_swaps }
+    }
+    puts "setup pass [expr {$pass + 1}]: [llength $paths] failing endpoints, $changed cells to SLVT"
     if {!$changed} break
 }
-puts "setup: $setup_swaps patched cells swapped to SLVT"
+set setup_swaps [expr {$patch_swaps + $start_swaps}]
+puts "setup: $patch_swaps patched and $start_swaps start cells swapped to SLVT, $hold_skips left for hold"
 
 # ==============================================================================
 # Slew and capacitance
