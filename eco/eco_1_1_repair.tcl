@@ -75,7 +75,9 @@ proc driver_inst {iterm} {
 
 # A start net that feeds the patch and lies on a failing setup path gets a
 # buffer in front of the patch's pins, beside its driver, so that the start
-# path sees about its old load again
+# path sees about its old load again. The rectifying gates, whose old input
+# is the late path itself, and the isolation buffers of the ECO stage are
+# not among those pins.
 set isolation_buffers {}
 set isolated [dict create]
 foreach path [find_timing_paths -path_delay max -through $eco_nets -slack_max 0 \
@@ -90,7 +92,8 @@ foreach path [find_timing_paths -path_delay max -through $eco_nets -slack_max 0 
         if {[dict exists $isolated $name]} continue
         set loads {}
         foreach load [get_pins -of_objects $net -filter "direction == input"] {
-            if {[is_patch_cell [sta::sta_to_db_inst [get_cells -of_objects $load]]]} { lappend loads $load }
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $load]]
+            if {[is_patch_cell $inst] && ![regexp {rectify|isolation} [$inst getName]]} { lappend loads $load }
         }
         if {![llength $loads]} continue
         dict set isolated $name 1
