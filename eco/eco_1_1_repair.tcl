@@ -119,8 +119,10 @@ puts "isolation: [llength $isolation_buffers] buffers"
 # pass, and start cells of the path follow in the next pass while the path
 # still fails. A cell is left alone while any of its pins has less hold slack
 # than the floor, because SLVT speeds up its short paths too. Flops and
-# clock cells keep their threshold voltage.
+# clock cells keep their threshold voltage. The target leaves 5 ps for the
+# parasitics of the nets that this stage reroutes.
 set swap_hold_floor 14.0
+set setup_target    5.0
 
 proc faster_master {inst} {
     set name [[$inst getMaster] getName]
@@ -152,7 +154,7 @@ set patch_swaps 0
 set start_swaps 0
 set hold_skips  0
 for {set pass 0} {$pass < 6} {incr pass} {
-    set paths [find_timing_paths -path_delay max -through $eco_nets -slack_max 0 \
+    set paths [find_timing_paths -path_delay max -through $eco_nets -slack_max $setup_target \
                    -group_path_count 100 -endpoint_path_count 1]
     if {![llength $paths]} break
     set cells {}
