@@ -15,6 +15,13 @@ foreach corner $corners {
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
+# The incremental route records every net that changes from here on, so it
+# starts before the first edit
+set_routing_layers -signal M2-M7
+set_routing_layers -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -start_incremental
+
 # ==============================================================================
 # Patched objects
 # ==============================================================================
@@ -315,10 +322,6 @@ if {[llength $changed_cells]} {
     }
     check_placement
 
-    set_routing_layers -signal M2-M7
-    set_routing_layers -clock M4-M7
-    set_global_routing_layer_adjustment M2-M7 0.25
-    global_route -start_incremental
     set rerouted [dict create]
     foreach inst $changed_cells {
         foreach iterm [$inst getITerms] {
@@ -344,6 +347,15 @@ if {[llength $changed_cells]} {
     set drc_count [lindex $counts end]
     puts "router violations: $drc_count"
     if {$drc_count} { error "detailed_route left $drc_count violations, see $drc_report" }
+
+    set unrouted {}
+    dict for {name flag} $rerouted {
+        set net [$block findNet $name]
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+            lappend unrouted $name
+        }
+    }
+    if {[llength $unrouted]} { error "nets left without wires: $unrouted" }
 }
 
 save_stage 5_3_eco
