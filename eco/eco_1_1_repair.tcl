@@ -333,7 +333,7 @@ if {[llength $changed_cells]} {
     }
     global_route -end_incremental
 
-    set handle [open $build/eco_nets.txt a]
+    set handle [open $build/eco_repair_nets.txt w]
     puts $handle [join [lsort [dict keys $rerouted]] \n]
     close $handle
 
