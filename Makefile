@@ -263,7 +263,7 @@ ECO_SRC         := $(ECO_DIR)/src
 ECO_STAMPS      := $(ECO_DIR)/stamps
 ECO_PATCH       := eco/release_1_1.patch
 ECO_SIGNOFF_OUT ?= build/signoff_1_1
-ECO_FILES       := design.json $(wildcard doc/*.rst) $(shell find rtl tb tests model constraints signoff -type f \
+ECO_FILES       := design.json runs/signoff.csv $(wildcard doc/*.rst) $(shell find rtl tb tests model constraints signoff -type f \
                                    -not -path '*/__pycache__/*' | sort)
 ECO_RTL         := $(ECO_SRC)/design.json $(addprefix $(ECO_SRC)/,$(RTL))
 ECO_RUN_OR       = BUILD_DIR=$(ECO_DIR) $(RUN_OR)
@@ -374,7 +374,9 @@ signoff-1.1:
 	if [ $$built -eq 1 ]; then \
 	    part views $(MAKE) --no-print-directory views-1.1; \
 	    part "signoff run" sh -c 'cd $(ECO_SRC) && signoff run signoff/$(DESIGN)_1_1.toml \
-	        -D build=$(abspath $(ECO_DIR)) -D start=$(abspath $(BUILD_DIR)) -j $(NUM_CORES) --out $(abspath $(ECO_SIGNOFF_OUT))'; \
+	        -D build=$(abspath $(ECO_DIR)) -D start=$(abspath $(BUILD_DIR)) -j $(NUM_CORES) --record \
+	        --out $(abspath $(ECO_SIGNOFF_OUT))'; \
+	    cp $(ECO_SRC)/runs/signoff.csv runs/signoff.csv; \
 	    for target in lane-report clock-report final-check; do \
 	        part $$target $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) -o $(ECO_DIR)/6_final.odb $$target; \
 	    done; \

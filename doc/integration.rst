@@ -10,7 +10,7 @@ Toadfish-GEMV (``toadfish_gemv``) is a flat hardened block in the ASAP7
 kit that sits between the CXL controller on its east edge and the memory
 controller of one DDR5-6400 channel on its west edge. It contains 20 SRAM
 macros of the kit and 76,575 standard cells, not counting tap and fill
-cells (build cl2, release 1.0). The die is 166.320 µm wide and 248.400 µm tall, with a
+cells (build cl2, release 1.0), or 76,633 in release 1.1 (build cl3). The die is 166.320 µm wide and 248.400 µm tall, with a
 core of 162.000 x 244.080 µm inside a margin of 2.16 µm. The abstract LEF
 of the block gives the outline that is handed off.
 
@@ -266,8 +266,11 @@ In shift mode the tester holds ``scan_en`` high and drives every clock pin
 at 100 MHz. Both resets should be held high during shift and capture, so
 that the 16 asynchronous flops of the reset synchronizers, which are outside
 the chains, keep their released state. ``scan_en`` must be low in functional
-operation. The chain lengths are to be measured after scan insertion and
-will be given in the scan report.
+operation. Chains 0 to 3 hold 146 flops each, chain 4 holds 499, chains 5 to
+7 hold 2,398 each and chain 9 holds 2,394. Chain 8 holds 2,398 flops in
+release 1.0 and 2,399 in release 1.1, whose READ_ONLY flop joins it. A chain
+of odd length returns its data inverted, because every scan flop drives its
+successor from QN.
 
 7. Hand-off views
 =================
@@ -318,6 +321,16 @@ keeps their derate of 10%.
 Release 1.0 (commit 1edceea) is signed off. Its build (cl2) was made by
 make from a clean checkout, every project script passed on it, and both
 its sign-off run (signoff-5) and the release run (release-1) gave SIGNOFF
-PASS. Nothing is left open against a limit. Hold at FF has the least
-margin (+0.6 ps on one rsp_pack path) and clk_core skew is 62.5 ps at SS
-against the 80 ps limit.
+PASS. Hold at FF has the least margin (+0.6 ps on one rsp_pack path) and
+clk_core skew is 62.5 ps at SS against the 80 ps limit.
+
+Release 1.1 adds REVISION (ID bits 15:8, 0x01) and ERROR.READ_ONLY, as an
+ECO on release 1.0's layout (build cl3). Its pins, pin order, outline, cell
+places and clock tree are release 1.0's, which sign-off's frozen check
+confirmed, and its pin table and abstract LEF pins equal release 1.0's. It
+adds 58 cells (76,633 in all) and swaps 55 cells to SLVT. Its sign-off run
+(signoff-7) passed slack, DRC, LVS, equivalence and the other checks of
+the block, with setup at +2.6 ps and hold at FF at +0.3 ps, and failed only
+the ECO's own goal on rerouted nets and the run-record check, both open in
+the project. Release 1.1 is not signed off yet, and views should be taken
+from release 1.0 until it is.

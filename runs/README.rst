@@ -42,6 +42,9 @@ eco3    c244031 routed ECO       +2 / 0          +45  +228 0        0   76,575 1
 cl2     7704eac detail placement -2 / -5         +57  +149              70,559 10,669 52.3%
 cl2     7704eac detailed route                             0        0   75,936 11,502 54.4%
 cl2     c244031 routed ECO       +2 / 0          +45  +228 0        0   76,575 11,540 54.5%
+eco-t1  -       ECO 1.1          -261 / -                           0
+eco-t2  -       ECO 1.1          -29 / -                            0   76,625
+cl3     ac1cdf8 ECO 1.1 final    +3 / 0          +45  +228 0        0   76,633 11,545 54.5%
 ======= ======= ================ =============== ==== ==== ======== === ====== ====== =====
 
 cl1 and cl2 are closure builds, made by make from a clean checkout
@@ -52,7 +55,12 @@ final DEF equals cl2's. route-2 is the flow of commit 3b7fe15 on the placed data
 (RTL 3d85572). place-5 to eco-1 are one build of RTL 1f0b14e with the flow
 of commits 62a6451 (placement to routing) and 18214a1 (ECO and final
 stage); the RTL is the frozen RTL. The commit column names the commit whose
-files the run used.
+files the run used. eco-t1 and eco-t2 are trials of the release 1.1 ECO on
+copies of cl2's final database, run from scripts before their first commit:
+the gate patch's first form (the whole cones of the changed inputs) and its
+second (rectification, without the isolation buffers). They give the setup
+at SS of the routed patch (release_1_1.rst, sections 2 and 3). cl3 is the
+build of release 1.1 by ``make signoff-1.1``.
 
 The sign-off runs are listed below.
 
@@ -69,6 +77,9 @@ signoff-4 cl1       electrical (slew at SS, 8 pins); ir, slack and clocks failed
 signoff-5 cl2       none, SIGNOFF PASS                                            closure.rst,
                                                                                   release_1_0.rst
 release-1 cl2       none, SIGNOFF PASS (--release)                                release_1_0.rst
+signoff-6 cl3       lvs and parasitics (one delay-cell net left unrouted);         release_1_1.rst
+          first     slack, equiv, frozen and the rest passed
+signoff-7 cl3       goals (nets_rerouted 286 against 259), record; 27 passed      release_1_1.rst
 ========= ========= ============================================================= =========================================
 
 The records are:
@@ -86,3 +97,6 @@ The records are:
   closure builds (cl1, cl2).
 * release_1_0.rst: release 1.0, ``make signoff`` and ``signoff run
   --release`` on cl2.
+* release_1_1.rst: release 1.1 as an ECO on release 1.0's layout, its gate
+  patch, trials and ``make signoff-1.1`` on cl3, and the hold correlation
+  and hold loss of release 1.0.

@@ -18,6 +18,13 @@ between those commits differ only after routing (the ECO script), after
 the final stage (the views scripts), in the testbench and in documents. No
 stage was started by hand. The RTL is the frozen RTL of commit 1f0b14e.
 
+Every stage of cl2 ran at 8 threads, as the first line of each stage log
+shows (``ORD-0030 Using 8 thread(s)``). Placement and routing repeat
+exactly only at one thread count, so 8 is the release's count and the
+Makefile's default. The routed ECO and final stage ran again at 8 threads
+in build cl3 on commit 36b382e, and gave a final DEF and netlist
+byte-identical to cl2's.
+
 2. make signoff
 ===============
 

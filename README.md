@@ -9,14 +9,22 @@ It is one flat block in the ASAP7 kit with 20 SRAM macros and six clocks
 (clk_core at 1.125 GHz, mclk and the four forwarded lane clocks rck0 to rck3 at
 800 MHz), in a functional and a scan-shift mode.
 
-![Final layout of release 1.0 (closure build cl2), cells coloured by unit by the rule given in the legend: macros dark grey, multipliers red, adder tree orange, response path blue, host interface cyan, sequencer green, row accumulator yellow, clock tree black](doc/images/layout.png)
+![Final layout of release 1.1 (build cl3), cells coloured by unit by the rule given in the legend: macros dark grey, multipliers red, adder tree orange, response path blue, host interface cyan, sequencer green, row accumulator yellow, clock tree black](doc/images/layout.png)
 
-**Status: release 1.0, signed off.** Release 1.0 is commit 1edceea. `make
-signoff` was run on it from a clean checkout (build cl2) and every part passed,
-with SIGNOFF PASS from its sign-off run (signoff-5), and `signoff run --release`
-on the same build also gave SIGNOFF PASS (release-1). `runs/release_1_0.rst`
-records both. `signoff/pending` is empty. The RTL is frozen at commit 1f0b14e
-(`runs/rtl_freeze.rst`).
+**Status: release 1.0 signed off; release 1.1 built and not yet signed off.**
+Release 1.0 is commit 1edceea. `make signoff` was run on it from a clean
+checkout (build cl2) and every part passed, with SIGNOFF PASS from its sign-off
+run (signoff-5), and `signoff run --release` on the same build also gave SIGNOFF
+PASS (release-1). `runs/release_1_0.rst` records both. Release 1.0 was built
+at 8 threads. The RTL is frozen at commit 1f0b14e (`runs/rtl_freeze.rst`).
+
+Release 1.1 (REVISION and ERROR.READ_ONLY, an ECO on release 1.0's layout) was
+built at 8 threads by `make signoff-1.1` in build cl3 (commit ac1cdf8). Its
+sign-off run (signoff-7) passed 27 checks, slack, equivalence, frozen layout,
+DRC and LVS among them, and failed two, which stand in `signoff/pending`: the
+goal on rerouted nets (286 against a ceiling of 259, since the router also
+moved 129 neighbouring nets) and the record check (the run did not pass
+`--record`). `runs/release_1_1.rst` records the ECO.
 
 ## Targets and results
 
@@ -51,6 +59,14 @@ and the project's own reports of `make signoff` (`runs/reports`).
 | Size | about 50,000 placed cells | 67,110 synthesized, 76,575 final (by unit in the design specification) | cl2 |
 | Coverage | 90% of lines and branches | 100% lines, 99.7% branches | release-1 |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | release-1 |
+
+Release 1.1 (signoff-7 on build cl3, and its own reports) gave the same figures
+within 0.4 ps, except as follows: setup +2.6 ps at SS, hold +0.3 ps at FF on the
+same rsp_pack path, +12.2 ps at TT and +25.2 ps at SS, host port skew 27.8 ps at
+SS, clk_core 231.5 to 294.0 ps at SS (62.5 ps of skew), 76,633 placed cells of
+which 2,091 (2.7%) SLVT, 67,003 synthesized cells. Its slew, IR drop, power,
+coverage and mutant figures equal release 1.0's to the digits given above
+(`runs/release_1_1.rst`, section 5).
 
 ## Test command
 
@@ -101,6 +117,33 @@ defaults to 8, the count that built release 1.0 (cl2) and release 1.1, and
 stage from its log. A stage built at another count gets a note that the layout
 is not release 1.0's.
 
+## Release 1.1
+
+    make signoff-1.1
+
+Release 1.1 adds REVISION (ID bits 15:8, 0x01) and ERROR.READ_ONLY, as an ECO
+on release 1.0's final database. The frozen RTL and scripts are not edited. The
+RTL, model, case and testbench change is the patch `eco/release_1_1.patch`,
+which make applies to a copy of the sources in `build/toadfish_gemv_1_1/src`.
+The target builds release 1.0 first, or keeps it by the content stamps, and
+then runs the steps below, each with a stamp of its own.
+
+| Target | Script | Step |
+|---|---|---|
+| `eco-src`, `eco-synth` | `flow/synth.tcl` | patched copy, synthesized by the frozen script |
+| `eco-patch` | `eco/netlist_patch.py` | gate patch from the two synthesized netlists, proved with z3 |
+| `eco-1.1` | `eco/eco_1_1.tcl`, `flow/extract.tcl`, `eco/eco_1_1_repair.tcl` | cells in free sites, scan stitch, incremental route, repair of setup, slew and hold |
+| `final-1.1` | `flow/final.tcl`, `flow/gds.py` | fill, final database, SPEF, GDS |
+| `views-1.1` | `make views` on the ECO's folder | hand-off views; pin table and LEF pins compared with 1.0's |
+
+`signoff-1.1` then runs `signoff run signoff/toadfish_gemv_1_1.toml` in the
+patched copy, whose configuration includes the block's limits unchanged, adds a
+`[frozen]` table against 1.0's final database and ECO goals, and runs the own
+checks on the ECO's database, netlist and bench logs (lane, clock and final
+reports, scan shift, last-response figure, four-state on the patched RTL) and
+`eco-patch-bad`. CI applies the patch and runs the 1.1 configuration's design
+and bench checks beside release 1.0's.
+
 ## Hand-off views
 
     make views
@@ -148,9 +191,19 @@ No sign-off check is open. `runs/closure.rst` gives each class that the closure
 fixed, with its cause. The points below are within the limits or outside
 what the sign-off judges, and are stated so that nobody mistakes them:
 
-- Hold at FF has 0.6 ps of margin, on one rsp_pack queue path
-  (`u_rsp_pack.g_partial[1].stored[13]` to `g_queue[2].stored_data[45]`). It was
-  +3.1 ps before the slew repair of the routed ECO, and the change was not traced.
+- Hold at FF on release 1.0 has 0.6 ps of margin, on one rsp_pack queue path
+  (`u_rsp_pack.g_partial[1].stored[13]` to `g_queue[2].stored_data[45]`). The
+  path had 5.3 ps before the slew repair of the routed ECO. A net that the repair
+  split was rerouted beside the queue's clock wire and clocks it 4.7 ps later
+  (`runs/release_1_1.rst`, section 8). The routed ECO of release 1.0 times hold
+  against the parasitics from before its own changes, which read about 5 ps
+  high (section 7 there).
+- The layout holds no spare cells, so a metal-only ECO is not possible on it.
+  Release 1.1 places its new cells in free sites and reroutes the nets it
+  touches.
+- `flow/cts_core.tcl` takes the band edges of the clk_core tree (49.2, 107.5 and
+  174.8 µm) and its east edge (125.0 µm) as fixed coordinates of this outline,
+  not from the macro placement, so another outline needs them changed.
 - clk_core skew is 62.5 ps at SS, within the 80 ps limit but above the 60 ps
   aimed for. The earliest sinks are the anchor flops beside the SRAM clock pins.
 - The sign-off power analysis adds the limits' power of each macro to the macro
