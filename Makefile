@@ -278,8 +278,8 @@ endef
 $(eval $(call eco_stamp,src,$(ECO_PATCH) $(ECO_FILES),))
 $(eval $(call eco_stamp,synth,$(ECO_RTL) flow/synth.tcl,))
 $(eval $(call eco_stamp,patch,$(ECO_STAMPS)/synth.sha1 $(STAMPS)/final.sha1 eco/netlist_patch.py,))
-$(eval $(call eco_stamp,eco,$(ECO_STAMPS)/patch.sha1 $(SETUP) eco/eco_1_1.tcl flow/extract.tcl flow/report.tcl,))
-$(eval $(call eco_stamp,repair,$(ECO_STAMPS)/eco.sha1 $(SETUP) eco/eco_1_1_repair.tcl flow/report.tcl,))
+$(eval $(call eco_stamp,eco,$(ECO_STAMPS)/patch.sha1 $(SETUP) eco/eco_1_1.tcl eco/held_route.tcl eco/held_route.py flow/extract.tcl flow/report.tcl,))
+$(eval $(call eco_stamp,repair,$(ECO_STAMPS)/eco.sha1 $(SETUP) eco/eco_1_1_repair.tcl eco/held_route.tcl eco/held_route.py flow/report.tcl,))
 $(eval $(call eco_stamp,final,$(ECO_STAMPS)/repair.sha1 $(SETUP) flow/final.tcl flow/gds.py,))
 $(eval $(call eco_stamp,views,$(ECO_STAMPS)/final.sha1 $(SETUP) constraints/shift.sdc flow/views.tcl flow/views_sdc.tcl flow/views_check.tcl flow/views_sta.tcl flow/lane_report.tcl,))
 
@@ -376,7 +376,8 @@ signoff-1.1:
 	    part "signoff run" sh -c 'cd $(ECO_SRC) && signoff run signoff/$(DESIGN)_1_1.toml \
 	        -D build=$(abspath $(ECO_DIR)) -D start=$(abspath $(BUILD_DIR)) -j $(NUM_CORES) --record \
 	        --out $(abspath $(ECO_SIGNOFF_OUT))'; \
-	    cp $(ECO_SRC)/runs/signoff.csv runs/signoff.csv; \
+	    if ! cmp -s $(ECO_SRC)/runs/signoff.csv runs/signoff.csv; then cp $(ECO_SRC)/runs/signoff.csv runs/signoff.csv; \
+	    else echo "signoff-1.1: the sign-off run wrote no row to runs/signoff.csv"; fi; \
 	    for target in lane-report clock-report final-check; do \
 	        part $$target $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) -o $(ECO_DIR)/6_final.odb $$target; \
 	    done; \

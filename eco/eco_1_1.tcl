@@ -4,6 +4,7 @@
 
 source [file join [file dirname [file normalize [info script]]] .. flow setup.tcl]
 source $flow_dir/report.tcl
+source [file join [file dirname [file normalize [info script]]] held_route.tcl]
 
 set start_odb  $::env(ECO_START_ODB)
 set patch_file $::env(ECO_PATCH)
@@ -460,41 +461,13 @@ dict for {name flag} $eco_nets {
 }
 global_route -end_incremental
 
-file mkdir $build/reports
-set drc_report $build/reports/5_eco_1_1_drc.rpt
-set route_log  $build/reports/5_eco_1_1_route.log
-
-# The router can stop with DRT-1231 on a pin of a net that was not touched.
-# That net's wire is then destroyed as well and the route run again.
-for {set attempt 0} {$attempt < 4} {incr attempt} {
-    set failed [catch {
-        tee -file $route_log [list detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1]
-    } message]
-    if {!$failed} break
-
-    set handle [open $route_log]
-    set found [regexp {DRT-1231\] Pin (\S+) does not have} [read $handle] -> pin_name]
-    close $handle
-    if {!$found || $attempt == 3} {
-        error $message
-    }
-    set split [string last / $pin_name]
-    set inst  [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
-    set net   [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
-    puts "DRT-1231 on [$net getName], rerouting it"
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-
-set handle [open $route_log]
-set counts [regexp -all -inline {Number of violations = (\d+)} [read $handle]]
-close $handle
-if {![llength $counts]} {
-    error "no violation count in $route_log"
-}
-set drc_count [lindex $counts end]
+# The changed nets are routed with every other wire held (held_route.tcl),
+# since the detailed router on the whole database also moves the wires of
+# untouched neighbours
+set drc_count [held_route [lsort [dict keys $eco_nets]] eco_1_1]
 puts "router violations: $drc_count"
 
 write_db $build/5_route.odb
 if {$drc_count} {
-    error "detailed_route left $drc_count violations, see $drc_report"
+    error "detailed_route left $drc_count violations, see $build/held_eco_1_1/drc.rpt"
 }

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [file normalize [info script]]] .. flow setup.tcl]
 source $flow_dir/report.tcl
+source [file join [file dirname [file normalize [info script]]] held_route.tcl]
 
 read_db $build/5_route.odb
 set_parasitics
@@ -188,7 +189,6 @@ for {set pass 0} {$pass < 6} {incr pass} {
     puts "setup pass [expr {$pass + 1}]: [llength $paths] failing endpoints, $changed cells to SLVT"
     if {!$changed} break
 }
-set setup_swaps [expr {$patch_swaps + $start_swaps}]
 puts "setup: $patch_swaps patched and $start_swaps start cells swapped to SLVT, $hold_skips left for hold"
 
 # ==============================================================================
@@ -337,16 +337,10 @@ if {[llength $changed_cells]} {
     puts $handle [join [lsort [dict keys $rerouted]] \n]
     close $handle
 
-    set drc_report $build/reports/5_3_eco_1_1_drc.rpt
-    set route_log  $build/reports/5_3_eco_1_1_route.log
-    tee -file $route_log [list detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1]
-    set handle [open $route_log]
-    set counts [regexp -all -inline {Number of violations = (\d+)} [read $handle]]
-    close $handle
-    if {![llength $counts]} { error "no violation count in $route_log" }
-    set drc_count [lindex $counts end]
+    # Routed with every other wire held, as in the ECO stage
+    set drc_count [held_route [lsort [dict keys $rerouted]] eco_1_1_repair]
     puts "router violations: $drc_count"
-    if {$drc_count} { error "detailed_route left $drc_count violations, see $drc_report" }
+    if {$drc_count} { error "detailed_route left $drc_count violations, see $build/held_eco_1_1_repair/drc.rpt" }
 
     set unrouted {}
     dict for {name flag} $rerouted {
