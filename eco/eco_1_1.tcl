@@ -466,6 +466,9 @@ global_route -end_incremental
 # untouched neighbours
 set drc_count [held_route [lsort [dict keys $eco_nets]] eco_1_1]
 puts "router violations: $drc_count"
+set handle [open $build/eco_released_nets.txt w]
+puts -nonewline $handle [join [lsort $::held_released] \n]
+close $handle
 
 write_db $build/5_route.odb
 if {$drc_count} {

@@ -307,6 +307,7 @@ through_slack after
 # ==============================================================================
 
 set changed_cells [concat $isolation_buffers $hold_buffers $resized]
+file delete -force $build/eco_repair_nets.txt $build/eco_repair_released_nets.txt
 if {[llength $changed_cells]} {
     set movable [dict create]
     foreach inst $changed_cells { dict set movable [$inst getName] 1 }
@@ -340,6 +341,9 @@ if {[llength $changed_cells]} {
     # Routed with every other wire held, as in the ECO stage
     set drc_count [held_route [lsort [dict keys $rerouted]] eco_1_1_repair]
     puts "router violations: $drc_count"
+    set handle [open $build/eco_repair_released_nets.txt w]
+    puts -nonewline $handle [join [lsort $::held_released] \n]
+    close $handle
     if {$drc_count} { error "detailed_route left $drc_count violations, see $build/held_eco_1_1_repair/drc.rpt" }
 
     set unrouted {}

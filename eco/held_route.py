@@ -12,10 +12,16 @@
 # database. The DEF route is taken because a scratch session from the .odb
 # crashed on this conversion.
 #
+# A neighbour whose held wires block a changed net (a violation that the
+# router reports against it) is released by the ECO session for the next
+# round: its wires are taken out here and it is routed with the changed nets.
+#
 # Run as: openroad -python -exit held_route.py
-# Environment: HELD_DEF, HELD_GUIDES, HELD_NETS (one net a line), HELD_OUT
-# (wire steps), HELD_LOG (router log), HELD_DRC (router report), HELD_LEFS
-# (space-separated LEF files), NUM_CORES.
+# Environment: HELD_DEF, HELD_GUIDES, HELD_NETS (changed nets, one a line,
+# without wires), HELD_RELEASE (released neighbours, one a line, may be
+# empty), HELD_OUT (wire steps), HELD_LOG (router log), HELD_DRC (router
+# report), HELD_ITER (router iterations), HELD_LEFS (space-separated LEF
+# files), NUM_CORES.
 
 import os
 import sys
@@ -44,15 +50,23 @@ design.readDef(env("HELD_DEF"))
 block = design.getBlock()
 
 with open(env("HELD_NETS")) as handle:
-    routed = [line.strip() for line in handle if line.strip()]
+    changed = [line.strip() for line in handle if line.strip()]
+with open(env("HELD_RELEASE")) as handle:
+    released = [line.strip() for line in handle if line.strip()]
+routed = changed + released
 routed_set = set(routed)
+if len(routed_set) != len(routed):
+    fail("a net is listed twice among the changed and released nets")
 for name in routed:
     net = block.findNet(name)
     if net is None:
         fail(f"net {name} is not in the DEF")
     if net.isSpecial():
         fail(f"net {name} is special")
-    if net.getWire() is not None:
+    if name in released:
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+    elif net.getWire() is not None:
         fail(f"net {name} still has wires in the DEF")
 
 # ==============================================================================
@@ -147,7 +161,8 @@ design.evalTclString(f"set_thread_count {threads}")
 design.evalTclString(f"read_guides {guides}")
 design.evalTclString(
     f"tee -file {env('HELD_LOG')} "
-    f"{{detailed_route -output_drc {env('HELD_DRC')} -droute_end_iter 64 -verbose 1}}")
+    f"{{detailed_route -output_drc {env('HELD_DRC')} -droute_end_iter {int(env('HELD_ITER'))} "
+    f"-verbose 1}}")
 
 # ==============================================================================
 # Write the routed nets as wire-encoder steps
@@ -223,4 +238,5 @@ if unrouted:
 
 with open(env("HELD_OUT"), "w") as handle:
     handle.write("\n".join(lines) + "\n")
-print(f"held_route: {len(routed)} nets routed, {len(lines)} wire steps written")
+print(f"held_route: {len(changed)} changed and {len(released)} released nets routed, "
+      f"{len(lines)} wire steps written")

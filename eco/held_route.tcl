@@ -6,9 +6,16 @@
 # guides from a global route of this session, without moving any other wire.
 # The routing runs in a scratch session (held_route.py) on a DEF of this
 # database, with every other net held as special wiring; the routed nets come
-# back as wire-encoder steps and are written into this database. The router's
-# log and violation report go to $build/held_TAG. Returns the router's last
-# violation count; fails on a net that comes back without wires.
+# back as wire-encoder steps and are written into this database.
+#
+# Holding every wire can leave a new pin without access. The first round
+# therefore runs the router for a few iterations only; each held net that the
+# router's report names in a violation is then released and routed again
+# with the changed nets in the next round, up to four rounds; a clock net
+# only in a round where no signal net is named. Released nets
+# go to ::held_released. The router's logs and reports of each round go to
+# $build/held_TAG. Returns the router's last violation count; fails on a net
+# that comes back without wires.
 
 proc held_route {names tag} {
     global build platform vt_tags macro_masters threads
@@ -30,37 +37,84 @@ proc held_route {names tag} {
     foreach macro $macro_masters {
         lappend lefs $platform/lef/$macro.lef
     }
-    set ::env(HELD_LEFS)   [join $lefs " "]
-    set ::env(HELD_DEF)    $dir/eco.def
-    set ::env(HELD_GUIDES) $dir/guides.txt
-    set ::env(HELD_NETS)   $dir/nets.txt
-    set ::env(HELD_OUT)    $dir/wires.txt
-    set ::env(HELD_LOG)    $dir/route.log
-    set ::env(HELD_DRC)    $dir/drc.rpt
-    set ::env(NUM_CORES)   $threads
     set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
-    if {[catch {exec $openroad -python -no_init -no_splash -exit $::held_route_py \
-                    > $dir/session.log 2>@1} message]} {
-        error "held_route: scratch session failed ($message), see $dir/session.log"
-    }
+    set routed [dict create]
+    foreach name $names { dict set routed $name 1 }
 
-    set handle [open $dir/route.log]
-    set counts [regexp -all -inline {Number of violations = (\d+)} [read $handle]]
-    close $handle
-    if {![llength $counts]} {
-        error "held_route: no violation count in $dir/route.log"
+    set released {}
+    for {set round 1} {$round <= 4} {incr round} {
+        set handle [open $dir/released.txt w]
+        puts -nonewline $handle [join $released \n]
+        close $handle
+        set ::env(HELD_LEFS)    [join $lefs " "]
+        set ::env(HELD_DEF)     $dir/eco.def
+        set ::env(HELD_GUIDES)  $dir/guides.txt
+        set ::env(HELD_NETS)    $dir/nets.txt
+        set ::env(HELD_RELEASE) $dir/released.txt
+        set ::env(HELD_OUT)     $dir/wires.txt
+        set ::env(HELD_LOG)     $dir/route_$round.log
+        set ::env(HELD_DRC)     $dir/drc_$round.rpt
+        set ::env(HELD_ITER)    [expr {$round == 1 ? 12 : 64}]
+        set ::env(NUM_CORES)    $threads
+        if {[catch {exec $openroad -python -no_init -no_splash -exit $::held_route_py \
+                        > $dir/session_$round.log 2>@1} message]} {
+            error "held_route: scratch session failed ($message), see $dir/session_$round.log"
+        }
+        set handle [open $dir/route_$round.log]
+        set counts [regexp -all -inline {Number of violations = (\d+)} [read $handle]]
+        close $handle
+        if {![llength $counts]} {
+            error "held_route: no violation count in $dir/route_$round.log"
+        }
+        set violations [lindex $counts end]
+        puts "held_route $tag round $round: [llength $names] changed and [llength $released] released nets, $violations violations"
+        if {$violations == 0} break
+
+        # Held nets named in the router's report are released
+        set handle [open $dir/drc_$round.rpt]
+        set report [read $handle]
+        close $handle
+        set blocking {}
+        # The report names nets as net:NAME. Clock wires stay held while a
+        # signal net can be released, so that no clock leaf changes unless
+        # nothing else is in the way.
+        set clocks {}
+        foreach {match source} [regexp -all -inline {net:(\S+)} $report] {
+            if {[$block findNet $source] eq "NULL"} {
+                set source [string map {\\ {}} $source]
+            }
+            if {[dict exists $routed $source] || $source in $blocking || $source in $clocks} continue
+            set net [$block findNet $source]
+            if {$net eq "NULL"} {
+                error "held_route: no net $source, named in $dir/drc_$round.rpt"
+            }
+            if {[$net isSpecial]} continue
+            if {[$net getSigType] eq "CLOCK"} {
+                lappend clocks $source
+            } else {
+                lappend blocking $source
+            }
+        }
+        if {![llength $blocking]} {
+            set blocking $clocks
+        }
+        foreach source $blocking { dict set routed $source 1 }
+        puts "held_route $tag round $round: [llength $blocking] held nets released: $blocking"
+        if {![llength $blocking]} break
+        set released [concat $released $blocking]
     }
+    set ::held_released $released
 
     set written [held_route_apply $dir/wires.txt]
-    foreach name $names {
+    foreach name [concat $names $released] {
         set net [$block findNet $name]
         set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
         if {$pins > 1 && [$net getWire] eq "NULL"} {
             error "held_route: $name came back without wires"
         }
     }
-    puts "held_route $tag: [llength $names] nets, $written wires written back"
-    return [lindex $counts end]
+    puts "held_route $tag: [llength $names] changed and [llength $released] released nets, $written wires written back"
+    return $violations
 }
 
 set ::held_route_py [file join [file dirname [file normalize [info script]]] held_route.py]
