@@ -118,6 +118,13 @@ foreach path [find_timing_paths -path_delay max -through $eco_nets -slack_max 0 
 }
 puts "isolation: [llength $isolation_buffers] buffers"
 
+# The incremental route takes the wires off every net of a swapped cell, and
+# the swaps below keep every footprint, so it is closed around them: the
+# first held build lost the wires of 94 nets of swapped cells here, which no
+# step routed again, and sign-off's lvs found them open. It opens again for
+# the slew and hold edits.
+global_route -end_incremental
+
 # ==============================================================================
 # Setup by threshold-voltage swaps
 # ==============================================================================
@@ -190,6 +197,8 @@ for {set pass 0} {$pass < 6} {incr pass} {
     if {!$changed} break
 }
 puts "setup: $patch_swaps patched and $start_swaps start cells swapped to SLVT, $hold_skips left for hold"
+
+global_route -start_incremental
 
 # ==============================================================================
 # Slew and capacitance
@@ -354,6 +363,18 @@ if {[llength $changed_cells]} {
         }
     }
     if {[llength $unrouted]} { error "nets left without wires: $unrouted" }
+}
+
+# No net of the block may be left without wires
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+        lappend unrouted [$net getName]
+    }
+}
+if {[llength $unrouted]} {
+    error "[llength $unrouted] nets without wires, first: [lrange $unrouted 0 9]"
 }
 
 save_stage 5_3_eco

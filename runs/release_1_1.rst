@@ -114,46 +114,69 @@ leaf that clocks two of the three (``core_group22_mid0_leaf3``), so the
 tree gains no cell. It joins the clk_core chain of the nearest scan flop,
 after ``u_scaler.result_tag[6]`` and before ``u_scaler.result_code[1]``.
 
-The 155 nets whose pins changed lose their wires and are routed again
-after an incremental global route. The detailed route ended with 0
-violations. The repair stage then read the SPEF of the routed patch at SS
-and FF in one session. It printed the lines below.
+The 155 nets whose pins changed lose their wires and get guides from an
+incremental global route. The detailed router, run on the whole database,
+also moves the wires of neighbours that the change does not touch, and
+wire type FIXED and dont_touch do not stop it: on the first cl3 build
+(signoff-7) it moved 129 such nets, and the goal on rerouted nets failed
+(section 6). The changed nets are therefore routed by ``eco/held_route.tcl``
+in a scratch session (``eco/held_route.py``). The session reads the ECO
+database as DEF, makes every other net a special net whose wires, vias and
+patches become special wiring, so that the router treats them as fixed,
+routes the changed nets along the ECO session's guides and writes their
+wiring as wire-encoder steps, which the ECO session puts back into its
+database. No other net's wiring is written.
+
+With every wire held, some new pins had no free access track on M2. A full
+trial held every net and stayed at 16 to 22 violations on M2 beside the new
+cells after 38 iterations, and was stopped. The held route therefore runs
+in rounds. The first runs 12 router iterations; each held signal net that
+the router's report names in a violation is then released, its wires are
+taken out in the scratch session, and it is routed with the changed nets in
+the next round, up to four rounds. Clock nets stay held unless no signal net
+is named. On the build of commit 48f31c1 in cl3 the stage printed::
+
+    held_route eco_1_1 round 1: 155 changed and 0 released nets, 13 violations
+    held_route eco_1_1 round 1: 10 held nets released: net2279 {u_rsp_pack.entry_data\[234\]} _005827_ _025411_ _025447_ _025164_ _012459_ _019489_ _007703_ _001251_
+    held_route eco_1_1 round 2: 155 changed and 10 released nets, 0 violations
+    held_route eco_1_1: 155 changed and 10 released nets, 165 wires written back
+
+No clock net was released. The first round took 14 minutes and the second
+4, at 8 threads, beside a sign-off run of release 1.0 on the same machine.
+Given a net list that names a net which still has wires, the scratch
+session stopped with ``held_route: FAIL net _000000_ still has wires in the
+DEF``.
+
+The repair stage then read the SPEF of the routed patch at SS and FF in one
+session. It printed the lines below.
 
 ::
 
-    before  slow   hold patched    23.7 design    23.7  setup patched   -23.2 design   -23.2
-    before  fast   hold patched    -5.5 design    -5.5  setup patched   214.9 design   214.9
+    before  slow   hold patched    24.3 design    24.3  setup patched   -25.4 design   -25.4
+    before  fast   hold patched    -5.2 design    -5.2  setup patched   213.0 design   213.0
     isolation: 0 buffers
-    setup pass 1: 13 failing endpoints, 2 cells to SLVT
-    setup pass 2: 13 failing endpoints, 55 cells to SLVT
-    setup: 2 patched and 55 start cells swapped to SLVT, 2 left for hold
+    setup pass 1: 10 failing endpoints, 2 cells to SLVT
+    setup pass 2: 10 failing endpoints, 42 cells to SLVT
+    setup: 2 patched and 42 start cells swapped to SLVT, 1 left for hold
     slew and capacitance: 0 patched drivers enlarged
-    hold: HB2xp67_ASAP7_75t_L in front of u_csr.error[3]$_SDFF_PP0_/SI (-5.5 ps)
+    hold: HB2xp67_ASAP7_75t_L in front of u_csr.error[3]$_SDFF_PP0_/SI (-5.2 ps)
     hold: 1 delay cells
-    after   slow   hold patched    35.0 design    25.2  setup patched     8.9 design     2.5
-    after   fast   hold patched    12.5 design     0.2  setup patched   238.9 design   232.2
+    held_route eco_1_1_repair round 1: 2 changed and 0 released nets, 0 violations
+    after   slow   hold patched    37.5 design    25.3  setup patched     8.1 design     3.0
+    after   fast   hold patched    13.3 design     0.1  setup patched   237.0 design   232.2
 
-A session of SS alone on the same routed database (the first cl3 run
-wrote a byte-identical one) gave the three worst paths: ``hrsp_ready`` to
-``hrsp_data[3]`` at -26.2 ps and to ``hrsp_data[8]`` at -12.2 ps, each behind
-its rectifying OR gate, and a host request path at -3.1 ps. The swaps keep
-every footprint, so they need no new route. The one delay cell was routed
-with 0 violations, and the final stage filled the rows again (559,216
-fillers, against 559,413 in 1.0) and reported clk_core at +2.6 ps of setup
-at SS on the final SPEF.
+The swaps keep every footprint, so they need no new route. The delay cell
+splits one net, and its two nets were routed with every other wire held, in
+one round. The final stage then filled the rows again and wrote the GDS.
 
-The first cl3 run of the repair stage missed the delay cell's net: the
-incremental global route started after the edit, so the net got no guide
-and the detailed route left it without wires while counting 0 violations.
-That run's sign-off (signoff-6, on commit 15868f2) found the net open in
-lvs and without parasitics, and passed slack, equiv, frozen, structure,
-crossings, coverage and mutants. The route now starts before the first
-edit, and the stage fails on a rerouted net without wires. On that run's database this
-condition names exactly ``eco_1_1_hold_0_net7867``. A rerun then stopped on
-a name from that run, because the repair stage appended its nets to the
-ECO stage's list. That list was cut back to the 155 nets that the ECO stage
-wrote, which equal those of the first cl3 ECO, and the repair stage now
-writes a list of its own.
+On the way, the first cl3 run of the repair stage missed the delay cell's
+net: the incremental global route started after the edit, so the net got no
+guide and the detailed route left it without wires while counting 0
+violations. That run's sign-off (signoff-6, on commit 15868f2) found the net
+open in lvs and without parasitics. The route now starts before the first
+edit, and the stage fails on a rerouted net without wires. A rerun then
+stopped on a name from that run, because the repair stage appended its nets
+to the ECO stage's list; the repair stage now writes a list of its own.
 
 4. make signoff-1.1
 ===================
