@@ -365,6 +365,23 @@ if {[llength $changed_cells]} {
     if {[llength $unrouted]} { error "nets left without wires: $unrouted" }
 }
 
+# The held route's router does not keep corner-to-corner spacing against the
+# held wires: sign-off's drc of the first build with the held route
+# (signoff-10) found M3.S.6 markers beside the new cells and no other class.
+# The router therefore runs once more on the whole database, where every
+# wire is a regular net again; it starts from the routed state and reworks
+# only what its own check finds.
+set route_log  $build/reports/5_3_eco_1_1_route.log
+set drc_report $build/reports/5_3_eco_1_1_drc.rpt
+file mkdir $build/reports
+tee -file $route_log [list detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1]
+set handle [open $route_log]
+set counts [regexp -all -inline {Number of violations = (\d+)} [read $handle]]
+close $handle
+if {![llength $counts]} { error "no violation count in $route_log" }
+puts "whole-database route: [lindex $counts 1] violations at the start, [lindex $counts end] at the end"
+if {[lindex $counts end]} { error "detailed_route left [lindex $counts end] violations, see $drc_report" }
+
 # No net of the block may be left without wires
 set unrouted {}
 foreach net [$block getNets] {
