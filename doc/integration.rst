@@ -325,12 +325,15 @@ PASS. Hold at FF has the least margin (+0.6 ps on one rsp_pack path) and
 clk_core skew is 62.5 ps at SS against the 80 ps limit.
 
 Release 1.1 adds REVISION (ID bits 15:8, 0x01) and ERROR.READ_ONLY, as an
-ECO on release 1.0's layout (build cl3). Its pins, pin order, outline, cell
-places and clock tree are release 1.0's, which sign-off's frozen check
-confirmed, and its pin table and abstract LEF pins equal release 1.0's. It
-adds 58 cells (76,633 in all) and swaps 55 cells to SLVT. Its sign-off run
-(signoff-7) passed slack, DRC, LVS, equivalence and the other checks of
-the block, with setup at +2.6 ps and hold at FF at +0.3 ps, and failed only
-the ECO's own goal on rerouted nets and the run-record check, both open in
-the project. Release 1.1 is not signed off yet, and views should be taken
-from release 1.0 until it is.
+ECO on release 1.0's layout, built at commit 7555b5f (build cl3). Its pins,
+pin order, outline, cell places and clock tree are release 1.0's, which
+sign-off's frozen check confirmed, and its pin table and abstract LEF pins
+equal release 1.0's. It adds 58 cells (76,633 in all), swaps 43 cells to
+SLVT and reroutes 193 nets. Its sign-off runs (signoff-11 and signoff-12) and the release run (release-2) gave SIGNOFF PASS, with setup at +3.0 ps and hold at FF at +0.05 ps, so views of either release may be taken; take release 1.1's for the stepping that reads ID 0x54470140.
+
+Views belong to the release whose build wrote them: ``make views`` writes
+release 1.0's into ``build/toadfish_gemv/views`` and ``make views-1.1``
+writes release 1.1's into ``build/toadfish_gemv_1_1/views``. The two sets
+differ in the GDS, netlist, SPEF and Liberty timing; the LEF pins, pin table
+and lane report are the same. The scan chain of section 6 grows by one flop
+in release 1.1.

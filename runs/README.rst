@@ -45,6 +45,7 @@ cl2     c244031 routed ECO       +2 / 0          +45  +228 0        0   76,575 1
 eco-t1  -       ECO 1.1          -261 / -                           0
 eco-t2  -       ECO 1.1          -29 / -                            0   76,625
 cl3     ac1cdf8 ECO 1.1 final    +3 / 0          +45  +228 0        0   76,633 11,545 54.5%
+cl3     7555b5f ECO 1.1 final    +3 / 0          +45  +228 0        0   76,633 11,545 54.5%
 ======= ======= ================ =============== ==== ==== ======== === ====== ====== =====
 
 cl1 and cl2 are closure builds, made by make from a clean checkout
@@ -60,27 +61,39 @@ copies of cl2's final database, run from scripts before their first commit:
 the gate patch's first form (the whole cones of the changed inputs) and its
 second (rectification, without the isolation buffers). They give the setup
 at SS of the routed patch (release_1_1.rst, sections 2 and 3). cl3 is the
-build of release 1.1 by ``make signoff-1.1``.
+build of release 1.1 by ``make signoff-1.1``: its first rows are the build
+of ac1cdf8, whose detailed router rerouted neighbours, and the second is the
+release build of 7555b5f, with the held route and the repair stage's
+whole-database route (release_1_1.rst, section 3). cl4 is a clean clone of
+7cbb966 into which cl3's release 1.0 build folder was copied, for ``make
+signoff``.
 
 The sign-off runs are listed below.
 
-========= ========= ============================================================= =========================================
-Run       Database  Failed checks                                                 Record
-========= ========= ============================================================= =========================================
-signoff-1 route-2   crossings, ir, slack, clocks, electrical, constrained,         first_full_pass.rst
-                    exceptions, record
-signoff-2 eco-1     routing, ir, drc, lvs, slack, clocks, electrical              first_full_pass.rst
-signoff-3 eco-1     (--only drc, lvs, routing, slack, electrical) slack,          first_full_pass.rst
-          rebuilt   electrical; drc, lvs and routing passed
-signoff-4 cl1       electrical (slew at SS, 8 pins); ir, slack and clocks failed    closure.rst
-                    only on pending rows with nothing left under them
-signoff-5 cl2       none, SIGNOFF PASS                                            closure.rst,
-                                                                                  release_1_0.rst
-release-1 cl2       none, SIGNOFF PASS (--release)                                release_1_0.rst
-signoff-6 cl3       lvs and parasitics (one delay-cell net left unrouted);         release_1_1.rst
-          first     slack, equiv, frozen and the rest passed
-signoff-7 cl3       goals (nets_rerouted 286 against 259), record; 27 passed      release_1_1.rst
-========= ========= ============================================================= =========================================
+========== ========= ============================================================= =========================================
+Run        Database  Failed checks                                                 Record
+========== ========= ============================================================= =========================================
+signoff-1  route-2   crossings, ir, slack, clocks, electrical, constrained,         first_full_pass.rst
+                     exceptions, record
+signoff-2  eco-1     routing, ir, drc, lvs, slack, clocks, electrical              first_full_pass.rst
+signoff-3  eco-1     (--only drc, lvs, routing, slack, electrical) slack,          first_full_pass.rst
+           rebuilt   electrical; drc, lvs and routing passed
+signoff-4  cl1       electrical (slew at SS, 8 pins); ir, slack and clocks failed    closure.rst
+                     only on pending rows with nothing left under them
+signoff-5  cl2       none, SIGNOFF PASS                                            closure.rst,
+                                                                                   release_1_0.rst
+release-1  cl2       none, SIGNOFF PASS (--release)                                release_1_0.rst
+signoff-6  cl3       lvs and parasitics (one delay-cell net left unrouted);         release_1_1.rst
+           first     slack, equiv, frozen and the rest passed
+signoff-7  cl3       goals (nets_rerouted 286 against 259), record; 27 passed      release_1_1.rst
+signoff-8  cl4       none, SIGNOFF PASS (release 1.0 part of ``make signoff``)     release_1_1.rst
+signoff-9  cl3       stopped after lvs: 94 nets open (repair stage swaps)          release_1_1.rst
+signoff-10 cl3       routing, drc (corner spacing beside the new cells);           release_1_1.rst
+                     goals passed (166 rerouted nets)
+signoff-11 cl3       none, SIGNOFF PASS (by hand, --record)                        release_1_1.rst
+signoff-12 cl3       SIGNOFF PASS, 28 passed (make signoff-1.1)                    release_1_1.rst
+release-2  cl3       SIGNOFF PASS, 29 passed (--release)                           release_1_1.rst
+========== ========= ============================================================= =========================================
 
 The records are:
 

@@ -148,7 +148,7 @@ session stopped with ``held_route: FAIL net _000000_ still has wires in the
 DEF``.
 
 The repair stage then read the SPEF of the routed patch at SS and FF in one
-session. It printed the lines below.
+session. On commit 7555b5f it printed the lines below.
 
 ::
 
@@ -156,18 +156,49 @@ session. It printed the lines below.
     before  fast   hold patched    -5.2 design    -5.2  setup patched   213.0 design   213.0
     isolation: 0 buffers
     setup pass 1: 10 failing endpoints, 2 cells to SLVT
-    setup pass 2: 10 failing endpoints, 42 cells to SLVT
-    setup: 2 patched and 42 start cells swapped to SLVT, 1 left for hold
+    setup pass 2: 10 failing endpoints, 43 cells to SLVT
+    setup: 2 patched and 43 start cells swapped to SLVT, 0 left for hold
     slew and capacitance: 0 patched drivers enlarged
     hold: HB2xp67_ASAP7_75t_L in front of u_csr.error[3]$_SDFF_PP0_/SI (-5.2 ps)
     hold: 1 delay cells
-    held_route eco_1_1_repair round 1: 2 changed and 0 released nets, 0 violations
     after   slow   hold patched    37.5 design    25.3  setup patched     8.1 design     3.0
     after   fast   hold patched    13.3 design     0.1  setup patched   237.0 design   232.2
+    held_route eco_1_1_repair round 1: 2 changed and 0 released nets, 0 violations
+    whole-database route: 4 violations at the start, 0 at the end
 
 The swaps keep every footprint, so they need no new route. The delay cell
 splits one net, and its two nets were routed with every other wire held, in
-one round. The final stage then filled the rows again and wrote the GDS.
+one round. The stage then runs the detailed router once on the whole
+database, where every wire is a regular net again, because the scratch
+router does not keep corner-to-corner spacing against held wires (signoff-10
+below). It started from the routed state, found 7 violations during its
+first iteration and 4 after it (the figure that the stage prints as "at the
+start"), and ended with 0 after three iterations, in 21 minutes at 8
+threads. The stage then checks that no net of the block is without wires,
+and the final stage filled the rows again and wrote the GDS.
+
+Two faults of the held route were found on the way, each by sign-off:
+
+* signoff-9 (commit 48f31c1, stopped after its lvs check) found 94 nets
+  open. The repair stage's incremental global route took the wires off every
+  net of a cell that it swapped to SLVT, and the held route routed only its
+  listed nets; before the held route, the whole-database router had routed
+  them again, and they were part of the 129 neighbours of signoff-7. Shown on
+  one inverter, whose two nets lost their wires when it was swapped inside
+  the incremental window and kept them when swapped outside it. The stage
+  now closes the window around its swaps and fails on any net of the block
+  left without wires.
+* signoff-10 (commit cf7a735) passed lvs, slack and the goals (166 rerouted
+  nets) and failed routing and drc: the router's check found 6
+  corner-to-corner markers on M2, 23 on M3, 3 end-of-line keep-out markers
+  and one spacing marker on M2, and the deck 6 M3.S.6 corner-to-corner
+  markers, all beside the new cells. The router of the scratch session, which
+  saw the held wires as special wiring, had counted 0. The whole-database
+  route above was added for them.
+
+In the first round the held routes of the ECO stage in cl3 and in a second
+clone (cl4, started from the same 1.0 build) wrote the same wire steps and
+released the same 10 nets.
 
 On the way, the first cl3 run of the repair stage missed the delay cell's
 net: the incremental global route started after the edit, so the net got no
@@ -185,18 +216,42 @@ to the ECO stage's list; the repair stage now writes a list of its own.
 which cl2's release 1.0 build folder was copied. The content stamps kept
 1.0's stages up to routing. 1.0's routed ECO and final stage ran again
 (their script had changed after the release) and reproduced cl2's final
-DEF and netlist. The synthesis of the patched copy and the gate patch ran
-on commit 8d541f9, the ECO stage on dea6afd (its script unchanged since
-8d541f9), and the repair stage and everything after it on ac1cdf8. make was
-stopped and started again on each of those fixes, and no stage was started
-by hand. Every stage ran at 8 threads. The target printed the lines below.
+DEF and netlist. make was stopped and started again on each fix, and no
+stage was started by hand; the stamps then reran the stages from the one
+whose inputs had changed. Every stage ran at 8 threads. The sign-off runs of
+release 1.1 are listed below.
+
+=========== ======= =================================================================
+Run         Commit  Result
+=========== ======= =================================================================
+signoff-6   15868f2 lvs and parasitics failed: a delay-cell net without wires
+signoff-7   ac1cdf8 goals (286 rerouted nets against 259) and record failed;
+                    27 passed
+signoff-9   48f31c1 stopped after lvs, which found 94 nets open (section 3)
+signoff-10  cf7a735 routing and drc failed (corner-to-corner markers beside the new
+                    cells, section 3); goals passed with 166 rerouted nets
+signoff-11  7555b5f SIGNOFF PASS, 28 passed (full run, --record, by hand)
+signoff-12  7555b5f SIGNOFF PASS, 28 passed
+release-2   7555b5f SIGNOFF PASS, 29 passed
+=========== ======= =================================================================
+
+On commit 7555b5f the synthesis and gate patch are those of 8d541f9, the
+ECO stage that of 48f31c1, and the repair stage and all after it those of
+7555b5f. signoff-11 is a full ``signoff run --record`` started by hand in
+the patched copy as soon as the final database was written, beside the
+views and sign-off run (signoff-12) of ``make signoff-1.1``, because a
+release run compares its figures with a recorded row and the session's time
+did not allow the three runs one after the other. release-2 is ``signoff run
+--release`` in the patched copy on the same database, started when
+signoff-11 had recorded. All three ran the same configuration on the same
+database at ``-j 8``. The target printed the lines below.
 
 ::
 
     make signoff-1.1:
     flow: passed
     views: passed
-    signoff run: FAILED
+    signoff run: passed
     lane-report: passed
     clock-report: passed
     final-check: passed
@@ -205,40 +260,39 @@ by hand. Every stage ran at 8 threads. The target printed the lines below.
     scan-shift: passed
     four-state: passed
 
-Its sign-off run (signoff-7) ended with this verdict::
+signoff-11 and signoff-12 ended with this verdict, and release-2 with the
+second (its record check compared its figures with signoff-11's rows)::
 
-    SIGNOFF FAIL toadfish_gemv_1_1 (not signed off): 27 passed; failed:
-    goals, record; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS toadfish_gemv_1_1: 28 passed; not applicable: lock, antenna,
+    rebuilt, levels, faults, record
 
-The two failures stand in signoff/pending. The goal nets_rerouted read 286
-against its ceiling of 259 (section 6). The record check found no row for
-toadfish_gemv_1_1 in runs/signoff.csv: the run starts in the patched copy,
-which held no such file, so make did not pass ``--record``. Make now copies
-the file into the copy and back, with ``--record``, so the next run writes
-the row. Every other check passed, among them slack, electrical, equiv,
-rtl, gatesim, frozen, lvs, drc, ir, coverage and mutants (28 of 30, 20 of
-20 in control, the survivors of release 1.0).
+    SIGNOFF PASS toadfish_gemv_1_1: 29 passed; not applicable: lock, antenna,
+    rebuilt, levels, faults
 
-The frozen check compared the final database with release 1.0's and
-printed the items below.
+The clone has no locked limits beside it, so the lock check had nothing to
+compare there; ``signoff lock`` in the repository printed ``LOCK PASS``.
 
-::
+The frozen check of signoff-11 compared the final database with release
+1.0's. Its items and the ECO figures (report.json) were::
 
-    PASS  frozen       7 of 7 items passed
     pins 0 changes, pin_order 0 changes, outline 0 changes, placement 0 changes,
     ports 0 changes, clock_tree 0 changes (1 allowed by frozen.except),
     listed: 0 frozen.except names that match no change
-    cells_added 58, cells_removed 0, cells_resized 55, cells_moved 0,
-    nets_rerouted 286
+    cells_added 58, cells_removed 0, cells_resized 43, cells_moved 0,
+    nets_rerouted 193
+
+The ECO stage routed 155 changed and 10 released nets and the repair stage
+2. signoff-10, on the same ECO stage without the whole-database route,
+counted 166 rerouted nets, so that route reworked 27 more beside the new
+cells, against the 129 neighbours that the router moved on signoff-7.
 
 The ECO stage takes every filler out and the final stage fills the rows
 again, so 197 fewer fillers stand beside the new cells (559,216 against
-559,413). The placement item
-of the frozen check ignores fillers: it passed with no change, and
-cells_added counts the new cells only.
+559,413). The placement item of the frozen check ignores fillers: it passed
+with no change, and cells_added counts the new cells only.
 
-The own scripts printed these result lines (runs/reports holds the
-excerpts).
+The own scripts of ``make signoff-1.1`` printed these result lines on the
+final database of 7555b5f (runs/reports holds the excerpts).
 
 ::
 
@@ -255,9 +309,10 @@ excerpts).
     four_state: PASS
 
 The two netlist_patch lines are the expected stops of eco-patch-bad. The
-clock report gave clk_core 231.5 to 294.0 ps at SS (62.5 ps of skew) and
-157.8 to 202.4 ps at FF (44.7 ps), and the final check 54.5% utilization
-and 2,091 SLVT cells of 76,633 (2.7%). The four-state simulation ran on the
+clock report gave clk_core 231.3 to 294.1 ps at SS (62.8 ps of skew) and
+157.5 to 202.5 ps at FF (45.0 ps), and the final check 54.5% utilization
+and 2,079 SLVT cells of 76,633 (2.7%). signoff-7's build had 62.5 ps and
+2,091. The four-state simulation ran on the
 patched RTL.
 
 The views target wrote every view of release 1.1 and passed each of its
@@ -278,30 +333,37 @@ The lane report of release 1.1 equals release 1.0's: worst lane rck1 with
 5. Figures
 ==========
 
-The main figures of signoff-7 are listed below with release 1.0's
-(release-1) and the limits.
+The main figures of signoff-11 are listed below with release 1.0's
+(release-1), signoff-7's (the first 1.1 build, before the held route) and
+the limits.
 
-=============================== ======================== ======================== ===================
-Figure                          release-1 (1.0)          signoff-7 (1.1)          Limit
-=============================== ======================== ======================== ===================
-setup, SS                       +2.4 ps                  +2.6 ps                  0
-hold, FF / TT / SS              +0.6 / +12.6 / +25.5 ps  +0.3 / +12.2 / +25.2 ps  0
-slew at SS, worst               282.4 ps                 282.4 ps                 320 ps
-clk_core port skew, SS          27.9 ps                  27.8 ps                  44.45 ps
-clock slew at TT                30.6 ps                  30.6 ps                  60 ps
-IR drop, VDD / VSS              1.56% / 2.04%            1.56% / 2.04%            3%
-power at SS, workload           177.5 mW                 177.5 mW                 none set
-placed cells                    76,575                   76,633
-synthesized cells               67,110                   67,003
-router and deck violations      0                        0                        0
-coverage, lines / branches      100% / 99.7%             100% / 99.7%             90%
-mutants, all / control draw     28 of 30 / 20 of 20      28 of 30 / 20 of 20      85% / 70%
-=============================== ======================== ======================== ===================
+=============================== ======================== ======================== ======================== ===================
+Figure                          release-1 (1.0)          signoff-7 (1.1, first)   signoff-11 (1.1)         Limit
+=============================== ======================== ======================== ======================== ===================
+setup, SS                       +2.4 ps                  +2.6 ps                  +3.0 ps                  0
+hold, FF / TT / SS              +0.6 / +12.6 / +25.5 ps  +0.3 / +12.2 / +25.2 ps  +0.05 / +12.0 / +25.3 ps 0
+slew at SS, worst               282.4 ps                 282.4 ps                 282.4 ps                 320 ps
+clk_core port skew, SS          27.9 ps                  27.8 ps                  28.1 ps                  44.45 ps
+clock slew at TT                30.6 ps                  30.6 ps                  30.6 ps                  60 ps
+IR drop, VDD / VSS              1.56% / 2.04%            1.56% / 2.04%            1.56% / 2.04%            3%
+power at SS, workload           177.5 mW                 177.5 mW                 177.5 mW                 none set
+placed cells                    76,575                   76,633                   76,633
+synthesized cells               67,110                   67,003                   67,003
+router and deck violations      0                        0                        0                        0
+coverage, lines / branches      100% / 99.7%             100% / 99.7%             100% / 99.7%             90%
+mutants, all / control draw     28 of 30 / 20 of 20      28 of 30 / 20 of 20      28 of 30 / 20 of 20      85% / 70%
+=============================== ======================== ======================== ======================== ===================
 
-Hold at FF is the thinnest margin of release 1.1: +0.25 ps on the same
-path as release 1.0's worst, from ``u_rsp_pack.g_partial[1].stored[13]`` to
-``u_rsp_pack.g_queue[2].stored_data[45]`` (section 8), which lost 0.4 ps.
-The cause of that loss was not traced.
+Hold at FF is the thinnest margin of release 1.1: +0.05 ps (0.053 ps in
+report.json) on the same path as release 1.0's worst, from
+``u_rsp_pack.g_partial[1].stored[13]`` to
+``u_rsp_pack.g_queue[2].stored_data[45]`` (section 8), which lost 0.6 ps
+against release 1.0. It is met, by a margin below any model's accuracy.
+The repair stage holds the patched paths to 12 ps at FF and reads this
+path, which the patch does not touch, at +0.1 ps in its own session. The
+cause of the loss was not traced; section 8 shows that this path moves with
+the coupling of the g_queue[2] clock wire, and the ECO routes new nets in
+that part of the east edge.
 
 6. ECO targets
 ==============
@@ -309,21 +371,26 @@ The cause of that loss was not traced.
 The configuration holds three goals, each counted from the gate patch
 (the configuration gives the sum).
 
-=============== ======= ======= ============================================
-Figure          Ceiling cl3     Counted from
-=============== ======= ======= ============================================
-cells_moved     0       0       no start cell moves in an ECO of free sites
-cells_added     150     58      49 patch cells, a buffer for each of the 96
-                                nets read, a delay cell for each of 5 endpoints
-nets_rerouted   259     286     the patch's nets and the nets it reads or
-                                rewires, with their buffers and delay cells
-=============== ======= ======= ============================================
+=============== ======= ========= ========== ============================================
+Figure          Ceiling signoff-7 signoff-11 Counted from
+=============== ======= ========= ========== ============================================
+cells_moved     0       0         0          no start cell moves in an ECO of free sites
+cells_added     150     58        58         49 patch cells, a buffer for each of the 96
+                                             nets read, a delay cell for each of 5 endpoints
+nets_rerouted   259     286       193        the patch's nets and the nets it reads or
+                                             rewires, with their buffers and delay cells
+=============== ======= ========= ========== ============================================
 
 The 58 added cells are the 49 of the patch, 8 buffers on nets read and one
-delay cell. The ECO and repair stages listed 157 rerouted nets. The other
-129 are nets whose wires the detailed router moved to make room, which the
-ceiling leaves out, so the goal stands in signoff/pending. cells_resized
-(55) counts the start cells swapped to SLVT, for which no goal is set.
+delay cell. On signoff-7 the ECO and repair stages listed 157 rerouted nets
+and the whole-database router moved 129 others, about 94 of them the nets
+of swapped cells that the incremental route had stripped (section 3). The
+stages' lists of signoff-11's build hold 167 nets (155 changed, 10
+released neighbours, the 2 nets of the delay cell). signoff-10, whose build
+had no whole-database route, counted 166 rerouted nets, and signoff-11 27
+more, which that route reworked beside the new cells. cells_resized (43) counts the start cells swapped to SLVT, for
+which no goal is set.
+
 7. Hold at FF: the routed ECO against sign-off
 ==============================================
 
@@ -421,12 +488,38 @@ layout``.
 10. Left open
 =============
 
-Nothing is left in signoff/pending. The points below are stated so that
-nobody mistakes them.
+Nothing is left in signoff/pending. The points below are stated so that nobody mistakes them.
 
-* 55 cells of release 1.0 on the patched paths were swapped to SLVT by the
+* Hold at FF on release 1.1 is +0.05 ps, on release 1.0's worst path
+  (section 5). It is met, but the loss of 0.6 ps against release 1.0 was
+  not traced, and the repair stage does not target paths that the patch
+  does not touch.
+* ``make signoff`` (release 1.0, then release 1.1) ran its release 1.0 part
+  to the end on cl4 (signoff-8, SIGNOFF PASS, figures equal to release-1's;
+  started on commit 7cbb966, with the clone moved to 48f31c1 before its
+  release 1.1 part, which changed only files under ``eco/``). Its release 1.1
+  part was stopped when the fault of signoff-9 was found, so the combined
+  target has not run to its end on one commit.
+* signoff-11, the run that recorded release 1.1's rows, was started by hand
+  in the patched copy, beside the sign-off run of ``make signoff-1.1``
+  (signoff-12), so that release-2 could start before the session ended.
+  Both ran the same configuration on the same database.
+* The comment at the head of ``eco/held_route.py`` says that a scratch
+  session from the .odb crashed on the conversion. That was read in the
+  sign-off tool's notes on ECOs (``signoff help closing``), not seen here;
+  a session from the .odb was not tried. The comment waits for the next run
+  of the ECO, since it is part of the stage's stamp.
+* The repair stage prints "4 violations at the start" for its
+  whole-database route; 4 is the count after the router's first iteration
+  (7 during it).
+* The ECO stage's held route takes a first round of 12 router iterations
+  when some new pins lack access (14 minutes here); the iteration count was
+  set from the one trial, not derived.
+* 43 cells of release 1.0 on the patched paths were swapped to SLVT by the
   repair stage. They keep their footprints and places, and the frozen
-  check counts them as resized.
+  check counts them as resized. The first held build swapped 42, with the
+  incremental route open around the swaps; why the closed window changed
+  one hold-floor decision was not traced.
 * The testbench checks that READ_ONLY is not set one edge late by an ERROR
   clear accepted on the release edge, and that check was seen to fail on an
   RTL copy that sets the flag one edge late. The other side, a flag set

@@ -14,3 +14,18 @@ toadfish_gemv,setup_slack_ns,0.002415
 toadfish_gemv,synth_cells,67110
 toadfish_gemv,timed_endpoints,43658
 toadfish_gemv,wire_length_um,623428
+toadfish_gemv_1_1,bench_cycles_per_beat,1.4045
+toadfish_gemv_1_1,bench_last_response_cycles,13
+toadfish_gemv_1_1,cell_area_um2,11545.5
+toadfish_gemv_1_1,core_area_um2,39541
+toadfish_gemv_1_1,die_area_um2,41313.9
+toadfish_gemv_1_1,excepted_endpoints,13331
+toadfish_gemv_1_1,exceptions,19
+toadfish_gemv_1_1,hold_slack_ns,5.3e-05
+toadfish_gemv_1_1,max_delays_ns,10.889
+toadfish_gemv_1_1,period_ns,0.889
+toadfish_gemv_1_1,power_mw,177.54
+toadfish_gemv_1_1,setup_slack_ns,0.003008
+toadfish_gemv_1_1,synth_cells,67003
+toadfish_gemv_1_1,timed_endpoints,43661
+toadfish_gemv_1_1,wire_length_um,624960

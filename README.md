@@ -9,64 +9,63 @@ It is one flat block in the ASAP7 kit with 20 SRAM macros and six clocks
 (clk_core at 1.125 GHz, mclk and the four forwarded lane clocks rck0 to rck3 at
 800 MHz), in a functional and a scan-shift mode.
 
-![Final layout of release 1.1 (build cl3), cells coloured by unit by the rule given in the legend: macros dark grey, multipliers red, adder tree orange, response path blue, host interface cyan, sequencer green, row accumulator yellow, clock tree black](doc/images/layout.png)
+![Final layout of release 1.1 (build cl3, commit 7555b5f), cells coloured by unit by the rule given in the legend: macros dark grey, multipliers red, adder tree orange, response path blue, host interface cyan, sequencer green, row accumulator yellow, clock tree black](doc/images/layout.png)
 
-**Status: release 1.0 signed off; release 1.1 built and not yet signed off.**
-Release 1.0 is commit 1edceea. `make signoff` was run on it from a clean
-checkout (build cl2) and every part passed, with SIGNOFF PASS from its sign-off
-run (signoff-5), and `signoff run --release` on the same build also gave SIGNOFF
-PASS (release-1). `runs/release_1_0.rst` records both. Release 1.0 was built
-at 8 threads. The RTL is frozen at commit 1f0b14e (`runs/rtl_freeze.rst`).
+**Status: release 1.0 and release 1.1 signed off.**
 
-Release 1.1 (REVISION and ERROR.READ_ONLY, an ECO on release 1.0's layout) was
-built at 8 threads by `make signoff-1.1` in build cl3 (commit ac1cdf8). Its
-sign-off run (signoff-7) passed 27 checks, slack, equivalence, frozen layout,
-DRC and LVS among them, and failed two, which stand in `signoff/pending`: the
-goal on rerouted nets (286 against a ceiling of 259, since the router also
-moved 129 neighbouring nets) and the record check (the run did not pass
-`--record`). `runs/release_1_1.rst` records the ECO.
+## Releases
+
+| Release | Commit | What it is | Build | Sign-off |
+|---|---|---|---|---|
+| 1.0 | 1edceea | the block as specified; ID 0x54470040 | cl2, 8 threads, `make signoff` from a clean checkout | signoff-5 (`make signoff`) and release-1 (`--release`): SIGNOFF PASS |
+| 1.1 | 7555b5f | 1.0 with ID.REVISION = 0x01 (ID 0x54470140) and ERROR.READ_ONLY, as an ECO on 1.0's final database; same pins, outline, placement and clock tree | cl3, 8 threads, `make signoff-1.1` | signoff-11 (full run, `--record`): SIGNOFF PASS; signoff-12 (`make signoff-1.1`): SIGNOFF PASS, 28 passed; release-2 (`--release`): SIGNOFF PASS, 29 passed |
+
+Release 1.0's files are frozen, so `make signoff` on a later commit
+rebuilds it. In a clean clone of commit 7cbb966 (build cl4), with cl3's
+release 1.0 build folder copied in, `make signoff` passed every release 1.0
+part again, with SIGNOFF PASS (signoff-8) and the figures of release-1; its
+release 1.1 part was stopped when the repair fault of the 1.1 record's
+section 3 was found, so the combined target has not run to its end.
+`runs/release_1_0.rst` and `runs/release_1_1.rst` record both releases,
+and the RTL of release 1.0 is frozen at commit 1f0b14e
+(`runs/rtl_freeze.rst`).
 
 ## Targets and results
 
-The table gives each target of the specification against the figure measured
-on release 1.0, with the run (see `runs/README.rst`). Every figure comes from
-commit 1edceea: build cl2, its sign-off run signoff-5, the release run release-1,
-and the project's own reports of `make signoff` (`runs/reports`).
+The table gives each target of the specification against the figures
+measured on release 1.0 and release 1.1, with the run of each (see
+`runs/README.rst`). Release 1.0's figures come from commit 1edceea: build
+cl2, its sign-off run signoff-5, the release run release-1 and the project's
+own reports of `make signoff`. Release 1.1's come from commit 7555b5f: build
+cl3, the sign-off run of `make signoff-1.1` (signoff-11), the release run
+release-2 and the own reports of the same target (`runs/reports`).
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Sustained rate | at most 1.41 core cycles per beat | 1.4045 | release-1 |
-| Last beat to last response | at most 13 cycles (output register by E13) | worst E12 (figure 13 in the assertion's count) | signoff-5, `make latency` |
-| clk_core setup at SS | 889 ps | met, +2.4 ps | release-1 |
-| mclk, rck0 to rck3 setup at SS | 1,250 ps | met | release-1 |
-| Hold at SS, TT and FF | 8 ps uncertainty | met, +25.5, +12.6 and +0.6 ps | release-1 |
-| clk_core insertion and skew at SS | 350 ps, 80 ps | 293.8 ps, 62.5 ps | cl2, `make clock-report` |
-| clk_core insertion and skew at FF | 350 ps, 80 ps | 202.4 ps, 44.8 ps | cl2, `make clock-report` |
-| Host port skew (clk_core) | 44.45 ps | 27.9 ps at SS, 22.7 ps at TT, 21.3 ps at FF | release-1 |
-| Clock slew at TT | 60 ps | 30.6 ps | release-1 |
-| mclk insertion and skew | 350 ps, 80 ps | 140.2 ps, 21.7 ps (SS) | cl2, `make clock-report` |
-| rck insertion, capture skew, data offset at SS | 150 ps, 25 ps, 100 ps | 100.9 ps, 12.3 ps, 78.7 ps (worst lane) | cl2, `make lane-report` |
-| rck insertion, capture skew, data offset at FF | 150 ps, 25 ps, 100 ps | 60.0 ps, 10.4 ps, 48.0 ps (worst lane) | cl2, `make lane-report` |
-| Slew | 320 ps | 282.4 ps at SS, 0 pins over | release-1 |
-| Outline | 1.5 times as tall as wide, at most 41,314 µm² | die 166.320 x 248.400 µm (1.494), 41,314 µm² | release-1 |
-| Utilization | 52% | 52.3% placed, 54.5% final | cl2, `make final-check` |
-| Signal layers | M1 to M7 | no signal wire above M7 | cl2, `make final-check` |
-| Routing | no overflow, no DRC | 0 overflow, 0 router violations; sign-off routing check passed | cl2, release-1 |
-| DRC and LVS | no class of error beyond a stock block's | drc passed (85 of 425 windows), lvs passed | release-1 |
-| IR drop | 3% per rail | 1.56% VDD, 2.04% VSS | release-1 |
-| Power at SS, workload | none set | 177.5 mW, of which macros 141.6 mW (`runs/closure.rst`) | release-1 |
-| SLVT share | at most 25% of cells | 2.7% (2,034 of 76,575) | cl2, `make final-check` |
-| Size | about 50,000 placed cells | 67,110 synthesized, 76,575 final (by unit in the design specification) | cl2 |
-| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | release-1 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | release-1 |
-
-Release 1.1 (signoff-7 on build cl3, and its own reports) gave the same figures
-within 0.4 ps, except as follows: setup +2.6 ps at SS, hold +0.3 ps at FF on the
-same rsp_pack path, +12.2 ps at TT and +25.2 ps at SS, host port skew 27.8 ps at
-SS, clk_core 231.5 to 294.0 ps at SS (62.5 ps of skew), 76,633 placed cells of
-which 2,091 (2.7%) SLVT, 67,003 synthesized cells. Its slew, IR drop, power,
-coverage and mutant figures equal release 1.0's to the digits given above
-(`runs/release_1_1.rst`, section 5).
+| Target | Specification | Release 1.0 | Run | Release 1.1 | Run |
+|---|---|---|---|---|---|
+| Sustained rate | at most 1.41 core cycles per beat | 1.4045 | release-1 | 1.4045 | release-2 |
+| Last beat to last response | at most 13 cycles (output register by E13) | worst E12 (figure 13 in the assertion's count) | signoff-5, `make latency` | worst E12 (figure 13 in the assertion's count) | signoff-12, `make latency` |
+| clk_core setup at SS | 889 ps | met, +2.4 ps | release-1 | met, +3.0 ps | release-2 |
+| mclk, rck0 to rck3 setup at SS | 1,250 ps | met | release-1 | met | release-2 |
+| Hold at SS, TT and FF | 8 ps uncertainty | met, +25.5, +12.6 and +0.6 ps | release-1 | met, +25.3, +12.0 and +0.05 ps | release-2 |
+| clk_core insertion and skew at SS | 350 ps, 80 ps | 293.8 ps, 62.5 ps | cl2, `make clock-report` | 294.1 ps, 62.8 ps | cl3, `make clock-report` |
+| clk_core insertion and skew at FF | 350 ps, 80 ps | 202.4 ps, 44.8 ps | cl2, `make clock-report` | 202.5 ps, 45.0 ps | cl3, `make clock-report` |
+| Host port skew (clk_core) | 44.45 ps | 27.9 ps at SS, 22.7 ps at TT, 21.3 ps at FF | release-1 | 28.1 ps at SS, 22.6 ps at TT, 21.3 ps at FF | release-2 |
+| Clock slew at TT | 60 ps | 30.6 ps | release-1 | 30.6 ps | release-2 |
+| mclk insertion and skew | 350 ps, 80 ps | 140.2 ps, 21.7 ps (SS) | cl2, `make clock-report` | 140.2 ps, 21.7 ps (SS) | cl3, `make clock-report` |
+| rck insertion, capture skew, data offset at SS | 150 ps, 25 ps, 100 ps | 100.9 ps, 12.3 ps, 78.7 ps (worst lane) | cl2, `make lane-report` | 100.9 ps, 12.3 ps, 78.7 ps (worst lane) | cl3, `make lane-report` |
+| rck insertion, capture skew, data offset at FF | 150 ps, 25 ps, 100 ps | 60.0 ps, 10.4 ps, 48.0 ps (worst lane) | cl2, `make lane-report` | 60.0 ps, 10.4 ps, 48.0 ps (worst lane) | cl3, `make lane-report` |
+| Slew | 320 ps | 282.4 ps at SS, 0 pins over | release-1 | 282.4 ps at SS, 0 pins over | release-2 |
+| Outline | 1.5 times as tall as wide, at most 41,314 µm² | die 166.320 x 248.400 µm (1.494), 41,314 µm² | release-1 | the same (frozen) | release-2 |
+| Utilization | 52% | 52.3% placed, 54.5% final | cl2, `make final-check` | 54.5% final | cl3, `make final-check` |
+| Signal layers | M1 to M7 | no signal wire above M7 | cl2, `make final-check` | no signal wire above M7 | cl3, `make final-check` |
+| Routing | no overflow, no DRC | 0 overflow, 0 router violations; sign-off routing check passed | cl2, release-1 | 0 router violations; sign-off routing check passed | cl3, release-2 |
+| DRC and LVS | no class of error beyond a stock block's | drc passed (85 of 425 windows), lvs passed | release-1 | drc passed (85 of 425 windows), lvs passed | release-2 |
+| IR drop | 3% per rail | 1.56% VDD, 2.04% VSS | release-1 | 1.56% VDD, 2.04% VSS | release-2 |
+| Power at SS, workload | none set | 177.5 mW, of which macros 141.6 mW (`runs/closure.rst`) | release-1 | 177.5 mW | release-2 |
+| SLVT share | at most 25% of cells | 2.7% (2,034 of 76,575) | cl2, `make final-check` | 2.7% (2,079 of 76,633) | cl3, `make final-check` |
+| Size | about 50,000 placed cells | 67,110 synthesized, 76,575 final (by unit in the design specification) | cl2 | 67,003 synthesized, 76,633 final (58 added to 1.0) | cl3, release-2 |
+| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | release-1 | 100% lines, 99.7% branches | release-2 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | release-1 | 28 of 30, 20 of 20 | release-2 |
 
 ## Test command
 
@@ -132,7 +131,7 @@ then runs the steps below, each with a stamp of its own.
 |---|---|---|
 | `eco-src`, `eco-synth` | `flow/synth.tcl` | patched copy, synthesized by the frozen script |
 | `eco-patch` | `eco/netlist_patch.py` | gate patch from the two synthesized netlists, proved with z3 |
-| `eco-1.1` | `eco/eco_1_1.tcl`, `flow/extract.tcl`, `eco/eco_1_1_repair.tcl` | cells in free sites, scan stitch, incremental route, repair of setup, slew and hold |
+| `eco-1.1` | `eco/eco_1_1.tcl`, `eco/held_route.tcl`, `eco/held_route.py`, `flow/extract.tcl`, `eco/eco_1_1_repair.tcl` | cells in free sites, scan stitch, routing of the changed nets with every other wire held, repair of setup, slew and hold |
 | `final-1.1` | `flow/final.tcl`, `flow/gds.py` | fill, final database, SPEF, GDS |
 | `views-1.1` | `make views` on the ECO's folder | hand-off views; pin table and LEF pins compared with 1.0's |
 
@@ -143,6 +142,15 @@ checks on the ECO's database, netlist and bench logs (lane, clock and final
 reports, scan shift, last-response figure, four-state on the patched RTL) and
 `eco-patch-bad`. CI applies the patch and runs the 1.1 configuration's design
 and bench checks beside release 1.0's.
+
+The ECO reroutes only the nets it changes. The detailed router, run on the
+whole database, also moved 129 neighbouring nets in the first build, so the
+changed nets are routed in a scratch session in which every other net is
+held as special wiring (`eco/held_route.py`); a neighbour that blocks a new
+pin is released for a second round. One whole-database route at the end of
+the repair stage then clears the corner-spacing markers that the scratch
+router does not see. `runs/release_1_1.rst` records the method, the faults
+met on the way and the figures.
 
 ## Hand-off views
 
@@ -187,9 +195,23 @@ numpy.
 
 ## Open items
 
-No sign-off check is open. `runs/closure.rst` gives each class that the closure
+No sign-off check is open for either release. `runs/closure.rst` gives each class that the closure
 fixed, with its cause. The points below are within the limits or outside
 what the sign-off judges, and are stated so that nobody mistakes them:
+
+- Hold at FF on release 1.1 has +0.05 ps of margin, on the rsp_pack queue path
+  that is release 1.0's worst (below). The ECO's repair stage targets hold on
+  the patched paths only (13.3 ps there at FF in its own session).
+- The ECO routes its changed nets in a scratch session with every other net
+  held as special wiring (`eco/held_route.py`), because the detailed router
+  moves untouched neighbours otherwise. That router does not keep
+  corner-to-corner spacing against held wires, so the repair stage ends with
+  one detailed route on the whole database, which reworked the few nets
+  beside the new cells; the frozen check counts every net whose wires
+  changed (193 against the ceiling of 259).
+- `make signoff` (release 1.0 and then release 1.1) has run its release 1.0
+  part to the end on cl4 (signoff-8, SIGNOFF PASS); its release 1.1 part was
+  stopped there, and release 1.1 was built by `make signoff-1.1` on cl3.
 
 - Hold at FF on release 1.0 has 0.6 ps of margin, on one rsp_pack queue path
   (`u_rsp_pack.g_partial[1].stored[13]` to `g_queue[2].stored_data[45]`). The
@@ -201,6 +223,10 @@ what the sign-off judges, and are stated so that nobody mistakes them:
 - The layout holds no spare cells, so a metal-only ECO is not possible on it.
   Release 1.1 places its new cells in free sites and reroutes the nets it
   touches.
+- The ECO's stamps (synth, eco, final) share their names with the flow's,
+  so make warns inside `make views-1.1` that it overrides those recipes. The
+  views stamp is held with `-o`, so no stage runs from them; renaming them
+  restarts the ECO.
 - `flow/cts_core.tcl` takes the band edges of the clk_core tree (49.2, 107.5 and
   174.8 µm) and its east edge (125.0 µm) as fixed coordinates of this outline,
   not from the macro placement, so another outline needs them changed.
