@@ -37,8 +37,9 @@ measured on release 1.0 and release 1.1, with the run of each (see
 `runs/README.rst`). Release 1.0's figures come from commit 1edceea: build
 cl2, its sign-off run signoff-5, the release run release-1 and the project's
 own reports of `make signoff`. Release 1.1's come from commit 7555b5f: build
-cl3, the sign-off run of `make signoff-1.1` (signoff-11), the release run
-release-2 and the own reports of the same target (`runs/reports`).
+cl3, the full recording run signoff-11, the sign-off run of `make
+signoff-1.1` (signoff-12), the release run release-2 and the own reports of
+`make signoff-1.1` (`runs/reports`).
 
 | Target | Specification | Release 1.0 | Run | Release 1.1 | Run |
 |---|---|---|---|---|---|
@@ -143,10 +144,12 @@ reports, scan shift, last-response figure, four-state on the patched RTL) and
 `eco-patch-bad`. CI applies the patch and runs the 1.1 configuration's design
 and bench checks beside release 1.0's.
 
-The ECO reroutes only the nets it changes. The detailed router, run on the
-whole database, also moved 129 neighbouring nets in the first build, so the
-changed nets are routed in a scratch session in which every other net is
-held as special wiring (`eco/held_route.py`); a neighbour that blocks a new
+The ECO reroutes only the nets it changes. In the first build the detailed
+router, run on the whole database, rerouted 129 nets beyond the ECO's lists,
+about 94 of them nets whose wires the repair stage's incremental route had
+taken off its SLVT-swapped cells (the window is now closed around the
+swaps), and the rest untouched neighbours. The changed nets are now routed
+in a scratch session in which every other net is held as special wiring (`eco/held_route.py`); a neighbour that blocks a new
 pin is released for a second round. One whole-database route at the end of
 the repair stage then clears the corner-spacing markers that the scratch
 router does not see. `runs/release_1_1.rst` records the method, the faults
