@@ -270,7 +270,8 @@ operation. Chains 0 to 3 hold 146 flops each, chain 4 holds 499, chains 5 to
 7 hold 2,398 each and chain 9 holds 2,394. Chain 8 holds 2,398 flops in
 release 1.0 and 2,399 in release 1.1, whose READ_ONLY flop joins it. A chain
 of odd length returns its data inverted, because every scan flop drives its
-successor from QN.
+successor from QN. The 69 spare flops of release 1.2 (section 8) are in no
+chain, and their clock, data and scan pins are tied low.
 
 7. Hand-off views
 =================
@@ -304,6 +305,8 @@ pin table           every pin with direction, side, layer, position and clock
                     with the side given as core.
 lane report         rck insertion, capture skew and worst data offset of each
                     lane at SS and FF (section 1.2)
+spare table         release 1.2 only: every spare cell with its master, place
+                    and unit region (toadfish_gemv.spares.csv, section 8)
 =================== ==============================================================
 
 The Liberty models stand for the block in a chip-level timing run. Their
@@ -315,7 +318,29 @@ needs no other file of the project. The SRAM macros have a typical timing
 view only, so every figure that rests on them is an estimate, and the SDC
 keeps their derate of 10%.
 
-8. Status
+8. Spare cells
+==============
+
+Release 1.2 carries 69 groups of spare cells, so that a later fix can be
+made in the metal and via layers alone. Each group holds two inverters, two
+buffers, NAND2, NOR2, AOI21, OAI21, an AO22 that serves as a two-input
+multiplexer, XNOR2 and one scan flop, all of masters that the design
+already uses, and a TIELO cell. Every spare input is tied to the group's
+TIELO cell and every output is open. The spare flops are on no clock tree
+and in no scan chain. Every point of the standard-cell rows lies within
+25 µm of a complete group, and the control units carry more groups than the
+multiplier array (design specification, section 11).
+
+Spare cells are named ``spare_g<N>_<suffix>`` and are dont_touch, as are
+their tie nets. A fix disconnects the inputs it needs from the tie net
+``spare_g<N>_zero`` and connects them and the output to the logic. The
+spare table of the views lists every spare cell with its master, place
+(lower left corner, µm) and the unit region in which it lies, and a later
+ECO should pick the nearest complete group from it. The 69 spare flops
+leave the scan chains of section 6 unchanged, and a tester sees none of
+them.
+
+9. Status
 =========
 
 Release 1.0 (commit 1edceea) is signed off. Its build (cl2) was made by

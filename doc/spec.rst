@@ -469,6 +469,15 @@ on the same net (an anchor leaf), so that the pin arrives with the flops.
 All tree cells are SLVT. Mids and leaves lie one level deeper below a gate
 that has drive buffers.
 
+The clock nets are routed without a non-default rule, with neither double
+spacing nor a shield, so a signal wire may run on the track beside a clock
+wire. In release 1.1 one such wire, 32 µm of a scan net beside the
+g_queue[2] drive net of ``rsp_pack``, made those registers' clock 4.7 ps
+later and cost the same in fast-corner hold. Release 1.2 routes that net and
+one other away from the wire again. A new layout of the block would route
+every clock net below the tree's drive buffers with double spacing, which an
+ECO cannot add without moving the wires beside it.
+
 ===== ======================= ===== ==================================================
 Level Cell                    Count Place
 ===== ======================= ===== ==================================================
@@ -911,3 +920,100 @@ The function is unchanged by the size. ``MAC_COLUMNS`` stays at 64, for the
 reasons given in the Toadfish-GEMV run record of the first synthesis,
 section 2, and the outline was sized from the measured area at RTL freeze
 (section 4.1).
+
+11. Spare cells
+===============
+
+11.1 Mix
+--------
+
+From release 1.2 the block carries spare cells in the base layers, so that a
+later fix can be made in metal alone. They are placed in groups. Each group
+holds the cells below, all of masters that the synthesized netlist already
+uses, so that a fix finds the same timing views that the design was closed
+with.
+
+=========== ======================= ==========================================================
+Suffix      Master                  Use in a metal-only fix
+=========== ======================= ==========================================================
+inv_x1      INVx1_ASAP7_75t_R       inversion, local polarity fix
+inv_x2      INVx2_ASAP7_75t_L       inversion with twice the drive, mux select complement
+buf_x2      BUFx2_ASAP7_75t_R       added load isolation, short repeater
+buf_x6      BUFx6f_ASAP7_75t_L      repeater on a long or heavily loaded net
+nand2       NAND2x1_ASAP7_75t_R     gating and qualifying terms
+nor2        NOR2x1_ASAP7_75t_R      gating and qualifying terms
+aoi21       AOI21x1_ASAP7_75t_R     and-or terms, set and clear priority
+oai21       OAI21x1_ASAP7_75t_R     or-and terms
+mux2        AO22x1_ASAP7_75t_R      two-input multiplexer with the group's inverter on the select
+xnor2       XNOR2x2_ASAP7_75t_R     parity and compare terms
+flop        SDFHx1_ASAP7_75t_L      one more register, the design's own scan flop master
+tielo       TIELOx1_ASAP7_75t_L     the group's tie cell
+=========== ======================= ==========================================================
+
+ASAP7 has no two-input multiplexer, so the AO22 with an inverter on one
+select input takes its place. No spare clock gate is placed, since every
+clock gate of the block serves a whole register bank and a fix that needs
+one would change the tree.
+
+Every input of a spare cell, the flop's clock, data, scan input and scan
+enable included, is tied to the group's own TIELO cell, and every output is
+left open. The spare flop is therefore on no clock tree and in no scan chain.
+Spare cells and their tie nets are dont_touch, and every spare instance is
+named ``spare_g<N>_<suffix>``, so that a later ECO finds a group by query. A
+fix cuts the spare input from its tie net and connects it, which needs only
+the metal and via layers.
+
+11.2 Number and placement
+-------------------------
+
+The groups are placed by ``eco/eco_1_2.tcl`` from the layout itself, in two
+steps.
+
+1. The control units, where a later fix is most likely, get one group for
+   each started 1,500 cells and at least one for each instance of the unit
+   (four for the lane units and for the lane buffers). Their cells are taken
+   by the picture's rule of section 10.2, split by k-means, and each group
+   is placed at the cell nearest the centre of its part. These units are
+   ``csr``, ``host_rx``, ``rsp_pack``, ``sequencer``, ``release``,
+   ``req_issue``, ``job_queue``, ``lane_rx`` and ``lane_buffer``.
+2. Groups are then added where a point of the standard-cell rows lies more
+   than 21 µm from every group, each at the row point that reaches the
+   most such points. The 21 µm leave 4 µm for the spread of a legalized
+   group within the rule below.
+
+Every point of the standard-cell rows must lie within 25 µm of every cell of
+a complete group. 25 µm of M2 to M4 adds under 10 ps at SS, so a spare can
+be wired into any path that has that much slack. The cells are legalized
+into free sites with every cell of release 1.1 locked, and none may lie in a
+macro keep-out (1.0 µm by 1.08 µm around each macro).
+
+The groups of release 1.2 are counted below by the unit region in which
+their tie cell lies, as given by the spare table of the views (section 7 of
+the integration notes).
+
+====================== =======
+Region                 Groups
+====================== =======
+u_rsp_pack             14
+u_lane_buffer          9
+u_sequencer            5
+u_req_issue            4
+u_host_rx              2
+u_csr                  2
+u_lane_rx              2
+u_release              1
+u_job_queue            1
+control units          40
+u_mac_array            19
+u_row_acc              6
+u_act_mem              3
+u_scaler               1
+total                  69
+====================== =======
+
+The 69 groups hold 828 cells, 1.09% of the block's 75,939 logic cells, and
+98.6 µm² of area, 0.25% of the core, which takes the final utilization from
+54.5% to about 54.8% against the 52% target of the outline. The control
+units hold 40 groups, one for each 830 of their cells, against 19 in the
+multiplier array, one for each 1,450. Every row point lies within 22.7 µm of
+a complete group.

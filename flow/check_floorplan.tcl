@@ -320,14 +320,24 @@ for {set chain 0} {$chain < 10} {incr chain} {
     }
     puts [format "     chain %d  %-8s %5d flops" $chain $expected [llength $members]]
 }
+
+# Spare flops are tied off outside the chains and known by name alone, so a
+# working flop named spare_ would pass unseen here
 set outside 0
+set spares  {}
 foreach inst $flops {
-    if {![dict exists $seen [$inst getName]]} { incr outside }
+    if {[dict exists $seen [$inst getName]]} continue
+    if {[string match spare_* [$inst getName]]} {
+        lappend spares $inst
+    } else {
+        incr outside
+    }
 }
 if {$outside} {
     lappend chain_faults "$outside flops outside every chain"
 }
-result [expr {![llength $chain_faults]}] "scan chains" [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 5] ", "] : "[llength $flops] flops in 10 chains, none crossing clocks; [llength $async_flops] reset synchronizer flops outside"}]
+set chained [expr {[llength $flops] - [llength $spares]}]
+result [expr {![llength $chain_faults]}] "scan chains" [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 5] ", "] : "$chained flops in 10 chains, none crossing clocks; [llength $async_flops] reset synchronizer flops and [llength $spares] spare flops outside"}]
 
 # The shift SDC leaves paths into D pins untimed. That holds only while
 # every scan flop's SE pin follows scan_en through buffers alone.
@@ -345,14 +355,17 @@ while {[llength $pending]} {
         }
     }
 }
+
+# Spare flops outside the chains have SE on their tie cell
 set off_enable 0
 foreach inst $flops {
+    if {$inst in $spares} continue
     set enable [$inst findITerm SE]
     if {$enable eq "NULL" || [$enable getNet] eq "NULL" || ![dict exists $enable_nets [[$enable getNet] getName]]} {
         incr off_enable
     }
 }
-result [expr {$off_enable == 0}] "scan enable" [expr {$off_enable ? "$off_enable scan flops with SE not on scan_en" : "SE of all [llength $flops] scan flops on scan_en through buffers only"}]
+result [expr {$off_enable == 0}] "scan enable" [expr {$off_enable ? "$off_enable scan flops with SE not on scan_en" : "SE of all $chained scan flops on scan_en through buffers only, [llength $spares] spare flops left out"}]
 
 # ==============================================================================
 # Verdict

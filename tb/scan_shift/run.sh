@@ -8,11 +8,16 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 
-usage="usage: tb/scan_shift/run.sh [--bad CASE] [NETLIST]"
-bad=""
-if [ "${1:-}" = "--bad" ]; then
+usage="usage: tb/scan_shift/run.sh [--bad CASE | --case CASE] [NETLIST]"
+label=""
+variant=""
+case "${1:-}" in
+    --bad)  label="bad case" ;;
+    --case) label="case" ;;
+esac
+if [ -n "$label" ]; then
     [ $# -ge 2 ] || { echo "$usage"; exit 1; }
-    bad=$2
+    variant=$2
     shift 2
 fi
 netlist=${1:-build/toadfish_gemv/6_final.v}
@@ -48,13 +53,13 @@ print(" ".join(path for macro in config.get("macro", []) for path in macro.get("
 mkdir -p "$work"
 rm -f "$work"/{patched.v,chains.txt,trace.log,yosys.log,cells.v,netlist.v,iverilog.log,scan_shift.vvp,vvp.log}
 
-# Bad case, a sed script applied to a copy of the netlist
-if [ -n "$bad" ]; then
-    patch=tests/cases/scan_shift/$bad.sed
-    [ -f "$patch" ] || stop "no bad case $patch"
+# Case, a sed script applied to a copy of the netlist
+if [ -n "$variant" ]; then
+    patch=tests/cases/scan_shift/$variant.sed
+    [ -f "$patch" ] || stop "no $label $patch"
     sed -E -f "$patch" "$netlist" > "$work/patched.v"
-    cmp -s "$netlist" "$work/patched.v" && stop "bad case $bad leaves the netlist unchanged"
-    echo "scan_shift: bad case $bad applied to $netlist"
+    cmp -s "$netlist" "$work/patched.v" && stop "$label $variant leaves the netlist unchanged"
+    echo "scan_shift: $label $variant applied to $netlist"
     netlist=$work/patched.v
 fi
 

@@ -16,6 +16,10 @@ CHAIN_CLOCKS = ["rck0", "rck1", "rck2", "rck3", "mclk",
 # Asynchronous flops of the reset synchronizers, which have no scan twin
 UNCHAINED = re.compile(r"^u_reset_\w+\.hold\[[01]\]")
 
+# Spare cells are tied off and stay out of the chains. They are known by
+# their name alone, so a working flop given this prefix would pass unseen.
+SPARE_PREFIX = "spare_"
+
 TOKEN = re.compile(r"""
     (?P<space>\s+)
   | (?P<comment>//[^\n]*|/\*.*?\*/)
@@ -367,7 +371,9 @@ def trace(netlist):
             chains.append((chain, expected_clock, 0, 0, "-"))
 
     # Coverage
-    unchained = [flop for flop in scan if flop not in chained]
+    outside = [flop for flop in scan if flop not in chained]
+    spares = [flop for flop in outside if flop.startswith(SPARE_PREFIX)]
+    unchained = [flop for flop in outside if not flop.startswith(SPARE_PREFIX)]
     if unchained:
         problems.append(f"{len(unchained)} of {len(scan)} scan flops are in no chain "
                         f"(first {unchained[0]})")
@@ -376,7 +382,7 @@ def trace(netlist):
         problems.append(f"{len(strays)} flops without scan outside the reset synchronizers "
                         f"(first {strays[0]})")
 
-    return chains, problems, len(scan), len(plain)
+    return chains, problems, len(scan), len(plain), len(spares)
 
 
 # ==============================================================================
@@ -399,14 +405,15 @@ def main():
         outputs = read_outputs(cell_models + args.macros)
         netlist = parse(args.netlist)
         find_drivers(netlist, outputs)
-        chains, problems, scan, plain = trace(netlist)
+        chains, problems, scan, plain, spares = trace(netlist)
     except (NetlistError, OSError) as error:
         print(f"scan_trace: {error}")
         return 1
 
     traced = [chain for chain in chains if chain[2]]
     print(f"scan_trace: {scan} scan flops, {plain} flops without scan, "
-          f"{sum(chain[2] for chain in traced)} flops in {len(traced)} chains")
+          f"{sum(chain[2] for chain in traced)} flops in {len(traced)} chains, "
+          f"{spares} spare flops outside")
     for problem in problems:
         print(f"scan_trace: {problem}")
 

@@ -79,18 +79,26 @@ reset simulation in Icarus, synthesis through global placement,
 `flow/check_placed.tcl` (SDC names that match nothing, unconstrained endpoints,
 macro legality, supply connections), `flow/check_floorplan.tcl` (outline,
 utilization, keep-outs, pin sides, macro orientation, routing layers, scan chains,
-scan enable) and `signoff run --early` on the placed database. It took about 18 minutes
-on a clean checkout of commit 2883539, beside a flow run on the same machine.
+scan enable) and `signoff run --early` on the placed database. Every part
+runs even when an earlier one fails (the checks of the placed database are
+skipped once global placement fails), and the target ends with the count of
+the parts that ran and passed. It took about 18 minutes on a clean checkout
+of commit 2883539, beside a flow run on the same machine.
 
 ## Sign-off
 
     make signoff
 
-This target runs the flow to the final GDS (`make final`: synthesis, floorplan,
-grid, placement, clock trees with scan reordering, routing, the routed ECO, fill and
-GDS), writes the hand-off views (`make views`), runs `signoff run` in full with
-`--record`, and then the project's own checks, which cover what the command does
-not measure:
+This target judges all three releases. Each release has a build part (the
+flow to the final GDS for release 1.0, the ECO stages for 1.1 and 1.2) and a
+check part: the hand-off views, `signoff run` in full with `--record`, and
+the project's own checks, which cover what the command does not measure.
+Make runs the parts in two lanes, so that a release's checks run beside the
+next release's ECO stages: the build lane at `NUM_CORES` (8) threads and
+the check lane at `CHECK_CORES` (7), 15 cores in all. Where both can start,
+the build goes first. The target prints one line for each part of each
+release and fails if any part failed. The own checks of release 1.0 are
+listed below, and the ECO releases add theirs (below).
 
 | Target | Script | Checks |
 |---|---|---|
@@ -103,19 +111,19 @@ not measure:
 
 Each own check was seen to fail on a bad input (`tests/cases/check_final`,
 `tests/cases/latency`, `tests/cases/scan_shift`, `tests/cases/floorplan_check`,
-`tests/cases/eco_patch`, and the databases before the tree for the clock
-report). `make signoff` then runs `make signoff-1.1` (below), prints one line
-for each part and fails if any part failed. The release 1.0 part takes a little
-over three hours on 8 threads: about 80 minutes to detailed routing, 30 minutes
-for the routed ECO, final stage and GDS, 12 minutes for the views, 50 minutes
-for `signoff run` and 25 minutes for the own checks (build cl2). The stamps hash
-file contents only, so a copied build folder is not rebuilt.
+`tests/cases/eco_patch`, `tests/cases/spares`, and the databases before the
+tree for the clock report). From scratch, release 1.0's build part takes
+about two hours on 8 threads (80 minutes to detailed routing, 30 minutes for
+the routed ECO, final stage and GDS), and each release's check part a little
+over an hour (views 12 to 30 minutes, `signoff run` about 55 minutes, own
+checks 15 to 25 minutes). The stamps hash file contents only, so a kept or
+copied build folder is not rebuilt (`DEVELOPERS.md`).
 
 Placement and routing repeat exactly only at one thread count. `NUM_CORES`
-defaults to 8, the count that built release 1.0 (cl2) and release 1.1, and
-`make threads`, run at the end of `make signoff`, prints the count of each
-stage from its log. A stage built at another count gets a note that the layout
-is not release 1.0's.
+defaults to 8, the count that built every release, and `make threads`, run
+at the end of `make signoff`, prints the count of each stage of the three
+releases from its log. A stage built at another count gets a note that the
+layout is not the release's.
 
 ## Release 1.1
 
@@ -154,6 +162,31 @@ pin is released for a second round. One whole-database route at the end of
 the repair stage then clears the corner-spacing markers that the scratch
 router does not see. `runs/release_1_1.rst` records the method, the faults
 met on the way and the figures.
+
+## Release 1.2
+
+    make signoff-1.2
+
+Release 1.2 adds spare cells for later metal-only fixes and restores hold
+margin at FF, as an ECO on release 1.1's final database. The function,
+bench and RTL are release 1.1's, and its sign-off runs in a copy of 1.1's
+patched sources. The files of releases 1.0 and 1.1 are not edited.
+
+| Target | Script | Step |
+|---|---|---|
+| `eco-1.2` | `eco/eco_1_2.tcl`, `eco/spares.tcl`, `eco/held_route.tcl`, `flow/extract.tcl` | 69 spare groups in free sites (design specification, section 11), their tie nets and the two signal nets beside the g_queue[2] clock wire routed with every other wire held, extraction |
+| `eco-1.2` | `eco/eco_1_2_hold.tcl` | hold at FF on this ECO's own parasitics, delay cells, nets across the spare flops' M2 shapes routed again, one whole-database route |
+| `final-1.2` | `flow/final.tcl`, `flow/gds.py` | fill, final database, SPEF, GDS |
+| `views-1.2` | `make views` on the ECO's folder, `eco/spare_check.tcl` | hand-off views, pin table and LEF pins compared with 1.0's, spare table written and read back |
+
+`signoff-1.2` then runs `signoff run signoff/toadfish_gemv_1_2.toml`,
+whose `[frozen]` table keeps pins, pin order, outline, placement, ports,
+clock tree and logic of release 1.1 (the spare flops excepted, with the
+reason), with goals on moved and added cells, rerouted nets, hold at 3 ps
+and setup at release 1.1's 3 ps. Its own checks are those of release 1.1
+and `spare-check` (groups, ties, open outputs, supplies, distance rule and
+the spare table, against `tests/cases/spares`), `spare-check-bad` and
+`scan-shift-spares`. `runs/release_1_2.rst` records the ECO.
 
 ## Hand-off views
 
