@@ -356,9 +356,19 @@ sign-off's frozen check confirmed, and its pin table and abstract LEF pins
 equal release 1.0's. It adds 58 cells (76,633 in all), swaps 43 cells to
 SLVT and reroutes 193 nets. Its sign-off runs (signoff-11 and signoff-12) and the release run (release-2) gave SIGNOFF PASS, with setup at +3.0 ps and hold at FF at +0.05 ps, so views of either release may be taken; take release 1.1's for the stepping that reads ID 0x54470140.
 
+Release 1.2 adds 69 spare cell groups (section 8) and brings hold at FF to
++4.4 ps, as an ECO on release 1.1's layout with 1.1's function. Its first
+build (cl5, commit 165674c) passed 27 sign-off checks (signoff-13), with
+setup at +3.2 ps, and failed the routing check on one net routed on M8.
+The build has been made again with the fix and is not yet signed off, so
+its views are not for hand-off yet.
+
 Views belong to the release whose build wrote them: ``make views`` writes
-release 1.0's into ``build/toadfish_gemv/views`` and ``make views-1.1``
-writes release 1.1's into ``build/toadfish_gemv_1_1/views``. The two sets
-differ in the GDS, netlist, SPEF and Liberty timing; the LEF pins, pin table
-and lane report are the same. The scan chain of section 6 grows by one flop
-in release 1.1.
+release 1.0's into ``build/toadfish_gemv/views``, ``make views-1.1``
+writes release 1.1's into ``build/toadfish_gemv_1_1/views`` and ``make
+views-1.2`` release 1.2's, with the spare table, into
+``build/toadfish_gemv_1_2/views``. The sets differ in the GDS, netlist,
+SPEF and Liberty timing. The LEF pins and pin table are the same in all
+three, and the lane report of release 1.2 differs from 1.1's by 0.1 ps of
+offset on rck1. The scan chain of section 6 grows by one flop in release
+1.1, and release 1.2 adds no flop to any chain.

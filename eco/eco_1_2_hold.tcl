@@ -283,6 +283,26 @@ if {[dict size $rerouted]} {
     if {$drc_count} { error "detailed_route left $drc_count violations, see $build/held_eco_1_2_hold/drc.rpt" }
 }
 
+# The held route's scratch session has no top routing layer, and the first
+# build routed one net across a lane buffer on M8 (sign-off's routing check,
+# top_layer). A net with a wire above M7 loses it here and is routed by the
+# whole-database route below, which keeps to the layers of this session's
+# set_routing_layers, M2 to M7.
+set high {}
+dict for {name flag} $rerouted {
+    set net [$block findNet $name]
+    foreach box [wire_boxes $net] {
+        if {[[[$db getTech] findLayer [lindex $box 0]] getRoutingLevel] > 7} {
+            lappend high $net
+            break
+        }
+    }
+}
+foreach net $high {
+    odb::dbWire_destroy [$net getWire]
+}
+puts "wires above M7: [llength $high] nets lose them"
+
 set out [open $build/eco_hold_nets.txt w]
 puts -nonewline $out [join [lsort [dict keys $rerouted]] \n]
 close $out
@@ -305,15 +325,26 @@ if {![llength $counts]} { error "no violation count in $route_log" }
 puts "whole-database route: [lindex $counts 1] violations after its first iteration, [lindex $counts end] at the end"
 if {[lindex $counts end]} { error "detailed_route left [lindex $counts end] violations, see $drc_report" }
 
+# No net of the block may be left without wires or above M7
 set unrouted {}
+set above {}
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
         lappend unrouted [$net getName]
     }
+    foreach box [wire_boxes $net] {
+        if {[[[$db getTech] findLayer [lindex $box 0]] getRoutingLevel] > 7} {
+            lappend above [$net getName]
+            break
+        }
+    }
 }
 if {[llength $unrouted]} {
     error "[llength $unrouted] nets without wires, first: [lrange $unrouted 0 9]"
+}
+if {[llength $above]} {
+    error "[llength $above] nets with wires above M7, first: [lrange $above 0 9]"
 }
 
 save_stage 5_3_eco

@@ -101,8 +101,10 @@ foreach lib [[ord::get_db] getLibs] {
     }
 }
 
+# Spare flops carry their group, not a unit, in their names
 set instances 0
 set registers 0
+set spares 0
 set physical_found {}
 set unnamed {}
 foreach {-> cell name} [regexp -all -inline -line {^\s*(\w+)\s+(\\\S+|\w+)\s*\(} $netlist] {
@@ -112,7 +114,11 @@ foreach {-> cell name} [regexp -all -inline -line {^\s*(\w+)\s+(\\\S+|\w+)\s*\(}
         lappend physical_found "$name ($cell)"
     } elseif {[dict exists $named $cell]} {
         incr registers
-        if {![string match {\\u_*} $name]} { lappend unnamed "$name ($cell)" }
+        if {[regexp {^spare_g\d+_} $name]} {
+            incr spares
+        } elseif {![string match {\\u_*} $name]} {
+            lappend unnamed "$name ($cell)"
+        }
     }
 }
 
@@ -126,7 +132,7 @@ if {$instances == 0} {
 if {[llength $unnamed]} {
     result FAIL "unit names" "registers or macros without a unit name ([llength $unnamed]): [listed $unnamed]"
 } else {
-    result ok "unit names" "all $registers registers, clock gates and macros are named after their unit"
+    result ok "unit names" "all [expr {$registers - $spares}] registers, clock gates and macros are named after their unit, $spares spare flops after their group"
 }
 
 # ==============================================================================

@@ -46,6 +46,7 @@ eco-t1  -       ECO 1.1          -261 / -                           0
 eco-t2  -       ECO 1.1          -29 / -                            0   76,625
 cl3     ac1cdf8 ECO 1.1 final    +3 / 0          +45  +228 0        0   76,633 11,545 54.5%
 cl3     7555b5f ECO 1.1 final    +3 / 0          +45  +228 0        0   76,633 11,545 54.5%
+cl5     165674c ECO 1.2 final    +3 / 0          +45  +228 0        0   77,462 11,644 54.8%
 ======= ======= ================ =============== ==== ==== ======== === ====== ====== =====
 
 cl1 and cl2 are closure builds, made by make from a clean checkout
@@ -66,7 +67,10 @@ of ac1cdf8, whose detailed router rerouted neighbours, and the second is the
 release build of 7555b5f, with the held route and the repair stage's
 whole-database route (release_1_1.rst, section 3). cl4 is a clean clone of
 7cbb966 into which cl3's release 1.0 build folder was copied, for ``make
-signoff``.
+signoff``. cl5 is a clean clone of 165674c whose kept build folder holds
+copies of cl3's release 1.0 and 1.1 builds and release 1.2, built there
+(release_1_2.rst, sections 5 and 7); its row is the first build of release
+1.2, before the hold stage's fix for wires above M7.
 
 The sign-off runs are listed below.
 
@@ -93,6 +97,7 @@ signoff-10 cl3       routing, drc (corner spacing beside the new cells);        
 signoff-11 cl3       none, SIGNOFF PASS (by hand, --record)                        release_1_1.rst
 signoff-12 cl3       SIGNOFF PASS, 28 passed (make signoff-1.1)                    release_1_1.rst
 release-2  cl3       SIGNOFF PASS, 29 passed (--release)                           release_1_1.rst
+signoff-13 cl5       routing (one net on M8); 27 passed (make signoff-1.2)         release_1_2.rst
 ========== ========= ============================================================= =========================================
 
 The records are:
@@ -113,3 +118,5 @@ The records are:
 * release_1_1.rst: release 1.1 as an ECO on release 1.0's layout, its gate
   patch, trials and ``make signoff-1.1`` on cl3, and the hold correlation
   and hold loss of release 1.0.
+* release_1_2.rst: release 1.2, its spare cells, the hold repair at FF by
+  class, the faults met on the way and ``make signoff-1.2`` on cl5.

@@ -11,7 +11,9 @@ It is one flat block in the ASAP7 kit with 20 SRAM macros and six clocks
 
 ![Final layout of release 1.1 (build cl3, commit 7555b5f), cells coloured by unit by the rule given in the legend: macros dark grey, multipliers red, adder tree orange, response path blue, host interface cyan, sequencer green, row accumulator yellow, clock tree black](doc/images/layout.png)
 
-**Status: release 1.0 and release 1.1 signed off.**
+**Status: release 1.0 and release 1.1 signed off. Release 1.2 is built
+but not signed off: its first sign-off run (signoff-13) failed one item,
+a net routed on M8, which the fixed hold stage has since rebuilt.**
 
 ## Releases
 
@@ -19,54 +21,62 @@ It is one flat block in the ASAP7 kit with 20 SRAM macros and six clocks
 |---|---|---|---|---|
 | 1.0 | 1edceea | the block as specified; ID 0x54470040 | cl2, 8 threads, `make signoff` from a clean checkout | signoff-5 (`make signoff`) and release-1 (`--release`): SIGNOFF PASS |
 | 1.1 | 7555b5f | 1.0 with ID.REVISION = 0x01 (ID 0x54470140) and ERROR.READ_ONLY, as an ECO on 1.0's final database; same pins, outline, placement and clock tree | cl3, 8 threads, `make signoff-1.1` | signoff-11 (full run, `--record`): SIGNOFF PASS; signoff-12 (`make signoff-1.1`): SIGNOFF PASS, 28 passed; release-2 (`--release`): SIGNOFF PASS, 29 passed |
+| 1.2 | not yet | 1.1 with 69 spare cell groups for metal-only fixes and hold at FF brought to +4.4 ps, as an ECO on 1.1's final database; same function, pins, outline, placement and clock tree | cl5 (commit 165674c), 8 threads, `make signoff-1.2` | signoff-13 (`make signoff-1.2`): SIGNOFF FAIL, 27 passed, routing failed on one net routed on M8; not yet run on the fixed build |
 
-Release 1.0's files are frozen, so `make signoff` on a later commit
-rebuilds it. In a clean clone of commit 7cbb966 (build cl4), with cl3's
+The files of releases 1.0 and 1.1 are frozen, so `make signoff` on a
+later commit rebuilds them, or takes them from a kept build folder by the
+content stamps. In a clean clone of commit 7cbb966 (build cl4), with cl3's
 release 1.0 build folder copied in, `make signoff` passed every release 1.0
-part again, with SIGNOFF PASS (signoff-8) and the figures of release-1; its
-release 1.1 part was stopped when the repair fault of the 1.1 record's
-section 3 was found, so the combined target has not run to its end.
-`runs/release_1_0.rst` and `runs/release_1_1.rst` record both releases,
-and the RTL of release 1.0 is frozen at commit 1f0b14e
-(`runs/rtl_freeze.rst`).
+part again, with SIGNOFF PASS (signoff-8) and the figures of release-1. The
+three-release `make signoff` has not yet run to its end on one commit
+(open items). Build cl5 is a clean clone of commit 165674c whose build
+folder holds copies of cl3's release 1.0 and 1.1 builds (their final DEF
+and netlist equal cl2's and cl3's byte for byte) and release 1.2, built
+there. `runs/release_1_0.rst`, `runs/release_1_1.rst` and
+`runs/release_1_2.rst` record the releases, and the RTL of release 1.0 is
+frozen at commit 1f0b14e (`runs/rtl_freeze.rst`).
 
 ## Targets and results
 
 The table gives each target of the specification against the figures
-measured on release 1.0 and release 1.1, with the run of each (see
-`runs/README.rst`). Release 1.0's figures come from commit 1edceea: build
-cl2, its sign-off run signoff-5, the release run release-1 and the project's
-own reports of `make signoff`. Release 1.1's come from commit 7555b5f: build
-cl3, the full recording run signoff-11, the sign-off run of `make
-signoff-1.1` (signoff-12), the release run release-2 and the own reports of
-`make signoff-1.1` (`runs/reports`).
+measured on each release, with the run of each (see `runs/README.rst`).
+Release 1.0's figures come from commit 1edceea: build cl2, its sign-off run
+signoff-5, the release run release-1 and the project's own reports of `make
+signoff`. Release 1.1's come from commit 7555b5f: build cl3, the full
+recording run signoff-11, the sign-off run of `make signoff-1.1`
+(signoff-12), the release run release-2 and the own reports of `make
+signoff-1.1` (`runs/reports`). Release 1.2's come from the first build of
+commit 165674c: build cl5, the sign-off run of `make signoff-1.2`
+(signoff-13), which failed on one net routed on M8, and the own reports of
+the same target. That build has since been rebuilt with the fix, and these
+figures are not yet taken from the rebuilt one.
 
-| Target | Specification | Release 1.0 | Run | Release 1.1 | Run |
-|---|---|---|---|---|---|
-| Sustained rate | at most 1.41 core cycles per beat | 1.4045 | release-1 | 1.4045 | release-2 |
-| Last beat to last response | at most 13 cycles (output register by E13) | worst E12 (figure 13 in the assertion's count) | signoff-5, `make latency` | worst E12 (figure 13 in the assertion's count) | signoff-12, `make latency` |
-| clk_core setup at SS | 889 ps | met, +2.4 ps | release-1 | met, +3.0 ps | release-2 |
-| mclk, rck0 to rck3 setup at SS | 1,250 ps | met | release-1 | met | release-2 |
-| Hold at SS, TT and FF | 8 ps uncertainty | met, +25.5, +12.6 and +0.6 ps | release-1 | met, +25.3, +12.0 and +0.05 ps | release-2 |
-| clk_core insertion and skew at SS | 350 ps, 80 ps | 293.8 ps, 62.5 ps | cl2, `make clock-report` | 294.1 ps, 62.8 ps | cl3, `make clock-report` |
-| clk_core insertion and skew at FF | 350 ps, 80 ps | 202.4 ps, 44.8 ps | cl2, `make clock-report` | 202.5 ps, 45.0 ps | cl3, `make clock-report` |
-| Host port skew (clk_core) | 44.45 ps | 27.9 ps at SS, 22.7 ps at TT, 21.3 ps at FF | release-1 | 28.1 ps at SS, 22.6 ps at TT, 21.3 ps at FF | release-2 |
-| Clock slew at TT | 60 ps | 30.6 ps | release-1 | 30.6 ps | release-2 |
-| mclk insertion and skew | 350 ps, 80 ps | 140.2 ps, 21.7 ps (SS) | cl2, `make clock-report` | 140.2 ps, 21.7 ps (SS) | cl3, `make clock-report` |
-| rck insertion, capture skew, data offset at SS | 150 ps, 25 ps, 100 ps | 100.9 ps, 12.3 ps, 78.7 ps (worst lane) | cl2, `make lane-report` | 100.9 ps, 12.3 ps, 78.7 ps (worst lane) | cl3, `make lane-report` |
-| rck insertion, capture skew, data offset at FF | 150 ps, 25 ps, 100 ps | 60.0 ps, 10.4 ps, 48.0 ps (worst lane) | cl2, `make lane-report` | 60.0 ps, 10.4 ps, 48.0 ps (worst lane) | cl3, `make lane-report` |
-| Slew | 320 ps | 282.4 ps at SS, 0 pins over | release-1 | 282.4 ps at SS, 0 pins over | release-2 |
-| Outline | 1.5 times as tall as wide, at most 41,314 µm² | die 166.320 x 248.400 µm (1.494), 41,314 µm² | release-1 | the same (frozen) | release-2 |
-| Utilization | 52% | 52.3% placed, 54.5% final | cl2, `make final-check` | 54.5% final | cl3, `make final-check` |
-| Signal layers | M1 to M7 | no signal wire above M7 | cl2, `make final-check` | no signal wire above M7 | cl3, `make final-check` |
-| Routing | no overflow, no DRC | 0 overflow, 0 router violations; sign-off routing check passed | cl2, release-1 | 0 router violations; sign-off routing check passed | cl3, release-2 |
-| DRC and LVS | no class of error beyond a stock block's | drc passed (85 of 425 windows), lvs passed | release-1 | drc passed (85 of 425 windows), lvs passed | release-2 |
-| IR drop | 3% per rail | 1.56% VDD, 2.04% VSS | release-1 | 1.56% VDD, 2.04% VSS | release-2 |
-| Power at SS, workload | none set | 177.5 mW, of which macros 141.6 mW (`runs/closure.rst`) | release-1 | 177.5 mW | release-2 |
-| SLVT share | at most 25% of cells | 2.7% (2,034 of 76,575) | cl2, `make final-check` | 2.7% (2,079 of 76,633) | cl3, `make final-check` |
-| Size | about 50,000 placed cells | 67,110 synthesized, 76,575 final (by unit in the design specification) | cl2 | 67,003 synthesized, 76,633 final (58 added to 1.0) | cl3, release-2 |
-| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | release-1 | 100% lines, 99.7% branches | release-2 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | release-1 | 28 of 30, 20 of 20 | release-2 |
+| Target | Specification | Release 1.0 | Run | Release 1.1 | Run | Release 1.2 | Run |
+|---|---|---|---|---|---|---|---|
+| Sustained rate | at most 1.41 core cycles per beat | 1.4045 | release-1 | 1.4045 | release-2 | 1.4045 | signoff-13 |
+| Last beat to last response | at most 13 cycles (output register by E13) | worst E12 (figure 13 in the assertion's count) | signoff-5, `make latency` | worst E12 (figure 13 in the assertion's count) | signoff-12, `make latency` | worst E12 (figure 13 in the assertion's count) | signoff-13, `make latency` |
+| clk_core setup at SS | 889 ps | met, +2.4 ps | release-1 | met, +3.0 ps | release-2 | met, +3.2 ps | signoff-13 |
+| mclk, rck0 to rck3 setup at SS | 1,250 ps | met | release-1 | met | release-2 | met | signoff-13 |
+| Hold at SS, TT and FF | 8 ps uncertainty | met, +25.5, +12.6 and +0.6 ps | release-1 | met, +25.3, +12.0 and +0.05 ps | release-2 | met, +25.3, +14.2 and +4.4 ps | signoff-13 |
+| clk_core insertion and skew at SS | 350 ps, 80 ps | 293.8 ps, 62.5 ps | cl2, `make clock-report` | 294.1 ps, 62.8 ps | cl3, `make clock-report` | 294.4 ps, 63.1 ps | cl5, `make clock-report` |
+| clk_core insertion and skew at FF | 350 ps, 80 ps | 202.4 ps, 44.8 ps | cl2, `make clock-report` | 202.5 ps, 45.0 ps | cl3, `make clock-report` | 202.5 ps, 45.0 ps | cl5, `make clock-report` |
+| Host port skew (clk_core) | 44.45 ps | 27.9 ps at SS, 22.7 ps at TT, 21.3 ps at FF | release-1 | 28.1 ps at SS, 22.6 ps at TT, 21.3 ps at FF | release-2 | 28.0 ps at SS, 22.7 ps at TT, 21.4 ps at FF | signoff-13 |
+| Clock slew at TT | 60 ps | 30.6 ps | release-1 | 30.6 ps | release-2 | 30.7 ps | signoff-13 |
+| mclk insertion and skew | 350 ps, 80 ps | 140.2 ps, 21.7 ps (SS) | cl2, `make clock-report` | 140.2 ps, 21.7 ps (SS) | cl3, `make clock-report` | 140.2 ps, 21.7 ps (SS) | cl5, `make clock-report` |
+| rck insertion, capture skew, data offset at SS | 150 ps, 25 ps, 100 ps | 100.9 ps, 12.3 ps, 78.7 ps (worst lane) | cl2, `make lane-report` | 100.9 ps, 12.3 ps, 78.7 ps (worst lane) | cl3, `make lane-report` | 100.9 ps, 12.3 ps, 78.8 ps (worst lane) | cl5, `make lane-report` |
+| rck insertion, capture skew, data offset at FF | 150 ps, 25 ps, 100 ps | 60.0 ps, 10.4 ps, 48.0 ps (worst lane) | cl2, `make lane-report` | 60.0 ps, 10.4 ps, 48.0 ps (worst lane) | cl3, `make lane-report` | 60.1 ps, 10.4 ps, 48.0 ps (worst lane) | cl5, `make lane-report` |
+| Slew | 320 ps | 282.4 ps at SS, 0 pins over | release-1 | 282.4 ps at SS, 0 pins over | release-2 | 282.4 ps at SS, 0 pins over | signoff-13 |
+| Outline | 1.5 times as tall as wide, at most 41,314 µm² | die 166.320 x 248.400 µm (1.494), 41,314 µm² | release-1 | the same (frozen) | release-2 | the same (frozen) | signoff-13 |
+| Utilization | 52% | 52.3% placed, 54.5% final | cl2, `make final-check` | 54.5% final | cl3, `make final-check` | 54.8% final | cl5, `make final-check` |
+| Signal layers | M1 to M7 | no signal wire above M7 | cl2, `make final-check` | no signal wire above M7 | cl3, `make final-check` | **missed**: one net (lane_write_data[322]) with 0.77 µm on M8 | cl5, `make final-check`, signoff-13 |
+| Routing | no overflow, no DRC | 0 overflow, 0 router violations; sign-off routing check passed | cl2, release-1 | 0 router violations; sign-off routing check passed | cl3, release-2 | 0 router violations; sign-off routing check failed on the M8 net | signoff-13 |
+| DRC and LVS | no class of error beyond a stock block's | drc passed (85 of 425 windows), lvs passed | release-1 | drc passed (85 of 425 windows), lvs passed | release-2 | drc passed, lvs passed | signoff-13 |
+| IR drop | 3% per rail | 1.56% VDD, 2.04% VSS | release-1 | 1.56% VDD, 2.04% VSS | release-2 | 1.56% VDD, 2.04% VSS | signoff-13 |
+| Power at SS, workload | none set | 177.5 mW, of which macros 141.6 mW (`runs/closure.rst`) | release-1 | 177.5 mW | release-2 | 177.5 mW | signoff-13 |
+| SLVT share | at most 25% of cells | 2.7% (2,034 of 76,575) | cl2, `make final-check` | 2.7% (2,079 of 76,633) | cl3, `make final-check` | 2.7% (2,079 of 77,462) | cl5, `make final-check` |
+| Size | about 50,000 placed cells | 67,110 synthesized, 76,575 final (by unit in the design specification) | cl2 | 67,003 synthesized, 76,633 final (58 added to 1.0) | cl3, release-2 | 67,003 synthesized, 77,462 final (829 added to 1.1, of them 828 spare cells) | cl5, signoff-13 |
+| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | release-1 | 100% lines, 99.7% branches | release-2 | 100% lines, 99.7% branches | signoff-13 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | release-1 | 28 of 30, 20 of 20 | release-2 | 28 of 30, 20 of 20 | signoff-13 |
 
 ## Test command
 
@@ -175,7 +185,7 @@ patched sources. The files of releases 1.0 and 1.1 are not edited.
 | Target | Script | Step |
 |---|---|---|
 | `eco-1.2` | `eco/eco_1_2.tcl`, `eco/spares.tcl`, `eco/held_route.tcl`, `flow/extract.tcl` | 69 spare groups in free sites (design specification, section 11), their tie nets and the two signal nets beside the g_queue[2] clock wire routed with every other wire held, extraction |
-| `eco-1.2` | `eco/eco_1_2_hold.tcl` | hold at FF on this ECO's own parasitics, delay cells, nets across the spare flops' M2 shapes routed again, one whole-database route |
+| `eco-1.2` | `eco/eco_1_2_hold.tcl` | spare supplies connected, hold at FF on this ECO's own parasitics, delay cells, nets across the spare flops' M2 shapes routed again, one whole-database route on M2 to M7 |
 | `final-1.2` | `flow/final.tcl`, `flow/gds.py` | fill, final database, SPEF, GDS |
 | `views-1.2` | `make views` on the ECO's folder, `eco/spare_check.tcl` | hand-off views, pin table and LEF pins compared with 1.0's, spare table written and read back |
 
@@ -231,23 +241,35 @@ numpy.
 
 ## Open items
 
-No sign-off check is open for either release. `runs/closure.rst` gives each class that the closure
-fixed, with its cause. The points below are within the limits or outside
-what the sign-off judges, and are stated so that nobody mistakes them:
+`runs/closure.rst` gives each class that the closure fixed, with its cause.
+The points below are within the limits or outside what the sign-off
+judges, or are work not yet done, and are stated so that nobody mistakes
+them:
 
-- Hold at FF on release 1.1 has +0.05 ps of margin, on the rsp_pack queue path
-  that is release 1.0's worst (below). The ECO's repair stage targets hold on
-  the patched paths only (13.3 ps there at FF in its own session).
-- The ECO routes its changed nets in a scratch session with every other net
-  held as special wiring (`eco/held_route.py`), because the detailed router
-  moves untouched neighbours otherwise. That router does not keep
-  corner-to-corner spacing against held wires, so the repair stage ends with
-  one detailed route on the whole database, which reworked the few nets
-  beside the new cells; the frozen check counts every net whose wires
-  changed (193 against the ceiling of 259).
-- `make signoff` (release 1.0 and then release 1.1) has run its release 1.0
-  part to the end on cl4 (signoff-8, SIGNOFF PASS); its release 1.1 part was
-  stopped there, and release 1.1 was built by `make signoff-1.1` on cl3.
+- `make signoff` in its three-release form has not yet run to its end on
+  one commit. Its release parts have each run: release 1.0's on cl4
+  (signoff-8), release 1.1's as `make signoff-1.1` on cl3 (signoff-12) and
+  release 1.2's as `make signoff-1.2` on cl5 (below). The chain's wall time
+  is therefore not measured. From the parts' times, with every build kept,
+  it is about two and a half hours: the check parts of 1.0 and 1.1 side by
+  side, then 1.2's.
+- Clock nets are routed without a non-default rule, with neither double
+  spacing nor a shield. Release 1.1 lost 4.7 ps of hold at FF to one signal
+  wire beside a g_queue[2] clock wire, which release 1.2 routed away again.
+  A new layout of the block would route every clock net below the tree's
+  drive buffers with double spacing (design specification, section 5.1).
+- The mends of release 1.1's ECO scripts listed in `runs/release_1_2.rst`,
+  section 8, are not made, since each reruns release 1.1's ECO.
+- The scan checks (`flow/check_floorplan.tcl`, `tb/scan_shift/scan_trace.py`)
+  accept spare flops outside the chains by the name prefix `spare_` alone;
+  `spare-check` is what confirms that their pins are tied.
+- The ECOs route their changed nets in a scratch session with every other
+  net held as special wiring (`eco/held_route.py`), because the detailed
+  router moves untouched neighbours otherwise. That router checks neither
+  corner spacing against held wires nor a placed cell's shapes against
+  held wires, so each ECO ends with one detailed route on the whole
+  database, and release 1.2 first routes again the nets that lay on its
+  spare flops' M2 shapes.
 
 - Hold at FF on release 1.0 has 0.6 ps of margin, on one rsp_pack queue path
   (`u_rsp_pack.g_partial[1].stored[13]` to `g_queue[2].stored_data[45]`). The
@@ -256,13 +278,14 @@ what the sign-off judges, and are stated so that nobody mistakes them:
   (`runs/release_1_1.rst`, section 8). The routed ECO of release 1.0 times hold
   against the parasitics from before its own changes, which read about 5 ps
   high (section 7 there).
-- The layout holds no spare cells, so a metal-only ECO is not possible on it.
-  Release 1.1 places its new cells in free sites and reroutes the nets it
-  touches.
-- The ECO's stamps (synth, eco, final) share their names with the flow's,
-  so make warns inside `make views-1.1` that it overrides those recipes. The
-  views stamp is held with `-o`, so no stage runs from them; renaming them
-  restarts the ECO.
+- Releases 1.0 and 1.1 hold no spare cells, so a metal-only ECO is
+  possible only from release 1.2 on.
+- Release 1.1's stamps (synth, eco, final) share their names with the
+  flow's, so make warns inside `make views-1.1` that it overrides those
+  recipes, and the views sub-make of both ECO releases warns the same for
+  their database and GDS rules. Those files are held with `-o`, so no stage
+  runs from the flow's recipes; renaming release 1.1's stamps restarts its
+  ECO.
 - `flow/cts_core.tcl` takes the band edges of the clk_core tree (49.2, 107.5 and
   174.8 µm) and its east edge (125.0 µm) as fixed coordinates of this outline,
   not from the macro placement, so another outline needs them changed.
