@@ -234,8 +234,16 @@ has a wire above M7. The first try gave ``detailed_route`` its own layer
 options, which this OpenROAD rejects (DRT-0509), and stopped there. The file
 of the held route is release 1.1's and stays unchanged (section 8). The
 hold and final stages were built again with the fix in the kept build
-folder; the views, sign-off run and own checks of the rebuilt database are
-not yet run.
+folder (commit 13772de's scripts). Its held route gave the same 143 nets
+without violations, one net lost its M8 wire, and the whole-database route
+again went from 79 violations after its first iteration to none. The final
+check of the rebuilt database then read::
+
+    ok   signal layers        0 of 2449845 wire and via shapes above M7, on 0 of 79019 routed nets
+    ok   utilization          54.8% of the core in cells, taps and macros (at least 52%)
+    check_final: all passed at slow
+
+Its views, sign-off run and other own checks are not yet run.
 
 The other figures of signoff-13 are set against release 1.1's below.
 
@@ -288,3 +296,20 @@ listed:
   ``5_3_eco.odb``, ``6_final.odb`` and ``6_final.gds``. Those files are held
   with ``-o``, so no stage runs from the flow's recipes. Release 1.2's own
   stamps are named apart from the flow's and release 1.1's.
+
+9. Open
+=======
+
+- The views, sign-off run, own checks and ``signoff run --release`` of the
+  rebuilt release 1.2 (the hold stage with the M8 fix) are not yet run, so
+  release 1.2 is not signed off and runs/signoff.csv has no rows of it.
+  signoff-13's rows, from a failed run, are not kept.
+- ``make signoff`` has not yet run all three releases to the end on one
+  commit from a clean checkout, and its wall time is not measured.
+- The spare stage takes its lattice pitch from the first two lattice points,
+  which assumes that the first row span holds more than one point; it held
+  here (2.0 µm), and the stage is part of the release 1.2 stamp.
+- The spare stage took 70 minutes, most of it in the held route's late
+  iterations over pins of spare cells under held M2 wires. Choosing sites
+  whose M2 is free of held wires would shorten it and would also spare the
+  hold stage its 141 released nets.

@@ -12,8 +12,9 @@ It is one flat block in the ASAP7 kit with 20 SRAM macros and six clocks
 ![Final layout of release 1.1 (build cl3, commit 7555b5f), cells coloured by unit by the rule given in the legend: macros dark grey, multipliers red, adder tree orange, response path blue, host interface cyan, sequencer green, row accumulator yellow, clock tree black](doc/images/layout.png)
 
 **Status: release 1.0 and release 1.1 signed off. Release 1.2 is built
-but not signed off: its first sign-off run (signoff-13) failed one item,
-a net routed on M8, which the fixed hold stage has since rebuilt.**
+but not signed off: its first sign-off run (signoff-13) failed one item, a
+net routed on M8. The hold stage has been fixed and rebuilt, and the final
+check finds no wire above M7; its sign-off run is still to come.**
 
 ## Releases
 
