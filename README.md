@@ -194,10 +194,12 @@ patched sources. The files of releases 1.0 and 1.1 are not edited.
 whose `[frozen]` table keeps pins, pin order, outline, placement, ports,
 clock tree and logic of release 1.1 (the spare flops excepted, with the
 reason), with goals on moved and added cells, rerouted nets, hold at 3 ps
-and setup at release 1.1's 3 ps. Its own checks are those of release 1.1
-and `spare-check` (groups, ties, open outputs, supplies, distance rule and
-the spare table, against `tests/cases/spares`), `spare-check-bad` and
-`scan-shift-spares`. `runs/release_1_2.rst` records the ECO.
+and setup at release 1.1's 3 ps. Its own checks are the lane, clock and
+final reports, the last-response figure, scan shift and four-state, as for
+release 1.1, and `spare-check` (groups, ties, open outputs, supplies,
+distance rule and the spare table), `spare-check-bad` (the cases in
+`tests/cases/spares`) and `scan-shift-spares`. `runs/release_1_2.rst`
+records the ECO.
 
 ## Hand-off views
 
