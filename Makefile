@@ -57,12 +57,16 @@ all: final
 # copied or renamed without starting the flow again. The new hash goes to a
 # file of the shell's own, since the release lanes of make signoff evaluate
 # the same stamps at once.
-define stamp
-$(STAMPS)/$(1).sha1: FORCE $(filter $(STAMPS)/%,$(2))
-	@mkdir -p $(STAMPS)
-	@new=$$@.$$$$$$$$; sums=$$$$(sha1sum $(2)) && { echo "$$$$sums" | cut -d' ' -f1; echo '$(3)'; } | sha1sum > $$$$new && \
+# Arguments: stamp folder, name, inputs, settings, and the patterns of the
+# inputs that are made by other rules and so are prerequisites.
+define content_stamp
+$(1)/$(2).sha1: FORCE $(filter $(5),$(3))
+	@mkdir -p $(1)
+	@new=$$@.$$$$$$$$; sums=$$$$(sha1sum $(3)) && { echo "$$$$sums" | cut -d' ' -f1; echo '$(4)'; } | sha1sum > $$$$new && \
 	    if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
+
+stamp = $(call content_stamp,$(STAMPS),$(1),$(2),$(3),$(STAMPS)/%)
 
 $(eval $(call stamp,synth,design.json $(RTL) flow/synth.tcl,$(SYNTH_KEEP_MODULES)))
 $(eval $(call stamp,floorplan,$(STAMPS)/synth.sha1 $(SETUP) flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl,$(UTILIZATION) $(PLACE_GROWTH) $(CORE_WIDTH)))
@@ -301,12 +305,7 @@ ECO_FILES       := design.json $(wildcard doc/*.rst) $(shell find rtl tb tests m
 ECO_RTL         := $(ECO_SRC)/design.json $(addprefix $(ECO_SRC)/,$(RTL))
 ECO_RUN_OR       = BUILD_DIR=$(ECO_DIR) $(RUN_OR)
 
-define eco_stamp
-$(ECO_STAMPS)/$(1).sha1: FORCE $(filter $(STAMPS)/% $(ECO_STAMPS)/% $(ECO_SRC)/design.json,$(2))
-	@mkdir -p $(ECO_STAMPS)
-	@new=$$@.$$$$$$$$; sums=$$$$(sha1sum $(2)) && { echo "$$$$sums" | cut -d' ' -f1; echo '$(3)'; } | sha1sum > $$$$new && \
-	    if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
-endef
+eco_stamp = $(call content_stamp,$(ECO_STAMPS),$(1),$(2),$(3),$(STAMPS)/% $(ECO_STAMPS)/% $(ECO_SRC)/design.json)
 
 $(eval $(call eco_stamp,src,$(ECO_PATCH) $(ECO_FILES),))
 $(eval $(call eco_stamp,synth,$(ECO_RTL) flow/synth.tcl,))
@@ -415,12 +414,7 @@ ECO12_STAMPS      := $(ECO12_DIR)/stamps
 ECO12_SIGNOFF_OUT ?= build/signoff_1_2
 ECO12_RUN_OR       = BUILD_DIR=$(ECO12_DIR) $(RUN_OR)
 
-define eco12_stamp
-$(ECO12_STAMPS)/$(1).sha1: FORCE $(filter $(ECO_STAMPS)/% $(ECO12_STAMPS)/%,$(2))
-	@mkdir -p $(ECO12_STAMPS)
-	@new=$$@.$$$$$$$$; sums=$$$$(sha1sum $(2)) && { echo "$$$$sums" | cut -d' ' -f1; echo '$(3)'; } | sha1sum > $$$$new && \
-	    if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
-endef
+eco12_stamp = $(call content_stamp,$(ECO12_STAMPS),$(1),$(2),$(3),$(ECO_STAMPS)/% $(ECO12_STAMPS)/%)
 
 $(eval $(call eco12_stamp,spares_1_2,$(ECO_STAMPS)/final.sha1 $(SETUP) eco/eco_1_2.tcl eco/spares.tcl eco/held_route.tcl eco/held_route.py flow/units.tcl flow/extract.tcl flow/report.tcl,))
 $(eval $(call eco12_stamp,hold_1_2,$(ECO12_STAMPS)/spares_1_2.sha1 $(SETUP) eco/eco_1_2_hold.tcl eco/held_route.tcl eco/held_route.py flow/report.tcl,))
