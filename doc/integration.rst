@@ -10,7 +10,8 @@ Toadfish-GEMV (``toadfish_gemv``) is a flat hardened block in the ASAP7
 kit that sits between the CXL controller on its east edge and the memory
 controller of one DDR5-6400 channel on its west edge. It contains 20 SRAM
 macros of the kit and 76,575 standard cells, not counting tap and fill
-cells (build cl2, release 1.0), or 76,633 in release 1.1 (build cl3). The die is 166.320 µm wide and 248.400 µm tall, with a
+cells (build cl2, release 1.0), or 76,633 in release 1.1 (build cl3) and 77,462 in release 1.2 (build
+cl6, 828 of them spare cells). The die is 166.320 µm wide and 248.400 µm tall, with a
 core of 162.000 x 244.080 µm inside a margin of 2.16 µm. The abstract LEF
 of the block gives the outline that is handed off.
 
@@ -357,11 +358,13 @@ equal release 1.0's. It adds 58 cells (76,633 in all), swaps 43 cells to
 SLVT and reroutes 193 nets. Its sign-off runs (signoff-11 and signoff-12) and the release run (release-2) gave SIGNOFF PASS, with setup at +3.0 ps and hold at FF at +0.05 ps, so views of either release may be taken; take release 1.1's for the stepping that reads ID 0x54470140.
 
 Release 1.2 adds 69 spare cell groups (section 8) and brings hold at FF to
-+4.4 ps, as an ECO on release 1.1's layout with 1.1's function. Its first
-build (cl5, commit 165674c) passed 27 sign-off checks (signoff-13), with
-setup at +3.2 ps, and failed the routing check on one net routed on M8.
-The build has been made again with the fix and is not yet signed off, so
-its views are not for hand-off yet.
++4.4 ps, as an ECO on release 1.1's layout with 1.1's function. It is
+signed off on commit 70e548a (build cl6): ``make signoff`` passed every
+part of the three releases, release 1.2's sign-off run (signoff-16) and
+its release run (release-3) gave SIGNOFF PASS, with setup at +3.2 ps and
+hold at +25.3, +14.2 and +4.4 ps at SS, TT and FF. Take release 1.2's views
+for a stepping that may need a metal-only fix later; its ID reads
+0x54470140, as release 1.1's.
 
 Views belong to the release whose build wrote them: ``make views`` writes
 release 1.0's into ``build/toadfish_gemv/views``, ``make views-1.1``

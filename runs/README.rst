@@ -47,6 +47,7 @@ eco-t2  -       ECO 1.1          -29 / -                            0   76,625
 cl3     ac1cdf8 ECO 1.1 final    +3 / 0          +45  +228 0        0   76,633 11,545 54.5%
 cl3     7555b5f ECO 1.1 final    +3 / 0          +45  +228 0        0   76,633 11,545 54.5%
 cl5     165674c ECO 1.2 final    +3 / 0          +45  +228 0        0   77,462 11,644 54.8%
+cl6     13772de ECO 1.2 final    +3 / 0          +45  +228 0        0   77,462 11,644 54.8%
 ======= ======= ================ =============== ==== ==== ======== === ====== ====== =====
 
 cl1 and cl2 are closure builds, made by make from a clean checkout
@@ -70,7 +71,12 @@ whole-database route (release_1_1.rst, section 3). cl4 is a clean clone of
 signoff``. cl5 is a clean clone of 165674c whose kept build folder holds
 copies of cl3's release 1.0 and 1.1 builds and release 1.2, built there
 (release_1_2.rst, sections 5 and 7); its row is the first build of release
-1.2, before the hold stage's fix for wires above M7.
+1.2, before the hold stage's fix for wires above M7. cl6 is a clean clone
+of 70e548a whose build folder is the kept one, with cl3's release 1.0 and
+1.1 builds and release 1.2 rebuilt there with the fix (hold, final and GDS
+stages by make at commit 13772de, whose release 1.2 files hash as
+70e548a's); ``make signoff`` ran there to its end (release_1_2.rst,
+section 9).
 
 The sign-off runs are listed below.
 
@@ -98,6 +104,10 @@ signoff-11 cl3       none, SIGNOFF PASS (by hand, --record)                     
 signoff-12 cl3       SIGNOFF PASS, 28 passed (make signoff-1.1)                    release_1_1.rst
 release-2  cl3       SIGNOFF PASS, 29 passed (--release)                           release_1_1.rst
 signoff-13 cl5       routing (one net on M8); 27 passed (make signoff-1.2)         release_1_2.rst
+signoff-14 cl6       none, SIGNOFF PASS, 27 passed (release 1.0, make signoff)     release_1_2.rst
+signoff-15 cl6       none, SIGNOFF PASS, 28 passed (release 1.1, make signoff)     release_1_2.rst
+signoff-16 cl6       none, SIGNOFF PASS, 28 passed (release 1.2, make signoff)     release_1_2.rst
+release-3  cl6       SIGNOFF PASS, 29 passed (--release, release 1.2)              release_1_2.rst
 ========== ========= ============================================================= =========================================
 
 The records are:
@@ -119,4 +129,5 @@ The records are:
   patch, trials and ``make signoff-1.1`` on cl3, and the hold correlation
   and hold loss of release 1.0.
 * release_1_2.rst: release 1.2, its spare cells, the hold repair at FF by
-  class, the faults met on the way and ``make signoff-1.2`` on cl5.
+  class, the faults met on the way, ``make signoff-1.2`` on cl5, and ``make
+  signoff`` of the three releases and the release run on cl6.

@@ -243,30 +243,16 @@ check of the rebuilt database then read::
     ok   utilization          54.8% of the core in cells, taps and macros (at least 52%)
     check_final: all passed at slow
 
-Its views, sign-off run and other own checks are not yet run.
-
-The other figures of signoff-13 are set against release 1.1's below.
-
-=============================== ======================== ========================
-Figure                          Release 1.1 (signoff-12)  Release 1.2 (signoff-13)
-=============================== ======================== ========================
-setup at SS                     +3.0 ps                  +3.2 ps
-hold at SS, TT, FF (func)       +25.3, +12.0, +0.05 ps   +25.3, +14.2, +4.4 ps
-hold at FF (shift)              +3.1 ps                  +4.4 ps
-cells added, moved, resized     58, 0, 43 (against 1.0)  829, 0, 0 (against 1.1)
-nets rerouted                   193 (ceiling 259)        298 (ceiling 496)
-placed cells                    76,633                   77,462
-utilization                     54.5%                    54.75%
-IR drop (VSS)                   2.04%                    2.04%
-power, leakage at SS            177.54 mW, 3.650 mW      177.55 mW, 3.656 mW
-clock skew, port skew           57.6 ps, 28.1 ps         57.2 ps, 28.0 ps
-=============================== ======================== ========================
-
-The 298 rerouted nets are the 228 that the two stages routed (69 tie nets,
-2 clock-wire neighbours, 20 nets released by the spare stage's held route,
-141 nets over the spare flops, five of them tie nets, and the delay cell's
-2) and 70 that the whole-database route reworked. The sign-off run took 37
-minutes at 7 jobs.
+Its views, sign-off run and own checks ran in ``make signoff`` on cl6
+(section 9). signoff-13's setup, hold, cell counts, utilization, IR drop,
+power and skew figures equal those of signoff-16 in the table of section 9;
+only the count of rerouted nets differs (298 against 297), and the
+one-net difference was not traced. signoff-13's 298 rerouted nets were the
+228 that the two stages routed (69 tie nets, 2 clock-wire neighbours, 20
+nets released by the spare stage's held route, 141 nets over the spare
+flops, five of them tie nets, and the delay cell's 2) and 70 that the
+whole-database route reworked. That sign-off run took 37 minutes at 7
+jobs.
 
 8. Mends of release 1.1 left as they are
 ========================================
@@ -297,15 +283,111 @@ listed:
   with ``-o``, so no stage runs from the flow's recipes. Release 1.2's own
   stamps are named apart from the flow's and release 1.1's.
 
-9. Open
-=======
+9. make signoff on cl6 and the release run
+==========================================
 
-- The views, sign-off run, own checks and ``signoff run --release`` of the
-  rebuilt release 1.2 (the hold stage with the M8 fix) are not yet run, so
-  release 1.2 is not signed off and runs/signoff.csv has no rows of it.
-  signoff-13's rows, from a failed run, are not kept.
-- ``make signoff`` has not yet run all three releases to the end on one
-  commit from a clean checkout, and its wall time is not measured.
+cl6 is a clean clone of commit 70e548a whose ``build/`` links the kept
+build folder (DEVELOPERS.md). The folder holds copies of cl3's release 1.0
+and 1.1 builds, their views made again for the views check's change of
+commit 13772de, and release 1.2 as built in sections 5 and 7. ``make
+signoff`` found every build stage of the three releases, and the views of
+1.0 and 1.1, current by their stamps and ran none of them. It made release
+1.2's views and spare table, and ran the three sign-off runs and every own
+check. Its summary, with the part lines of each release joined (the lines
+as printed are in ``runs/reports/make_signoff_cl6.txt``)::
+
+    release 1.0:  flow, views, signoff run, lane-report, clock-report,
+                  final-check, four-state, latency, scan-shift: passed
+    release 1.1:  flow, views, signoff run, lane-report, clock-report,
+                  final-check, latency, eco-patch-bad, scan-shift,
+                  four-state: passed
+    release 1.2:  flow, views, spare-check, spare-check-bad, signoff run,
+                  lane-report, clock-report, final-check, latency,
+                  scan-shift, scan-shift-spares, four-state: passed
+    Elapsed (wall clock) time (h:mm:ss or m:ss): 2:51:43
+    Exit status: 0
+
+Every stage log of the three releases records 8 threads (``make threads``,
+run at the end of the target). The sign-off runs were:
+
+========== ======= ============ ====================================================
+Run        Release Verdict      Figures
+========== ======= ============ ====================================================
+signoff-14 1.0     SIGNOFF PASS 27 passed; the 15 recorded figures equal the
+                                committed rows of release 1.0
+signoff-15 1.1     SIGNOFF PASS 28 passed; the 15 recorded figures equal the
+                                committed rows of release 1.1
+signoff-16 1.2     SIGNOFF PASS 28 passed; release 1.2's first 15 rows
+========== ======= ============ ====================================================
+
+The 1.0 and 1.1 runs ran side by side in the check lane's two slots, 41
+minutes each, and their own checks took 17 minutes more. Release 1.2's
+check part then took 113 minutes: views, spare table and spare checks 33,
+the sign-off run 54 and own checks 27. The release builds of 1.0 and 1.1
+were compared with cl2's and cl3's::
+
+    cmp build/toadfish_gemv/6_final.def cl2: exit 0
+    cmp build/toadfish_gemv/6_final.v cl2: exit 0
+    cmp build/toadfish_gemv_1_1/6_final.def cl3: exit 0
+    cmp build/toadfish_gemv_1_1/6_final.v cl3: exit 0
+
+Release 1.2's own checks gave, on the rebuilt database (one line each,
+shortened from the lines in the same report excerpt)::
+
+    lane_report: all lanes met (worst rck1: 100.9 ps, 12.3 ps, 78.8 ps at SS; 60.1 ps, 10.4 ps, 48.0 ps at FF)
+    clock_report: both clocks met at slow (clk_core 294.4 ps, 63.1 ps) and at fast (202.5 ps, 45.0 ps)
+    ok   signal layers        0 of 2449845 wire and via shapes above M7, on 0 of 79019 routed nets
+    check_final: all passed at slow, all passed at fast
+    latency: worst 13 over 12 runs, bound 14 (output register at E12, bound E13)
+    scan_trace: 13139 scan flops, 16 flops without scan, 13070 flops in 10 chains, 69 spare flops outside
+    scan_shift: 10 chains passed
+    spare_check: 0 failed (69 complete groups, 828 cells, every row point within 22.7 um)
+
+The figures of signoff-16 are set against release 1.1's below.
+
+=============================== ======================== ========================
+Figure                          Release 1.1 (signoff-12)  Release 1.2 (signoff-16)
+=============================== ======================== ========================
+setup at SS                     +3.0 ps                  +3.2 ps
+hold at SS, TT, FF (func)       +25.3, +12.0, +0.05 ps   +25.3, +14.2, +4.4 ps
+hold at FF (shift)              +3.1 ps                  +4.4 ps
+cells added, moved, resized     58, 0, 43 (against 1.0)  829, 0, 0 (against 1.1)
+nets rerouted                   193 (ceiling 259)        297 (ceiling 496)
+placed cells                    76,633                   77,462
+utilization                     54.5%                    54.75%
+wire length                     624,960 µm               625,475 µm
+IR drop (VSS)                   2.04%                    2.04%
+power, leakage at SS            177.54 mW, 3.650 mW      177.55 mW, 3.656 mW
+clock skew, port skew           57.6 ps, 28.1 ps         57.2 ps, 28.0 ps
+routing                         passed                   passed, 0 nets above M7
+=============================== ======================== ========================
+
+The rerouted nets are those that the two stages routed and those that the
+whole-database route reworked; section 7 splits them for the first build.
+
+After ``make signoff`` had ended and written signoff-16's rows into release
+1.2's source copy, ``signoff run signoff/toadfish_gemv_1_2.toml --release``
+ran there on the same build at 7 jobs (release-3, 61 minutes,
+``runs/reports/release-3.txt``)::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS toadfish_gemv_1_2: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Its record check compared the 15 figures with signoff-16's rows, and every
+other check gave the figures of signoff-16.
+
+10. Open
+========
+
+- ``make signoff`` on cl6 took every build stage from the kept build folder
+  by its stamps. Release 1.2's spare stage and its extraction in that
+  folder were run by hand with make's command line and the committed
+  script (section 5), so no make run has yet built release 1.2's spare
+  stage itself, and no run has rebuilt the three releases from an empty
+  build folder in one go; the chain's wall time from scratch is not
+  measured.
+- signoff-13's rows, from a failed run, are not kept; runs/signoff.csv
+  holds signoff-16's.
 - The spare stage takes its lattice pitch from the first two lattice points,
   which assumes that the first row span holds more than one point; it held
   here (2.0 µm), and the stage is part of the release 1.2 stamp.
@@ -313,3 +395,20 @@ listed:
   iterations over pins of spare cells under held M2 wires. Choosing sites
   whose M2 is free of held wires would shorten it and would also spare the
   hold stage its 141 released nets.
+- ECO procedures stand in several copies: the legalize-with-everything-locked
+  block (lock, ``detailed_placement``, unlock, ``check_placement``) in
+  ``flow/eco.tcl``, ``eco/eco_1_1.tcl``, ``eco/eco_1_1_repair.tcl``,
+  ``eco/eco_1_2.tcl`` and ``eco/eco_1_2_hold.tcl``; the router-log parse and
+  the block-wide check for nets without wires in ``eco/eco_1_1_repair.tcl``
+  and ``eco/eco_1_2_hold.tcl``, whose delay-cell loop is also a copy of the
+  former's; ``driver_inst`` in both; ``wire_boxes`` in both release 1.2
+  stages, with a small difference (the hold stage's also returns via
+  outlines). One shared ECO procedure file should serve them. Each file is
+  in a release's stamps, so the merge reruns release 1.2 (about two and a
+  half hours) or release 1.1, and it was not made.
+- In the Makefile, ``signoff-1.1-checks`` and ``signoff-1.2-checks`` are near
+  copies (``eco-patch-bad`` against the spare checks) and could share one
+  macro. They were left as ``make signoff`` ran them on cl6.
+- ``views-1.2`` runs ``eco/spare_check.tcl`` twice (write the spare table,
+  then read it back), so the unit labelling runs twice (about 35 s each on
+  cl6); one session could write and read.

@@ -11,10 +11,10 @@ It is one flat block in the ASAP7 kit with 20 SRAM macros and six clocks
 
 ![Final layout of release 1.1 (build cl3, commit 7555b5f), cells coloured by unit by the rule given in the legend: macros dark grey, multipliers red, adder tree orange, response path blue, host interface cyan, sequencer green, row accumulator yellow, clock tree black](doc/images/layout.png)
 
-**Status: release 1.0 and release 1.1 signed off. Release 1.2 is built
-but not signed off: its first sign-off run (signoff-13) failed one item, a
-net routed on M8. The hold stage has been fixed and rebuilt, and the final
-check finds no wire above M7; its sign-off run is still to come.**
+**Status: releases 1.0, 1.1 and 1.2 signed off. `make signoff` on commit
+70e548a, from a clean checkout (build cl6), printed every part passed for
+all three releases, with SIGNOFF PASS on each sign-off run, and `signoff run
+--release` on release 1.2 gave SIGNOFF PASS (release-3).**
 
 ## Releases
 
@@ -22,20 +22,25 @@ check finds no wire above M7; its sign-off run is still to come.**
 |---|---|---|---|---|
 | 1.0 | 1edceea | the block as specified; ID 0x54470040 | cl2, 8 threads, `make signoff` from a clean checkout | signoff-5 (`make signoff`) and release-1 (`--release`): SIGNOFF PASS |
 | 1.1 | 7555b5f | 1.0 with ID.REVISION = 0x01 (ID 0x54470140) and ERROR.READ_ONLY, as an ECO on 1.0's final database; same pins, outline, placement and clock tree | cl3, 8 threads, `make signoff-1.1` | signoff-11 (full run, `--record`): SIGNOFF PASS; signoff-12 (`make signoff-1.1`): SIGNOFF PASS, 28 passed; release-2 (`--release`): SIGNOFF PASS, 29 passed |
-| 1.2 | not yet | 1.1 with 69 spare cell groups for metal-only fixes and hold at FF brought to +4.4 ps, as an ECO on 1.1's final database; same function, pins, outline, placement and clock tree | cl5 (commit 165674c), 8 threads, `make signoff-1.2` | signoff-13 (`make signoff-1.2`): SIGNOFF FAIL, 27 passed, routing failed on one net routed on M8; not yet run on the fixed build |
+| 1.2 | 70e548a | 1.1 with 69 spare cell groups for metal-only fixes and hold at FF brought to +4.4 ps, as an ECO on 1.1's final database; same function, pins, outline, placement and clock tree | cl6, 8 threads, `make signoff` from a clean checkout (release 1.2's spare stage run by hand on make's command line with the script of 165674c, its later stages by make at commit 13772de; all current by their stamps) | signoff-16 (`make signoff`): SIGNOFF PASS, 28 passed; release-3 (`--release`): SIGNOFF PASS |
 
 The files of releases 1.0 and 1.1 are frozen, so `make signoff` on a
 later commit rebuilds them, or takes them from a kept build folder by the
-content stamps. In a clean clone of commit 7cbb966 (build cl4), with cl3's
-release 1.0 build folder copied in, `make signoff` passed every release 1.0
-part again, with SIGNOFF PASS (signoff-8) and the figures of release-1. The
-three-release `make signoff` has not yet run to its end on one commit
-(open items). Build cl5 is a clean clone of commit 165674c whose build
-folder holds copies of cl3's release 1.0 and 1.1 builds (their final DEF
-and netlist equal cl2's and cl3's byte for byte) and release 1.2, built
-there. `runs/release_1_0.rst`, `runs/release_1_1.rst` and
-`runs/release_1_2.rst` record the releases, and the RTL of release 1.0 is
-frozen at commit 1f0b14e (`runs/rtl_freeze.rst`).
+content stamps. Build cl6 is a clean clone of commit 70e548a whose `build/`
+links the kept build folder (DEVELOPERS.md). That folder holds copies of
+cl3's release 1.0 and 1.1 builds and release 1.2, built there, and make
+found every build stage of the three releases current by its stamps. It
+then ran the views, the sign-off run and the own checks of each release:
+every part passed, with SIGNOFF PASS on signoff-14 (1.0), signoff-15 (1.1)
+and signoff-16 (1.2). signoff-14 and signoff-15 recorded the same figures
+as the committed rows of 1.0 and 1.1, and signoff-16 wrote release 1.2's
+rows. The commit after 70e548a adds those rows and the records of the run
+and changes no script, RTL, constraint or configuration; see
+`runs/release_1_2.rst`, section 9, for what make does with it. The final DEF and netlist of releases 1.0 and 1.1 equal
+cl2's and cl3's byte for byte (`runs/reports/make_signoff_cl6.txt`).
+`runs/release_1_0.rst`, `runs/release_1_1.rst` and `runs/release_1_2.rst`
+record the releases, and the RTL of release 1.0 is frozen at commit 1f0b14e
+(`runs/rtl_freeze.rst`).
 
 ## Targets and results
 
@@ -46,38 +51,36 @@ signoff-5, the release run release-1 and the project's own reports of `make
 signoff`. Release 1.1's come from commit 7555b5f: build cl3, the full
 recording run signoff-11, the sign-off run of `make signoff-1.1`
 (signoff-12), the release run release-2 and the own reports of `make
-signoff-1.1` (`runs/reports`). Release 1.2's come from the first build of
-commit 165674c: build cl5, the sign-off run of `make signoff-1.2`
-(signoff-13), which failed on one net routed on M8, and the own reports of
-the same target. That build has since been rebuilt with the fix, and these
-figures are not yet taken from the rebuilt one.
+signoff-1.1` (`runs/reports`). Release 1.2's come from commit 70e548a: build cl6, the sign-off run of
+`make signoff` (signoff-16), the release run release-3 and the own reports
+of the same `make signoff` (`runs/reports/make_signoff_cl6.txt`).
 
 | Target | Specification | Release 1.0 | Run | Release 1.1 | Run | Release 1.2 | Run |
 |---|---|---|---|---|---|---|---|
-| Sustained rate | at most 1.41 core cycles per beat | 1.4045 | release-1 | 1.4045 | release-2 | 1.4045 | signoff-13 |
-| Last beat to last response | at most 13 cycles (output register by E13) | worst E12 (figure 13 in the assertion's count) | signoff-5, `make latency` | worst E12 (figure 13 in the assertion's count) | signoff-12, `make latency` | worst E12 (figure 13 in the assertion's count) | signoff-13, `make latency` |
-| clk_core setup at SS | 889 ps | met, +2.4 ps | release-1 | met, +3.0 ps | release-2 | met, +3.2 ps | signoff-13 |
-| mclk, rck0 to rck3 setup at SS | 1,250 ps | met | release-1 | met | release-2 | met | signoff-13 |
-| Hold at SS, TT and FF | 8 ps uncertainty | met, +25.5, +12.6 and +0.6 ps | release-1 | met, +25.3, +12.0 and +0.05 ps | release-2 | met, +25.3, +14.2 and +4.4 ps | signoff-13 |
-| clk_core insertion and skew at SS | 350 ps, 80 ps | 293.8 ps, 62.5 ps | cl2, `make clock-report` | 294.1 ps, 62.8 ps | cl3, `make clock-report` | 294.4 ps, 63.1 ps | cl5, `make clock-report` |
-| clk_core insertion and skew at FF | 350 ps, 80 ps | 202.4 ps, 44.8 ps | cl2, `make clock-report` | 202.5 ps, 45.0 ps | cl3, `make clock-report` | 202.5 ps, 45.0 ps | cl5, `make clock-report` |
-| Host port skew (clk_core) | 44.45 ps | 27.9 ps at SS, 22.7 ps at TT, 21.3 ps at FF | release-1 | 28.1 ps at SS, 22.6 ps at TT, 21.3 ps at FF | release-2 | 28.0 ps at SS, 22.7 ps at TT, 21.4 ps at FF | signoff-13 |
-| Clock slew at TT | 60 ps | 30.6 ps | release-1 | 30.6 ps | release-2 | 30.7 ps | signoff-13 |
-| mclk insertion and skew | 350 ps, 80 ps | 140.2 ps, 21.7 ps (SS) | cl2, `make clock-report` | 140.2 ps, 21.7 ps (SS) | cl3, `make clock-report` | 140.2 ps, 21.7 ps (SS) | cl5, `make clock-report` |
-| rck insertion, capture skew, data offset at SS | 150 ps, 25 ps, 100 ps | 100.9 ps, 12.3 ps, 78.7 ps (worst lane) | cl2, `make lane-report` | 100.9 ps, 12.3 ps, 78.7 ps (worst lane) | cl3, `make lane-report` | 100.9 ps, 12.3 ps, 78.8 ps (worst lane) | cl5, `make lane-report` |
-| rck insertion, capture skew, data offset at FF | 150 ps, 25 ps, 100 ps | 60.0 ps, 10.4 ps, 48.0 ps (worst lane) | cl2, `make lane-report` | 60.0 ps, 10.4 ps, 48.0 ps (worst lane) | cl3, `make lane-report` | 60.1 ps, 10.4 ps, 48.0 ps (worst lane) | cl5, `make lane-report` |
-| Slew | 320 ps | 282.4 ps at SS, 0 pins over | release-1 | 282.4 ps at SS, 0 pins over | release-2 | 282.4 ps at SS, 0 pins over | signoff-13 |
-| Outline | 1.5 times as tall as wide, at most 41,314 µm² | die 166.320 x 248.400 µm (1.494), 41,314 µm² | release-1 | the same (frozen) | release-2 | the same (frozen) | signoff-13 |
-| Utilization | 52% | 52.3% placed, 54.5% final | cl2, `make final-check` | 54.5% final | cl3, `make final-check` | 54.8% final | cl5, `make final-check` |
-| Signal layers | M1 to M7 | no signal wire above M7 | cl2, `make final-check` | no signal wire above M7 | cl3, `make final-check` | **missed**: one net (lane_write_data[322]) with 0.77 µm on M8 | cl5, `make final-check`, signoff-13 |
-| Routing | no overflow, no DRC | 0 overflow, 0 router violations; sign-off routing check passed | cl2, release-1 | 0 router violations; sign-off routing check passed | cl3, release-2 | 0 router violations; sign-off routing check failed on the M8 net | signoff-13 |
-| DRC and LVS | no class of error beyond a stock block's | drc passed (85 of 425 windows), lvs passed | release-1 | drc passed (85 of 425 windows), lvs passed | release-2 | drc passed, lvs passed | signoff-13 |
-| IR drop | 3% per rail | 1.56% VDD, 2.04% VSS | release-1 | 1.56% VDD, 2.04% VSS | release-2 | 1.56% VDD, 2.04% VSS | signoff-13 |
-| Power at SS, workload | none set | 177.5 mW, of which macros 141.6 mW (`runs/closure.rst`) | release-1 | 177.5 mW | release-2 | 177.5 mW | signoff-13 |
-| SLVT share | at most 25% of cells | 2.7% (2,034 of 76,575) | cl2, `make final-check` | 2.7% (2,079 of 76,633) | cl3, `make final-check` | 2.7% (2,079 of 77,462) | cl5, `make final-check` |
-| Size | about 50,000 placed cells | 67,110 synthesized, 76,575 final (by unit in the design specification) | cl2 | 67,003 synthesized, 76,633 final (58 added to 1.0) | cl3, release-2 | 67,003 synthesized, 77,462 final (829 added to 1.1, of them 828 spare cells) | cl5, signoff-13 |
-| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | release-1 | 100% lines, 99.7% branches | release-2 | 100% lines, 99.7% branches | signoff-13 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | release-1 | 28 of 30, 20 of 20 | release-2 | 28 of 30, 20 of 20 | signoff-13 |
+| Sustained rate | at most 1.41 core cycles per beat | 1.4045 | release-1 | 1.4045 | release-2 | 1.4045 | signoff-16 |
+| Last beat to last response | at most 13 cycles (output register by E13) | worst E12 (figure 13 in the assertion's count) | signoff-5, `make latency` | worst E12 (figure 13 in the assertion's count) | signoff-12, `make latency` | worst E12 (figure 13 in the assertion's count) | signoff-16, `make latency` |
+| clk_core setup at SS | 889 ps | met, +2.4 ps | release-1 | met, +3.0 ps | release-2 | met, +3.2 ps | signoff-16 |
+| mclk, rck0 to rck3 setup at SS | 1,250 ps | met | release-1 | met | release-2 | met | signoff-16 |
+| Hold at SS, TT and FF | 8 ps uncertainty | met, +25.5, +12.6 and +0.6 ps | release-1 | met, +25.3, +12.0 and +0.05 ps | release-2 | met, +25.3, +14.2 and +4.4 ps | signoff-16 |
+| clk_core insertion and skew at SS | 350 ps, 80 ps | 293.8 ps, 62.5 ps | cl2, `make clock-report` | 294.1 ps, 62.8 ps | cl3, `make clock-report` | 294.4 ps, 63.1 ps | cl6, `make clock-report` |
+| clk_core insertion and skew at FF | 350 ps, 80 ps | 202.4 ps, 44.8 ps | cl2, `make clock-report` | 202.5 ps, 45.0 ps | cl3, `make clock-report` | 202.5 ps, 45.0 ps | cl6, `make clock-report` |
+| Host port skew (clk_core) | 44.45 ps | 27.9 ps at SS, 22.7 ps at TT, 21.3 ps at FF | release-1 | 28.1 ps at SS, 22.6 ps at TT, 21.3 ps at FF | release-2 | 28.0 ps at SS, 22.7 ps at TT, 21.4 ps at FF | signoff-16 |
+| Clock slew at TT | 60 ps | 30.6 ps | release-1 | 30.6 ps | release-2 | 30.7 ps | signoff-16 |
+| mclk insertion and skew | 350 ps, 80 ps | 140.2 ps, 21.7 ps (SS) | cl2, `make clock-report` | 140.2 ps, 21.7 ps (SS) | cl3, `make clock-report` | 140.2 ps, 21.7 ps (SS) | cl6, `make clock-report` |
+| rck insertion, capture skew, data offset at SS | 150 ps, 25 ps, 100 ps | 100.9 ps, 12.3 ps, 78.7 ps (worst lane) | cl2, `make lane-report` | 100.9 ps, 12.3 ps, 78.7 ps (worst lane) | cl3, `make lane-report` | 100.9 ps, 12.3 ps, 78.8 ps (worst lane) | cl6, `make lane-report` |
+| rck insertion, capture skew, data offset at FF | 150 ps, 25 ps, 100 ps | 60.0 ps, 10.4 ps, 48.0 ps (worst lane) | cl2, `make lane-report` | 60.0 ps, 10.4 ps, 48.0 ps (worst lane) | cl3, `make lane-report` | 60.1 ps, 10.4 ps, 48.0 ps (worst lane) | cl6, `make lane-report` |
+| Slew | 320 ps | 282.4 ps at SS, 0 pins over | release-1 | 282.4 ps at SS, 0 pins over | release-2 | 282.4 ps at SS, 0 pins over | signoff-16 |
+| Outline | 1.5 times as tall as wide, at most 41,314 µm² | die 166.320 x 248.400 µm (1.494), 41,314 µm² | release-1 | the same (frozen) | release-2 | the same (frozen) | signoff-16 |
+| Utilization | 52% | 52.3% placed, 54.5% final | cl2, `make final-check` | 54.5% final | cl3, `make final-check` | 54.8% final | cl6, `make final-check` |
+| Signal layers | M1 to M7 | no signal wire above M7 | cl2, `make final-check` | no signal wire above M7 | cl3, `make final-check` | no signal wire above M7 | cl6, `make final-check` |
+| Routing | no overflow, no DRC | 0 overflow, 0 router violations; sign-off routing check passed | cl2, release-1 | 0 router violations; sign-off routing check passed | cl3, release-2 | 0 router violations; sign-off routing check passed | signoff-16 |
+| DRC and LVS | no class of error beyond a stock block's | drc passed (85 of 425 windows), lvs passed | release-1 | drc passed (85 of 425 windows), lvs passed | release-2 | drc passed (85 of 425 windows), lvs passed | signoff-16 |
+| IR drop | 3% per rail | 1.56% VDD, 2.04% VSS | release-1 | 1.56% VDD, 2.04% VSS | release-2 | 1.56% VDD, 2.04% VSS | signoff-16 |
+| Power at SS, workload | none set | 177.5 mW, of which macros 141.6 mW (`runs/closure.rst`) | release-1 | 177.5 mW | release-2 | 177.5 mW | signoff-16 |
+| SLVT share | at most 25% of cells | 2.7% (2,034 of 76,575) | cl2, `make final-check` | 2.7% (2,079 of 76,633) | cl3, `make final-check` | 2.7% (2,079 of 77,462) | cl6, `make final-check` |
+| Size | about 50,000 placed cells | 67,110 synthesized, 76,575 final (by unit in the design specification) | cl2 | 67,003 synthesized, 76,633 final (58 added to 1.0) | cl3, release-2 | 67,003 synthesized, 77,462 final (829 added to 1.1, of them 828 spare cells) | cl6, signoff-16 |
+| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | release-1 | 100% lines, 99.7% branches | release-2 | 100% lines, 99.7% branches | signoff-16 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | release-1 | 28 of 30, 20 of 20 | release-2 | 28 of 30, 20 of 20 | signoff-16 |
 
 ## Test command
 
@@ -129,6 +132,16 @@ the routed ECO, final stage and GDS), and each release's check part a little
 over an hour (views 12 to 30 minutes, `signoff run` about 55 minutes, own
 checks 15 to 25 minutes). The stamps hash file contents only, so a kept or
 copied build folder is not rebuilt (`DEVELOPERS.md`).
+
+The chain's wall time was measured once, on cl6 (commit 70e548a): 2 hours
+52 minutes, with every build stage of the three releases current by its
+stamps and the views of 1.0 and 1.1 current too, so the time is that of the
+check parts: 1.0's and 1.1's side by side (about 60 minutes, 41 of them in
+their two sign-off runs), then 1.2's (113 minutes: views, spare table and
+spare checks 33, `signoff run` 54, own checks 27). A chain from an empty
+build folder adds release 1.0's build part ahead of both lanes and runs the
+ECO stages of 1.1 and 1.2 beside the check parts; it has not been timed in
+one run.
 
 Placement and routing repeat exactly only at one thread count. `NUM_CORES`
 defaults to 8, the count that built every release, and `make threads`, run
@@ -249,13 +262,13 @@ The points below are within the limits or outside what the sign-off
 judges, or are work not yet done, and are stated so that nobody mistakes
 them:
 
-- `make signoff` in its three-release form has not yet run to its end on
-  one commit. Its release parts have each run: release 1.0's on cl4
-  (signoff-8), release 1.1's as `make signoff-1.1` on cl3 (signoff-12) and
-  release 1.2's as `make signoff-1.2` on cl5 (below). The chain's wall time
-  is therefore not measured. From the parts' times, with every build kept,
-  it is about two and a half hours: the check parts of 1.0 and 1.1 side by
-  side, then 1.2's.
+- `make signoff` ran all three releases to the end on one commit (cl6,
+  commit 70e548a) with the build stages taken from the kept build folder by
+  their stamps, not rebuilt. In that folder, release 1.2's spare stage and
+  its extraction were run by hand with make's command line and the
+  committed script, and make took them as built (`runs/release_1_2.rst`,
+  section 5); its hold, final and GDS stages were run by make. A rebuild of
+  all three releases from an empty folder has not been run in one go.
 - Clock nets are routed without a non-default rule, with neither double
   spacing nor a shield. Release 1.1 lost 4.7 ps of hold at FF to one signal
   wire beside a g_queue[2] clock wire, which release 1.2 routed away again.
