@@ -376,6 +376,14 @@ ran there on the same build at 7 jobs (release-3, 61 minutes,
 Its record check compared the 15 figures with signoff-16's rows, and every
 other check gave the figures of signoff-16.
 
+The commit that records this section (after 70e548a) changes only
+README.md, ``doc/integration.rst`` and files in ``runs/``. Of these, only
+``doc/integration.rst`` is hashed by a stamp, that of release 1.1's source
+copy. In a clean clone of that commit linked to the same kept build
+folder, ``make final-1.2 views-1.2`` copied release 1.1's sources again
+(``copying 130 source files``, and the patch) and ran nothing else (exit 0):
+every build and views stage of the three releases stayed current.
+
 10. Open
 ========
 
