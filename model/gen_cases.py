@@ -534,6 +534,15 @@ def case_short_jobs(case):
     case.write(tm.REG_ERROR, tm.ERROR_UNMAPPED)
     case.read(tm.REG_ERROR)
 
+    # Read-only writes among running jobs
+    for address in tm.READ_ONLY_REGISTERS:
+        case.job(1, 1, act_line=rng.randrange(lines))
+        case.write(address, rng.getrandbits(32))
+    case.read(tm.REG_ID)
+    case.read(tm.REG_ERROR)
+    case.write(tm.REG_ERROR, tm.ERROR_READ_ONLY)
+    case.read(tm.REG_ERROR)
+
     # Jobs held by PAUSE
     case.activation(0)
     case.write(tm.REG_CONTROL, tm.CONTROL_PAUSE)
@@ -607,7 +616,7 @@ CASES = [
      "A descriptor with every field at its widest, stopped by a reset after the "
      f"first {WIDEST_PAIRS} read pairs."),
     ("short_jobs", 6, case_short_jobs, True,
-     "One-row jobs interleaved with register reads and writes, unmapped accesses, "
+     "One-row jobs interleaved with register reads and writes, unmapped and read-only accesses, "
      "jobs held by PAUSE and one-row partial-sum passes back to back."),
     ("invalid", 7, case_invalid, True,
      "Invalid descriptors (0 rows, partial passes above 1,024 rows) between valid "

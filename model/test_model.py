@@ -388,6 +388,8 @@ def test_registers():
     engine.request(tm.REQ_REG_WRITE, tm.REG_ID, 0)
     engine.request(tm.REQ_REG_WRITE, tm.REG_CONTROL, 1)
     assert (read(tm.REG_SCRATCH), read(tm.REG_ID), read(tm.REG_CONTROL)) == (0xDEADBEEF, tm.ID_VALUE, 1)
+    assert read(tm.REG_ERROR) == tm.ERROR_READ_ONLY
+    engine.request(tm.REQ_REG_WRITE, tm.REG_ERROR, tm.ERROR_READ_ONLY)
     assert read(tm.REG_ERROR) == 0
 
     assert read(0x0106) == 0
@@ -399,6 +401,59 @@ def test_registers():
     engine.request(tm.REQ_JOB, 0, tm.Descriptor(0, 0, 1, 0, 0, 0).pack())
     assert read(tm.REG_JOBS_DONE) is None
     assert read(tm.REG_ERROR) is None
+
+
+def test_id_revision():
+    engine = tm.Engine(tm.LineMemory())
+    (answer,) = engine.request(tm.REQ_REG_READ, tm.REG_ID, 0)
+    assert answer.data == 0x54470140
+    assert (answer.data >> 8) & 0xFF == tm.REVISION == 0x01
+    assert answer.data & 0xFF == tm.MAC_COLUMNS
+
+
+def test_read_only_writes():
+    engine = tm.Engine(tm.LineMemory())
+
+    def read(address):
+        (answer,) = engine.request(tm.REQ_REG_READ, address, 0)
+        return answer.data
+
+    def write(address, value):
+        assert engine.request(tm.REQ_REG_WRITE, address, value) == []
+
+    # Each read-only register flags the write and keeps its value
+    for address in (tm.REG_ID, tm.REG_STATUS, tm.REG_JOBS_DONE, tm.REG_BEATS):
+        before = read(address)
+        write(address, 0xFFFFFFFF)
+        assert read(address) == before
+        assert read(tm.REG_ERROR) == tm.ERROR_READ_ONLY
+        write(tm.REG_ERROR, tm.ERROR_READ_ONLY)
+        assert read(tm.REG_ERROR) == 0
+
+    # Writes to ERROR, CONTROL, SCRATCH and unmapped addresses never set it
+    write(tm.REG_ERROR, 0)
+    write(tm.REG_ERROR, 0xFFFFFFFF)
+    write(tm.REG_CONTROL, 0)
+    write(tm.REG_SCRATCH, 0x12345678)
+    assert read(tm.REG_ERROR) == 0
+    for address in (0x0007, 0x0100, 0x0102, 0x8003, 0xFFFF):
+        write(address, 0xFFFFFFFF)
+        assert read(tm.REG_ERROR) == tm.ERROR_UNMAPPED
+        write(tm.REG_ERROR, tm.ERROR_UNMAPPED)
+
+    # W1C of READ_ONLY alone and with UNMAPPED
+    write(tm.REG_BEATS, 1)
+    write(0x0107, 1)
+    assert read(tm.REG_ERROR) == tm.ERROR_READ_ONLY | tm.ERROR_UNMAPPED
+    write(tm.REG_ERROR, tm.ERROR_INVALID | tm.ERROR_ABORTED | tm.ERROR_UNMAPPED)
+    assert read(tm.REG_ERROR) == tm.ERROR_READ_ONLY
+    write(tm.REG_ID, 0)
+    write(0x0107, 1)
+    write(tm.REG_ERROR, tm.ERROR_READ_ONLY)
+    assert read(tm.REG_ERROR) == tm.ERROR_UNMAPPED
+    write(tm.REG_STATUS, 0)
+    write(tm.REG_ERROR, tm.ERROR_READ_ONLY | tm.ERROR_UNMAPPED)
+    assert read(tm.REG_ERROR) == 0
 
 
 # ==============================================================================

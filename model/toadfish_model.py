@@ -46,11 +46,16 @@ REG_ERROR         = 0x0004
 REG_BEATS         = 0x0005
 REG_SCRATCH       = 0x0006
 
-ID_VALUE          = 0x54470040
+READ_ONLY_REGISTERS = (REG_ID, REG_STATUS, REG_JOBS_DONE, REG_BEATS)
+
+MAC_COLUMNS       = 64
+REVISION          = 0x01
+ID_VALUE          = 0x5447 << 16 | REVISION << 8 | MAC_COLUMNS
 CONTROL_PAUSE     = 0x1
 ERROR_INVALID     = 0x1
 ERROR_ABORTED     = 0x2
 ERROR_UNMAPPED    = 0x4
+ERROR_READ_ONLY   = 0x8
 
 FP32_NAN          = 0x7FC00000
 FP32_INF          = 0x7F800000
@@ -426,7 +431,9 @@ class Engine:
             self.error &= ~value
         elif addr == REG_SCRATCH:
             self.scratch = value
-        elif addr not in (REG_ID, REG_STATUS, REG_JOBS_DONE, REG_BEATS):
+        elif addr in READ_ONLY_REGISTERS:
+            self.error |= ERROR_READ_ONLY
+        else:
             self.error |= ERROR_UNMAPPED
 
     # Read path

@@ -36,7 +36,8 @@ module csr #(
     localparam logic [15:0] ADDRESS_BEATS     = 16'h0005;
     localparam logic [15:0] ADDRESS_SCRATCH   = 16'h0006;
 
-    localparam logic [31:0] ID_VALUE          = {24'h544700, MAC_COLUMNS[7:0]};
+    localparam logic [7:0]  REVISION          = 8'h01;
+    localparam logic [31:0] ID_VALUE          = {16'h5447, REVISION, MAC_COLUMNS[7:0]};
 
     // Counters advance in segments whose carries are kept in registers
     localparam int          SEGMENT           = 8;
@@ -47,7 +48,7 @@ module csr #(
         return (32'd1 << (SEGMENT * segment)) - 32'd1;
     endfunction
 
-    logic [2:0]     error;
+    logic [3:0]     error;
     logic [31:0]    scratch;
 
     // ========================================================================
@@ -201,21 +202,24 @@ module csr #(
     // ========================================================================
 
     logic           write_unmapped;
+    logic           write_read_only;
     logic           read_unmapped;
-    logic [2:0]     error_set;
-    logic [2:0]     error_clear;
-    logic [2:0]     error_kept;
-    logic [2:0]     error_read;
+    logic [3:0]     error_set;
+    logic [3:0]     error_clear;
+    logic [3:0]     error_kept;
+    logic [3:0]     error_read;
 
-    assign write_unmapped = reg_write && (reg_address > ADDRESS_SCRATCH);
-    assign read_unmapped  = read_strobe && (read_address > ADDRESS_SCRATCH);
-    assign error_set      = {write_unmapped || read_unmapped, event_aborted, event_invalid};
-    assign error_clear    = (reg_write && (reg_address == ADDRESS_ERROR)) ? reg_write_data[2:0] : 3'b000;
-    assign error_kept     = error & ~error_clear;
+    assign write_unmapped  = reg_write && (reg_address > ADDRESS_SCRATCH);
+    assign write_read_only = reg_write && ((reg_address == ADDRESS_ID) || (reg_address == ADDRESS_STATUS)
+                                          || (reg_address == ADDRESS_JOBS_DONE) || (reg_address == ADDRESS_BEATS));
+    assign read_unmapped   = read_strobe && (read_address > ADDRESS_SCRATCH);
+    assign error_set       = {write_read_only, write_unmapped || read_unmapped, event_aborted, event_invalid};
+    assign error_clear     = (reg_write && (reg_address == ADDRESS_ERROR)) ? reg_write_data[3:0] : 4'b0000;
+    assign error_kept      = error & ~error_clear;
 
     // A read of ERROR is never unmapped, so its answer leaves out
     // read_unmapped and with it the path from hrsp_ready.
-    assign error_read     = error_kept | {write_unmapped, event_aborted, event_invalid};
+    assign error_read      = error_kept | {write_read_only, write_unmapped, event_aborted, event_invalid};
 
     // ========================================================================
     // Control registers
@@ -255,7 +259,7 @@ module csr #(
             ADDRESS_CONTROL:   read_stay = {31'd0, pause};
             ADDRESS_STATUS:    read_stay = {24'd0, pending_stay};
             ADDRESS_JOBS_DONE: read_stay = jobs_done_stay;
-            ADDRESS_ERROR:     read_stay = {29'd0, error_read};
+            ADDRESS_ERROR:     read_stay = {28'd0, error_read};
             ADDRESS_BEATS:     read_stay = beats_next;
             ADDRESS_SCRATCH:   read_stay = scratch;
             default:           read_stay = 32'd0;

@@ -21,7 +21,7 @@ module toadfish_gemv_tb;
     localparam longint HANG_PS        = 40_000_000;
     localparam real    BEAT_TARGET    = 1.41;
 
-    localparam logic [31:0] ID_RESET = 32'h5447_0040;
+    localparam logic [31:0] ID_RESET = 32'h5447_0140;
 
     localparam logic [15:0] REG_ID        = 16'h0000;
     localparam logic [15:0] REG_CONTROL   = 16'h0001;
@@ -528,6 +528,13 @@ module toadfish_gemv_tb;
     longint release_due         = -1;
     longint releases_held       = 0;
     longint releases_at_once    = 0;
+    longint release_edge        = -1;
+    longint writes_on_release   = 0;
+
+    // Register values for register-only traffic
+    logic [31:0] model_control = 0;
+    logic [31:0] model_error   = 0;
+    logic [31:0] model_scratch = 0;
 
     int     pause_state = PAUSE_OFF;
     longint pause_mclk  = 0;
@@ -669,6 +676,8 @@ module toadfish_gemv_tb;
                 act_hold_beats = accepted_beats;
 
             2'd2: begin
+                if (core_cycle == release_edge)
+                    writes_on_release++;
                 foreach (answers[i])
                     if (answers[i].write_cycle < 0)
                         answers[i].write_cycle = core_cycle;
@@ -868,6 +877,7 @@ module toadfish_gemv_tb;
                 releases_held++;
             else
                 releases_at_once++;
+            release_edge        = core_cycle;
             release_write_cycle = -1;
         end else if (core_cycle > release_due + 64) begin
             fail($sformatf("hreq_ready still low 64 cycles after the release of the register write of edge %0d",
@@ -999,8 +1009,9 @@ module toadfish_gemv_tb;
     // Resets
     // ==========================================================================
 
-    bit junk_in_reset = 1;
-    int lane_gap      = 0;
+    bit junk_in_reset    = 1;
+    bit refill_read_only = 0;
+    int lane_gap         = 0;
 
     task automatic set_junk(input bit on);
         u_memory0.set_lanes(lane_gap, on);
@@ -1039,6 +1050,9 @@ module toadfish_gemv_tb;
             error_aborted        = 0;
             error_unknown_invalid = 0;
             pause_state          = PAUSE_OFF;
+            model_control        = 0;
+            model_error          = 0;
+            model_scratch        = 0;
         end
         u_host.flush(!core);
     endtask
@@ -1337,7 +1351,7 @@ module toadfish_gemv_tb;
         push_read_rule(SOURCE_JOBS_DONE, REG_JOBS_DONE);
         push_read_rule(SOURCE_STATUS, REG_STATUS);
         push_read_exact(REG_BEATS, beats_total[31:0]);
-        push_read_masked(REG_ERROR, {30'd0, error_aborted, error_invalid}, error_mask);
+        push_read_masked(REG_ERROR, {28'd0, model_error[3], 1'b0, error_aborted, error_invalid}, error_mask);
         wait_idle("final counters");
     endtask
 
@@ -1495,12 +1509,12 @@ module toadfish_gemv_tb;
     // Registers
     // ----------------------------------------------------------------------
 
-    logic [31:0] model_control = 0;
-    logic [31:0] model_error   = 0;
-    logic [31:0] model_scratch = 0;
-
     function automatic bit unmapped(input logic [15:0] addr);
         return addr > REG_SCRATCH;
+    endfunction
+
+    function automatic bit read_only(input logic [15:0] addr);
+        return addr == REG_ID || addr == REG_STATUS || addr == REG_JOBS_DONE || addr == REG_BEATS;
     endfunction
 
     function automatic logic [31:0] model_value(input logic [15:0] addr);
@@ -1533,7 +1547,7 @@ module toadfish_gemv_tb;
             REG_CONTROL: model_control = value;
             REG_ERROR:   model_error   = model_error & ~value;
             REG_SCRATCH: model_scratch = value;
-            default:     if (unmapped(addr)) model_error |= 32'h4;
+            default:     model_error |= read_only(addr) ? 32'h8 : 32'h4;
         endcase
     endtask
 
@@ -1655,6 +1669,137 @@ module toadfish_gemv_tb;
             fail($sformatf("%0d of 12 register writes after reads were held", releases_held - held_start));
     endtask
 
+    // ----------------------------------------------------------------------
+    // READ_ONLY
+    // ----------------------------------------------------------------------
+
+    logic [15:0] read_only_registers [4] = '{REG_ID, REG_STATUS, REG_JOBS_DONE, REG_BEATS};
+    logic [15:0] unmapped_writes     [6] = '{16'h0007, 16'h0100, 16'h0102, 16'h0105, 16'h8003, 16'hFFFF};
+
+    task automatic registers_read_only_writes();
+        // Each value written differs from the register's own in every bit
+        bench_write(REG_ERROR, 32'hF);
+        foreach (read_only_registers[i]) begin
+            bench_write(read_only_registers[i], ~model_value(read_only_registers[i]));
+            bench_read(read_only_registers[i]);
+            bench_read(REG_ERROR);
+            bench_write(REG_ERROR, 32'h8);
+            bench_read(REG_ERROR);
+        end
+        wait_idle("read-only writes");
+
+        // Writes to ERROR and to unmapped addresses
+        bench_write(REG_ERROR, 32'h0);
+        bench_read(REG_ERROR);
+        bench_write(REG_ERROR, 32'hFFFF_FFFF);
+        bench_read(REG_ERROR);
+        foreach (unmapped_writes[i]) begin
+            bench_write(unmapped_writes[i], 32'hFFFF_FFFF);
+            bench_read(REG_ERROR);
+            bench_write(REG_ERROR, 32'h4);
+        end
+        bench_read(REG_ERROR);
+        wait_idle("ERROR and unmapped writes");
+
+        // W1C of READ_ONLY alone and with the other bits
+        bench_write(REG_BEATS, 32'h0);
+        bench_write(16'h0107, 32'h0);
+        bench_read(REG_ERROR);
+        bench_write(REG_ERROR, 32'h8);
+        bench_read(REG_ERROR);
+        bench_write(REG_JOBS_DONE, 32'hFFFF_FFFF);
+        bench_read(REG_ERROR);
+        bench_write(REG_ERROR, 32'h7);
+        bench_read(REG_ERROR);
+        bench_write(16'h4000, 32'h0);
+        bench_read(REG_ERROR);
+        bench_write(REG_ERROR, 32'hC);
+        bench_read(REG_ERROR);
+        bench_write(REG_STATUS, 32'h0000_00FF);
+        bench_write(REG_ERROR, 32'hFFFF_FFFF);
+        bench_read(REG_ERROR);
+        wait_idle("READ_ONLY clears");
+    endtask
+
+    // A read-only write held behind ERROR reads. The last of those answers is
+    // sampled on the release edge, the edge before the write takes effect,
+    // and must not show READ_ONLY. A clear taken on the edge at which the
+    // write takes effect must leave the bit clear, which it would not if the
+    // flag were set on a later edge, because a set and a clear in one cycle
+    // leave the bit set.
+    task automatic registers_read_only_edge();
+        longint      held      = 0;
+        longint      on_edge   = 0;
+        longint      held_start;
+        longint      on_start;
+        int          gap       = u_host.gap_percent;
+        logic [15:0] addr;
+
+        u_host.gap_percent = 0;
+        for (int reads = 1; reads <= 6; reads++) begin
+            addr = read_only_registers[reads % 4];
+            bench_write(16'h0007, 32'h0);
+            wait_idle("UNMAPPED before the held reads");
+
+            held_start = releases_held;
+            on_start   = writes_on_release;
+            hold_responses(1);
+            for (int i = 0; i < reads; i++)
+                bench_read(REG_ERROR);
+            bench_write(addr, ~model_value(addr));
+            bench_write(REG_ERROR, 32'h8);
+            bench_read(REG_ERROR);
+            wait_cycles(40);
+            hold_responses(0);
+            wait_idle("read-only write behind ERROR reads");
+            held    += releases_held - held_start;
+            on_edge += writes_on_release - on_start;
+
+            bench_write(addr, 32'h0);
+            bench_read(REG_ERROR);
+            bench_write(REG_ERROR, 32'hC);
+            bench_read(REG_ERROR);
+            wait_idle("read-only write, port open");
+        end
+        u_host.gap_percent = gap;
+
+        $display("toadfish_gemv_tb: 6 read-only writes behind ERROR reads, %0d held, %0d clears taken on their release edge",
+                 held, on_edge);
+        if (held != 6)
+            fail($sformatf("%0d of 6 read-only writes behind ERROR reads were held", held));
+        if (on_edge != 6)
+            fail($sformatf("%0d of 6 ERROR clears were taken on the edge at which the read-only write before them took effect",
+                           on_edge));
+    endtask
+
+    // A core reset with READ_ONLY set. The ERROR read pushed during the reset
+    // is presented in the first cycle after it ends, and a read-only write
+    // follows it.
+    task automatic registers_read_only_reset();
+        bench_write(REG_ID, 32'h0);
+        bench_read(REG_ERROR);
+        wait_idle("READ_ONLY before the core reset");
+
+        refill_read_only = 1;
+        apply_resets(1, 0, 0, -1);
+        refill_read_only = 0;
+        beats_total      = 0;
+        @(posedge clk_core);
+        if (!hreq_valid || hreq_kind != 2'd3 || hreq_addr != REG_ERROR)
+            fail("no ERROR read presented in the first cycle after the core reset");
+        model_error = 32'h8;
+        wait_idle("READ_ONLY after the core reset");
+        bench_write(REG_ERROR, 32'h8);
+        bench_read(REG_ERROR);
+        wait_idle("READ_ONLY clear after the core reset");
+    endtask
+
+    task automatic registers_read_only();
+        registers_read_only_writes();
+        registers_read_only_edge();
+        registers_read_only_reset();
+    endtask
+
     task automatic registers_random(input int operations);
         logic [15:0] addr;
         int          choice;
@@ -1771,10 +1916,7 @@ module toadfish_gemv_tb;
 
         // Registers and counters start again from their reset values
         apply_resets(1, 0, 0, -1);
-        model_control = 0;
-        model_error   = 0;
-        model_scratch = 0;
-        beats_total   = 0;
+        beats_total = 0;
     endtask
 
     task automatic registers_queue_full();
@@ -1825,12 +1967,13 @@ module toadfish_gemv_tb;
         registers_reset_values();
         registers_read_queue();
         registers_read_then_write();
+        registers_read_only();
 
         // Back to reset state, then the case with sampled reads mixed in
         bench_write(REG_SCRATCH, 32'h0);
         bench_write(REG_CONTROL, 32'h0);
         wait_idle("restore");
-        bench_write(REG_ERROR, 32'h7);
+        bench_write(REG_ERROR, 32'hF);
         wait_idle("restore");
         error_invalid = 0;
         error_aborted = 0;
@@ -1839,7 +1982,7 @@ module toadfish_gemv_tb;
         final_counters();
 
         wait_idle("ERROR clear");
-        bench_write(REG_ERROR, 32'h7);
+        bench_write(REG_ERROR, 32'hF);
         model_error   = 0;
         model_control = 0;
         bench_write(REG_CONTROL, 32'h0);
@@ -1877,7 +2020,11 @@ module toadfish_gemv_tb;
     // cycle after it. A core reset leaves fresh registers, so the case runs
     // with its register reads.
     task automatic refill_after_reset(input bit core, input int k);
-        if (k < 0) begin
+        if (k < 0 && refill_read_only) begin
+            push_read_exact(REG_ERROR, 32'h0);
+            push_write(REG_ID, ~ID_RESET);
+            push_read_exact(REG_ERROR, 32'h8);
+        end else if (k < 0) begin
             push_read_exact(REG_ID, ID_RESET);
         end else if (core) begin
             if (k % 2 == 1)
