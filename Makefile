@@ -37,12 +37,10 @@ RTL      := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("de
 SETUP    := flow/setup.tcl constraints/func.sdc
 RUN_OR    = $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: all synth floorplan global_place detail_place place cts route eco final views \
+.PHONY: all synth floorplan global_place detail_place place spares cts route eco final views \
         check placed-check lane-report clock-report final-check early signoff test ci model-test function \
-        four-state latency scan-shift scan-shift-bad scan-shift-spares picture clean FORCE threads \
-        eco-src eco-synth eco-patch eco-patch-bad eco-1.1 final-1.1 views-1.1 signoff-1.1 \
-        src-1.2 eco-1.2 final-1.2 views-1.2 spare-check spare-check-bad signoff-1.2 \
-        signoff-1.0-build signoff-1.0-checks signoff-1.1-build signoff-1.1-checks signoff-1.2-build signoff-1.2-checks
+        four-state latency scan-shift scan-shift-bad scan-shift-spares spare-check spare-check-bad \
+        scan-enable scan-enable-bad picture clean FORCE threads signoff-build signoff-run signoff-checks
 .DELETE_ON_ERROR:
 
 all: final
@@ -73,11 +71,12 @@ $(eval $(call stamp,floorplan,$(STAMPS)/synth.sha1 $(SETUP) flow/floorplan.tcl f
 $(eval $(call stamp,pdn,$(STAMPS)/floorplan.sha1 $(SETUP) flow/pdn.tcl,))
 $(eval $(call stamp,global_place,$(STAMPS)/pdn.sha1 $(SETUP) flow/global_place.tcl flow/scan_stitch.tcl,$(PLACE_DENSITY) $(GPL_TIMING_DRIVEN)))
 $(eval $(call stamp,detail_place,$(STAMPS)/global_place.sha1 $(SETUP) flow/detail_place.tcl flow/report.tcl,$(PLACE_REPAIR_TIMING)))
-$(eval $(call stamp,cts,$(STAMPS)/detail_place.sha1 $(SETUP) flow/cts.tcl flow/cts_core.tcl flow/report.tcl,))
+$(eval $(call stamp,spares,$(STAMPS)/detail_place.sha1 $(SETUP) flow/spares.tcl flow/spares_lib.tcl flow/units.tcl,))
+$(eval $(call stamp,cts,$(STAMPS)/spares.sha1 $(SETUP) flow/cts.tcl flow/cts_core.tcl flow/report.tcl,))
 $(eval $(call stamp,route,$(STAMPS)/cts.sha1 $(SETUP) flow/route.tcl flow/report.tcl,))
 $(eval $(call stamp,eco,$(STAMPS)/route.sha1 $(SETUP) flow/extract.tcl flow/eco.tcl flow/report.tcl,))
 $(eval $(call stamp,final,$(STAMPS)/eco.sha1 $(SETUP) flow/final.tcl flow/gds.py,))
-$(eval $(call stamp,views,$(STAMPS)/final.sha1 $(SETUP) constraints/shift.sdc flow/views.tcl flow/views_sdc.tcl flow/views_check.tcl flow/views_sta.tcl flow/lane_report.tcl,))
+$(eval $(call stamp,views,$(STAMPS)/final.sha1 $(SETUP) constraints/shift.sdc flow/views.tcl flow/views_sdc.tcl flow/views_check.tcl flow/views_sta.tcl flow/lane_report.tcl flow/units.tcl eco/spare_check.tcl,))
 
 # ==============================================================================
 # Stages
@@ -104,8 +103,12 @@ $(BUILD_DIR)/3_2_detail_place.odb: $(STAMPS)/detail_place.sha1 $(BUILD_DIR)/3_1_
 
 place: detail_place
 
+spares: $(BUILD_DIR)/3_3_spares.odb
+$(BUILD_DIR)/3_3_spares.odb: $(STAMPS)/spares.sha1 $(BUILD_DIR)/3_2_detail_place.odb
+	$(RUN_OR) flow/spares.tcl > $(LOGS)/3_3_spares.log 2>&1 || (tail -20 $(LOGS)/3_3_spares.log; exit 1)
+
 cts: $(BUILD_DIR)/4_cts.odb
-$(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts.sha1 $(BUILD_DIR)/3_2_detail_place.odb
+$(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts.sha1 $(BUILD_DIR)/3_3_spares.odb
 	$(RUN_OR) flow/cts.tcl > $(LOGS)/4_cts.log 2>&1 || (tail -20 $(LOGS)/4_cts.log; exit 1)
 
 route: $(BUILD_DIR)/5_route.odb
@@ -153,6 +156,12 @@ $(BUILD_DIR)/views/$(DESIGN).lef: $(STAMPS)/views.sha1 $(BUILD_DIR)/6_final.gds
 	    MODE=$$mode $$timer -no_init -no_splash -threads $(NUM_CORES) -exit flow/views_sta.tcl > $(LOGS)/7_views_sta_$$mode.log 2>&1; \
 	    status=$$?; grep -E '^(ok|FAIL|views_sta|Error)' $(LOGS)/7_views_sta_$$mode.log; test $$status -eq 0 || exit 1; \
 	done
+	SPARE_ODB=$(BUILD_DIR)/6_final.odb SPARE_WRITE=$(@D)/$(DESIGN).spares.csv.new $(RUN_OR) eco/spare_check.tcl \
+	    > $(LOGS)/7_spares_write.log 2>&1 || (tail -20 $(LOGS)/7_spares_write.log; exit 1)
+	SPARE_ODB=$(BUILD_DIR)/6_final.odb SPARE_TABLE=$(@D)/$(DESIGN).spares.csv.new $(RUN_OR) eco/spare_check.tcl \
+	    > $(LOGS)/7_spares_read.log 2>&1; \
+	    status=$$?; grep -E '^(ok|FAIL|spare_check)' $(LOGS)/7_spares_read.log; test $$status -eq 0
+	mv $(@D)/$(DESIGN).spares.csv.new $(@D)/$(DESIGN).spares.csv
 
 # ==============================================================================
 # Checks
@@ -168,10 +177,13 @@ check: $(CHECK_ODB)
 early: $(CHECK_ODB)
 	signoff run signoff/$(DESIGN).toml --early $(CHECK_ODB)
 
-# Constraints that match nothing, unconstrained endpoints, macros and supplies
+# Constraints that match nothing, unconstrained endpoints, macros, supplies,
+# and scan_en timed in shift mode
 placed-check: $(CHECK_ODB)
 	CHECK_ODB=$(CHECK_ODB) CORNERS=slow $(RUN_OR) flow/check_placed.tcl > $(LOGS)/check_placed.log 2>&1; \
-	    status=$$?; grep -E '^(ok|FAIL)|check_placed' $(LOGS)/check_placed.log; exit $$status
+	    status=$$?; grep -E '^(ok|FAIL)|check_placed' $(LOGS)/check_placed.log; test $$status -eq 0
+	CHECK_ODB=$(CHECK_ODB) $(RUN_OR) flow/check_scan_enable.tcl > $(LOGS)/check_scan_enable.log 2>&1; \
+	    status=$$?; grep -E '^(ok|FAIL|note|check_scan_enable)' $(LOGS)/check_scan_enable.log; test $$status -eq 0
 
 # The reports below read the SPEF that lies beside their database, if the
 # flow wrote one
@@ -212,20 +224,12 @@ final-check: $(FINAL_ODB)
 
 CI_DIR ?= build/ci
 
-model-test: eco-src
+model-test:
 	$(PYTHON) -m pytest -q model
-	cd $(ECO_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider model
 
-# Release 1.0's function checks and release 1.1's bench, side by side
-function: eco-src
+function:
 	@mkdir -p $(CI_DIR)
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function \
-	    > $(CI_DIR)/function.log 2>&1 & base=$$!; \
-	( cd $(ECO_SRC) && signoff run signoff/$(DESIGN)_1_1.toml --only design,bench \
-	    --out $(abspath $(CI_DIR))/function_1_1 ) > $(CI_DIR)/function_1_1.log 2>&1 & eco=$$!; \
-	wait $$base; base_status=$$?; wait $$eco; eco_status=$$?; \
-	cat $(CI_DIR)/function.log $(CI_DIR)/function_1_1.log; \
-	test $$base_status -eq 0 -a $$eco_status -eq 0
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
 four-state:
 	bash tb/four_state/run.sh
@@ -247,17 +251,56 @@ scan-shift-bad: $(BUILD_DIR)/6_final.odb
 	    grep -q '^scan_shift: 1 chains failed$$' build/scan_shift_$$case.log || exit 1; \
 	done
 
-# Spare flops outside the chains pass the trace, counted, and a flop outside
-# them without the spare prefix fails it. The cases add their own spare
-# group 0, so they run on a netlist without spares.
-SPARE_NETLIST ?= $(ECO_DIR)/6_final.v
+# Two more spare groups outside the chains pass the trace and are counted
+# with the layout's own, and a flop outside them without the spare prefix
+# fails it
+SPARE_NETLIST ?= $(BUILD_DIR)/6_final.v
 scan-shift-spares:
+	spares=$$(grep -cE '^ *SDFH[^ ]* spare_g[0-9]+_flop ' $(SPARE_NETLIST)); \
 	WORK_DIR=build/scan_shift_spare_flop bash tb/scan_shift/run.sh --case spare_flop $(SPARE_NETLIST) \
 	    > build/scan_shift_spare_flop.log 2>&1; status=$$?; grep -E '^scan_(trace|shift):' build/scan_shift_spare_flop.log; \
-	    test $$status -eq 0 && grep -q ' 2 spare flops outside$$' build/scan_shift_spare_flop.log
+	    test $$status -eq 0 && grep -q " $$((spares + 2)) spare flops outside$$" build/scan_shift_spare_flop.log
 	WORK_DIR=build/scan_shift_stray_flop bash tb/scan_shift/run.sh --bad stray_flop $(SPARE_NETLIST) \
 	    > build/scan_shift_stray_flop.log 2>&1; status=$$?; grep -E '^scan_(trace|shift):' build/scan_shift_stray_flop.log; \
 	    test $$status -ne 0 && grep -q 'scan flops are in no chain (first stray_g0_flop)' build/scan_shift_stray_flop.log
+
+# Spare groups, ties, open outputs and the distance rule on the final
+# database, against the spare table of the views
+SPARE_ODB   ?= $(BUILD_DIR)/6_final.odb
+SPARE_TABLE ?= $(BUILD_DIR)/views/$(DESIGN).spares.csv
+spare-check:
+	@mkdir -p $(LOGS)
+	SPARE_ODB=$(SPARE_ODB) SPARE_TABLE=$(SPARE_TABLE) $(RUN_OR) eco/spare_check.tcl > $(LOGS)/spare_check.log 2>&1; \
+	    status=$$?; grep -E '^(ok|FAIL|spare_check)' $(LOGS)/spare_check.log; test $$status -eq 0
+
+# Each bad case must fail the spare check with the fault its first line names
+spare-check-bad:
+	@mkdir -p $(LOGS)
+	@for case in tests/cases/spares/*.tcl; do \
+	    name=$$(basename $$case .tcl); log=$(LOGS)/spare_check_$$name.log; \
+	    expect=$$(sed -n 's/^# expect: //p' $$case); \
+	    [ -n "$$expect" ] || { echo "spare-check-bad: $$case names no expected fault"; exit 1; }; \
+	    SPARE_ODB=$(SPARE_ODB) SPARE_TABLE=$(SPARE_TABLE) SPARE_CASE=$$case $(RUN_OR) eco/spare_check.tcl > $$log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 0 ]; then echo "spare-check-bad: $$name was accepted"; exit 1; fi; \
+	    if ! grep -q '^spare_check: [1-9][0-9]* failed' $$log; then echo "spare-check-bad: $$name did not reach the verdict"; tail -5 $$log; exit 1; fi; \
+	    if ! grep '^FAIL' $$log | grep -qF "$$expect"; then echo "spare-check-bad: $$name failed without '$$expect'"; grep '^FAIL' $$log; exit 1; fi; \
+	    echo "spare-check-bad: $$name fails as expected ($$expect)"; \
+	done
+
+# scan_en timed in shift mode on the final database, with the clock tree
+scan-enable: $(BUILD_DIR)/6_final.odb
+	@mkdir -p $(LOGS)
+	CHECK_ODB=$(BUILD_DIR)/6_final.odb CHECK_TREE_BUILT=1 $(RUN_OR) flow/check_scan_enable.tcl > $(LOGS)/check_scan_enable_final.log 2>&1; \
+	    status=$$?; grep -E '^(ok|FAIL|check_scan_enable)' $(LOGS)/check_scan_enable_final.log; test $$status -eq 0
+
+# The shift mode with scan_en held high must fail the check
+scan-enable-bad: $(CHECK_ODB)
+	@mkdir -p $(LOGS)
+	printf 'source constraints/shift.sdc\nset_case_analysis 1 [get_ports scan_en]\n' > $(LOGS)/scan_enable_held.sdc
+	CHECK_ODB=$(CHECK_ODB) CHECK_SDC=$(LOGS)/scan_enable_held.sdc $(RUN_OR) flow/check_scan_enable.tcl \
+	    > $(LOGS)/check_scan_enable_bad.log 2>&1; status=$$?; grep -E '^(FAIL|check_scan_enable)' $(LOGS)/check_scan_enable_bad.log; \
+	    test $$status -ne 0 && grep -q '^FAIL timed_pins' $(LOGS)/check_scan_enable_bad.log
 
 # Layout picture of the final database, cells coloured by unit
 PICTURE_ODB ?= $(BUILD_DIR)/6_final.odb
@@ -269,12 +312,13 @@ test: model-test function four-state
 
 # Every part runs and is counted. The checks of the placed database are not
 # run once global placement has failed, and count as failed.
-CI_PARTS := model-test function four-state global_place placed-check check early
+CI_PARTS  := model-test function four-state global_place placed-check scan-enable-bad check early
+ODB_PARTS := placed-check scan-enable-bad check early
 
 ci:
 	@passed=0; failed=0; placed=1; \
 	for target in $(CI_PARTS); do \
-	    if [ $$placed -eq 0 ] && [ $$target != global_place ] && echo "placed-check check early" | grep -qw $$target; then \
+	    if [ $$placed -eq 0 ] && echo "$(ODB_PARTS)" | grep -qw $$target; then \
 	        echo "ci: $$target not run after global placement failed"; failed=$$((failed + 1)); continue; \
 	    fi; \
 	    if $(MAKE) --no-print-directory $$target; then \
@@ -288,333 +332,57 @@ ci:
 	test $$failed -eq 0
 
 # ==============================================================================
-# Release 1.1, functional ECO on the release 1.0 layout
-# ==============================================================================
-
-# The patch in eco/ is applied to a copy of the sources, which is synthesized
-# by the frozen script. The gate difference is then patched into release
-# 1.0's final database, and the frozen extraction, final and views steps run
-# on the ECO's build folder.
-ECO_DIR         ?= build/$(DESIGN)_1_1
-ECO_SRC         := $(ECO_DIR)/src
-ECO_STAMPS      := $(ECO_DIR)/stamps
-ECO_PATCH       := eco/release_1_1.patch
-ECO_SIGNOFF_OUT ?= build/signoff_1_1
-ECO_FILES       := design.json $(wildcard doc/*.rst) $(shell find rtl tb tests model constraints signoff -type f \
-                                   -not -path '*/__pycache__/*' | sort)
-ECO_RTL         := $(ECO_SRC)/design.json $(addprefix $(ECO_SRC)/,$(RTL))
-ECO_RUN_OR       = BUILD_DIR=$(ECO_DIR) $(RUN_OR)
-
-eco_stamp = $(call content_stamp,$(ECO_STAMPS),$(1),$(2),$(3),$(STAMPS)/% $(ECO_STAMPS)/% $(ECO_SRC)/design.json)
-
-$(eval $(call eco_stamp,src,$(ECO_PATCH) $(ECO_FILES),))
-$(eval $(call eco_stamp,synth,$(ECO_RTL) flow/synth.tcl,))
-$(eval $(call eco_stamp,patch,$(ECO_STAMPS)/synth.sha1 $(STAMPS)/final.sha1 eco/netlist_patch.py,))
-$(eval $(call eco_stamp,eco,$(ECO_STAMPS)/patch.sha1 $(SETUP) eco/eco_1_1.tcl eco/held_route.tcl eco/held_route.py flow/extract.tcl flow/report.tcl,))
-$(eval $(call eco_stamp,repair,$(ECO_STAMPS)/eco.sha1 $(SETUP) eco/eco_1_1_repair.tcl eco/held_route.tcl eco/held_route.py flow/report.tcl,))
-$(eval $(call eco_stamp,final,$(ECO_STAMPS)/repair.sha1 $(SETUP) flow/final.tcl flow/gds.py,))
-$(eval $(call eco_stamp,views,$(ECO_STAMPS)/final.sha1 $(SETUP) constraints/shift.sdc flow/views.tcl flow/views_sdc.tcl flow/views_check.tcl flow/views_sta.tcl flow/lane_report.tcl,))
-
-eco-src: $(ECO_SRC)/design.json
-$(ECO_SRC)/design.json: $(ECO_STAMPS)/src.sha1
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	@echo "copying $(words $(ECO_FILES)) source files to $(ECO_SRC)"
-	@cp --parents $(ECO_FILES) $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)/runs && cp runs/signoff.csv $(ECO_SRC)/runs/
-	patch -s -p1 -d $(ECO_SRC) < $(ECO_PATCH)
-
-eco-synth: $(ECO_DIR)/1_synth.v
-$(ECO_DIR)/1_synth.v: $(ECO_STAMPS)/synth.sha1
-	@mkdir -p $(ECO_DIR)/logs
-	cd $(ECO_SRC) && BUILD_DIR=$(abspath $(ECO_DIR)) $(YOSYS) -c $(abspath flow/synth.tcl) \
-	    > $(abspath $(ECO_DIR))/logs/1_synth.log 2>&1 || (tail -20 $(ECO_DIR)/logs/1_synth.log; exit 1)
-
-# The gate patch and its summary, from the two synthesized netlists and the
-# names of release 1.0's final netlist
-eco-patch: $(ECO_DIR)/eco_patch.txt
-$(ECO_DIR)/eco_patch.txt: $(ECO_STAMPS)/patch.sha1 $(ECO_DIR)/1_synth.v $(BUILD_DIR)/6_final.odb
-	$(PYTHON) eco/netlist_patch.py $(BUILD_DIR)/1_synth.v $(ECO_DIR)/1_synth.v --layout $(BUILD_DIR)/6_final.v \
-	    --patch $@.new --summary $(ECO_DIR)/eco_patch_summary.txt --work $(ECO_DIR)/terms > $(ECO_DIR)/logs/eco_patch.log 2>&1 \
-	    || (cat $(ECO_DIR)/logs/eco_patch.log; exit 1)
-	mv $@.new $@
-	head -11 $(ECO_DIR)/eco_patch_summary.txt
-
-eco-1.1: $(ECO_DIR)/5_3_eco.odb
-$(ECO_DIR)/5_2_route.spef: $(ECO_STAMPS)/eco.sha1 $(ECO_DIR)/eco_patch.txt $(BUILD_DIR)/6_final.odb
-	ECO_START_ODB=$(BUILD_DIR)/6_final.odb ECO_START_SPEF=$(BUILD_DIR)/6_final.spef ECO_PATCH=$(ECO_DIR)/eco_patch.txt \
-	    CORNERS=slow $(ECO_RUN_OR) eco/eco_1_1.tcl \
-	    > $(ECO_DIR)/logs/5_eco_1_1.log 2>&1 || (tail -20 $(ECO_DIR)/logs/5_eco_1_1.log; exit 1)
-	$(ECO_RUN_OR) flow/extract.tcl > $(ECO_DIR)/logs/5_2_extract.log 2>&1 || (tail -20 $(ECO_DIR)/logs/5_2_extract.log; exit 1)
-$(ECO_DIR)/5_3_eco.odb: $(ECO_STAMPS)/repair.sha1 $(ECO_DIR)/5_2_route.spef
-	$(ECO_RUN_OR) eco/eco_1_1_repair.tcl > $(ECO_DIR)/logs/5_3_eco_1_1_repair.log 2>&1 \
-	    || (tail -20 $(ECO_DIR)/logs/5_3_eco_1_1_repair.log; exit 1)
-
-final-1.1: $(ECO_DIR)/6_final.gds
-$(ECO_DIR)/6_final.odb: $(ECO_STAMPS)/final.sha1 $(ECO_DIR)/5_3_eco.odb
-	$(ECO_RUN_OR) flow/final.tcl > $(ECO_DIR)/logs/6_final.log 2>&1 || (tail -20 $(ECO_DIR)/logs/6_final.log; exit 1)
-$(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb
-	$(KLAYOUT) -zz -rd design=$(DESIGN) -rd build=$(ECO_DIR) -rd platform=$(FLOW_HOME)/platforms/asap7 \
-	    -r flow/gds.py > $(ECO_DIR)/logs/6_gds.log 2>&1 || (tail -20 $(ECO_DIR)/logs/6_gds.log; exit 1)
-
-# Each bad input must stop the patch generator: the frozen netlist given as
-# the patched one, and a patched netlist without one ERROR register
-eco-patch-bad: $(ECO_DIR)/1_synth.v $(BUILD_DIR)/6_final.odb
-	@mkdir -p $(ECO_DIR)/bad
-	sed -E -f tests/cases/eco_patch/drop_register.sed $(ECO_DIR)/1_synth.v > $(ECO_DIR)/bad/drop_register.v
-	for patched in $(BUILD_DIR)/1_synth.v $(ECO_DIR)/bad/drop_register.v; do \
-	    if $(PYTHON) eco/netlist_patch.py $(BUILD_DIR)/1_synth.v $$patched --layout $(BUILD_DIR)/6_final.v \
-	        --patch $(ECO_DIR)/bad/patch.txt --summary $(ECO_DIR)/bad/summary.txt --work $(ECO_DIR)/bad/terms; then \
-	        echo "eco-patch-bad: $$patched was accepted"; exit 1; \
-	    fi; \
-	done
-
-# The views rule of release 1.0 runs on an ECO's folder, with its final
-# database taken as built. The pin table and the LEF pins must equal 1.0's.
-# Arguments: the ECO's folder and the release's tag.
-define release_views
-	rm -rf $(1)/views
-	$(MAKE) --no-print-directory BUILD_DIR=$(1) -o $(1)/6_final.gds -o $(1)/6_final.odb \
-	    -o $(1)/stamps/views.sha1 views
-	for view in pins.csv lef; do \
-	    if [ $$view = lef ]; then \
-	        filter() { awk '/^ *PIN /,/^ *END /' $$1; }; \
-	    else \
-	        filter() { cat $$1; }; \
-	    fi; \
-	    filter $(BUILD_DIR)/views/$(DESIGN).$$view > $(1)/views/1_0.$$view.pins; \
-	    filter $(1)/views/$(DESIGN).$$view > $(1)/views/$(2).$$view.pins; \
-	done
-	{ diff $(1)/views/1_0.pins.csv.pins $(1)/views/$(2).pins.csv.pins && \
-	  diff $(1)/views/1_0.lef.pins $(1)/views/$(2).lef.pins; } > $(1)/views/$(DESIGN).pins.diff.new; \
-	    status=$$?; cat $(1)/views/$(DESIGN).pins.diff.new; \
-	    if [ $$status -eq 0 ]; then \
-	        echo "ok   pins       pin table and LEF pins of release $(subst _,.,$(2)) equal release 1.0's ($$(grep -c '^ *PIN ' $(1)/views/$(2).lef.pins) LEF pins)"; \
-	        mv $(1)/views/$(DESIGN).pins.diff.new $(1)/views/$(DESIGN).pins.diff; \
-	    else \
-	        echo "FAIL pins       pin table or LEF pins differ from release 1.0's"; exit 1; \
-	    fi
-endef
-
-views-1.1: $(ECO_DIR)/views/$(DESIGN).pins.diff
-$(ECO_DIR)/views/$(DESIGN).pins.diff: $(ECO_STAMPS)/views.sha1 $(ECO_DIR)/6_final.gds $(BUILD_DIR)/views/$(DESIGN).lef
-	$(call release_views,$(ECO_DIR),1_1)
-
-# ==============================================================================
-# Release 1.2, spare cells and fast-corner hold on the release 1.1 layout
-# ==============================================================================
-
-# Release 1.2 starts from release 1.1's final database and keeps 1.1's
-# function, so its sign-off runs in a copy of 1.1's patched sources, beside
-# 1.1's own run. Its stamps are named apart from the flow's, which the views
-# rule of release 1.0 evaluates in the same folder.
-ECO12_DIR         ?= build/$(DESIGN)_1_2
-ECO12_SRC         := $(ECO12_DIR)/src
-ECO12_STAMPS      := $(ECO12_DIR)/stamps
-ECO12_SIGNOFF_OUT ?= build/signoff_1_2
-ECO12_RUN_OR       = BUILD_DIR=$(ECO12_DIR) $(RUN_OR)
-
-eco12_stamp = $(call content_stamp,$(ECO12_STAMPS),$(1),$(2),$(3),$(ECO_STAMPS)/% $(ECO12_STAMPS)/%)
-
-$(eval $(call eco12_stamp,spares_1_2,$(ECO_STAMPS)/final.sha1 $(SETUP) eco/eco_1_2.tcl eco/spares.tcl eco/held_route.tcl eco/held_route.py flow/units.tcl flow/extract.tcl flow/report.tcl,))
-$(eval $(call eco12_stamp,hold_1_2,$(ECO12_STAMPS)/spares_1_2.sha1 $(SETUP) eco/eco_1_2_hold.tcl eco/held_route.tcl eco/held_route.py flow/report.tcl,))
-$(eval $(call eco12_stamp,final_1_2,$(ECO12_STAMPS)/hold_1_2.sha1 $(SETUP) flow/final.tcl flow/gds.py,))
-$(eval $(call eco12_stamp,views_1_2,$(ECO12_STAMPS)/final_1_2.sha1 $(SETUP) constraints/shift.sdc flow/views.tcl flow/views_sdc.tcl flow/views_check.tcl flow/views_sta.tcl flow/lane_report.tcl flow/units.tcl eco/spares.tcl eco/spare_check.tcl,))
-
-src-1.2: $(ECO12_SRC)/design.json
-$(ECO12_SRC)/design.json: $(ECO_SRC)/design.json
-	rm -rf $(ECO12_SRC)
-	@mkdir -p $(ECO12_DIR)
-	cp -r $(ECO_SRC) $(ECO12_SRC)
-
-# The spare groups and the clock neighbours' reroute are timed on release
-# 1.1's parasitics at FF; the hold repair reads the extraction of this stage
-eco-1.2: $(ECO12_DIR)/5_3_eco.odb
-$(ECO12_DIR)/5_2_route.spef: $(ECO12_STAMPS)/spares_1_2.sha1 $(ECO_DIR)/6_final.odb
-	@mkdir -p $(ECO12_DIR)/logs
-	ECO_START_ODB=$(ECO_DIR)/6_final.odb ECO_START_SPEF=$(ECO_DIR)/6_final.spef CORNERS=fast \
-	    $(ECO12_RUN_OR) eco/eco_1_2.tcl > $(ECO12_DIR)/logs/5_eco_1_2.log 2>&1 \
-	    || (tail -20 $(ECO12_DIR)/logs/5_eco_1_2.log; exit 1)
-	$(ECO12_RUN_OR) flow/extract.tcl > $(ECO12_DIR)/logs/5_2_extract.log 2>&1 || (tail -20 $(ECO12_DIR)/logs/5_2_extract.log; exit 1)
-$(ECO12_DIR)/5_3_eco.odb: $(ECO12_STAMPS)/hold_1_2.sha1 $(ECO12_DIR)/5_2_route.spef
-	$(ECO12_RUN_OR) eco/eco_1_2_hold.tcl > $(ECO12_DIR)/logs/5_3_eco_1_2_hold.log 2>&1 \
-	    || (tail -20 $(ECO12_DIR)/logs/5_3_eco_1_2_hold.log; exit 1)
-
-final-1.2: $(ECO12_DIR)/6_final.gds
-$(ECO12_DIR)/6_final.odb: $(ECO12_STAMPS)/final_1_2.sha1 $(ECO12_DIR)/5_3_eco.odb
-	$(ECO12_RUN_OR) flow/final.tcl > $(ECO12_DIR)/logs/6_final.log 2>&1 || (tail -20 $(ECO12_DIR)/logs/6_final.log; exit 1)
-$(ECO12_DIR)/6_final.gds: $(ECO12_DIR)/6_final.odb
-	$(KLAYOUT) -zz -rd design=$(DESIGN) -rd build=$(ECO12_DIR) -rd platform=$(FLOW_HOME)/platforms/asap7 \
-	    -r flow/gds.py > $(ECO12_DIR)/logs/6_gds.log 2>&1 || (tail -20 $(ECO12_DIR)/logs/6_gds.log; exit 1)
-
-# Hand-off views as for release 1.1, and the spare table, which is read back
-# against the database
-views-1.2: $(ECO12_DIR)/views/$(DESIGN).spares.csv
-$(ECO12_DIR)/views/$(DESIGN).pins.diff: $(ECO12_STAMPS)/views_1_2.sha1 $(ECO12_DIR)/6_final.gds $(BUILD_DIR)/views/$(DESIGN).lef
-	$(call release_views,$(ECO12_DIR),1_2)
-$(ECO12_DIR)/views/$(DESIGN).spares.csv: $(ECO12_DIR)/views/$(DESIGN).pins.diff
-	SPARE_ODB=$(ECO12_DIR)/6_final.odb SPARE_WRITE=$@.new $(RUN_OR) eco/spare_check.tcl \
-	    > $(ECO12_DIR)/logs/7_spares_write.log 2>&1 || (tail -20 $(ECO12_DIR)/logs/7_spares_write.log; exit 1)
-	SPARE_ODB=$(ECO12_DIR)/6_final.odb SPARE_TABLE=$@.new $(RUN_OR) eco/spare_check.tcl \
-	    > $(ECO12_DIR)/logs/7_spares_read.log 2>&1; \
-	    status=$$?; grep -E '^(ok|FAIL|spare_check)' $(ECO12_DIR)/logs/7_spares_read.log; test $$status -eq 0
-	mv $@.new $@
-
-# Spare groups, ties, open outputs and the distance rule on the final
-# database, against the spare table
-SPARE_ODB   ?= $(ECO12_DIR)/6_final.odb
-SPARE_TABLE ?= $(ECO12_DIR)/views/$(DESIGN).spares.csv
-spare-check:
-	@mkdir -p $(ECO12_DIR)/logs
-	SPARE_ODB=$(SPARE_ODB) SPARE_TABLE=$(SPARE_TABLE) $(RUN_OR) eco/spare_check.tcl > $(ECO12_DIR)/logs/spare_check.log 2>&1; \
-	    status=$$?; grep -E '^(ok|FAIL|spare_check)' $(ECO12_DIR)/logs/spare_check.log; test $$status -eq 0
-
-# Each bad case must fail the spare check with the fault its first line names
-spare-check-bad:
-	@mkdir -p $(ECO12_DIR)/logs
-	@for case in tests/cases/spares/*.tcl; do \
-	    name=$$(basename $$case .tcl); log=$(ECO12_DIR)/logs/spare_check_$$name.log; \
-	    expect=$$(sed -n 's/^# expect: //p' $$case); \
-	    [ -n "$$expect" ] || { echo "spare-check-bad: $$case names no expected fault"; exit 1; }; \
-	    SPARE_ODB=$(SPARE_ODB) SPARE_TABLE=$(SPARE_TABLE) SPARE_CASE=$$case $(RUN_OR) eco/spare_check.tcl > $$log 2>&1; \
-	    status=$$?; \
-	    if [ $$status -eq 0 ]; then echo "spare-check-bad: $$name was accepted"; exit 1; fi; \
-	    if ! grep -q '^spare_check: [1-9][0-9]* failed' $$log; then echo "spare-check-bad: $$name did not reach the verdict"; tail -5 $$log; exit 1; fi; \
-	    if ! grep '^FAIL' $$log | grep -qF "$$expect"; then echo "spare-check-bad: $$name failed without '$$expect'"; grep '^FAIL' $$log; exit 1; fi; \
-	    echo "spare-check-bad: $$name fails as expected ($$expect)"; \
-	done
-
-# ==============================================================================
 # Sign-off
 # ==============================================================================
 
-# Each release is judged in two parts: its build (the flow, or its ECO
-# stages) and its checks (views, the sign-off run and the project's own
-# scripts). make signoff runs them in two lanes, so that a release's checks
-# run beside the next release's ECO stages. The build lane runs at NUM_CORES
-# threads and the check lane at CHECK_CORES, 15 cores in all. Every part runs
-# even when an earlier one fails, and the target fails at the end if any
-# did. Parts that read the layout are skipped when their flow fails, to avoid
-# judging an older database. The checks are called with -o on the final
-# database, so that none of them starts the flow again.
+# The flow is built first. The sign-off run then goes in one lane at
+# CHECK_CORES threads, and the project's own checks in a second lane at
+# NUM_CORES beside it, with the last-response figure after the sign-off run
+# whose bench logs it reads. Every part runs even when an earlier one fails,
+# and the target fails at the end if any did. Parts that read the layout are
+# not run when the flow fails, to avoid judging an older database. The
+# checks are called with -o on the final database, so that none of them
+# starts the flow again.
 CHECK_CORES   ?= 7
 SIGNOFF_OUT   ?= build/signoff_full
-SIGNOFF_PARTS := lane-report clock-report final-check four-state latency scan-shift
+SIGNOFF_PARTS := lane-report clock-report final-check scan-shift scan-enable spare-check spare-check-bad scan-shift-spares
 SUBMAKE        = $(MAKE) --no-print-directory -j1
+SUMMARY       := $(LOGS)/signoff_parts.txt
 
-# A part runs a command and adds its name and result to the summary file
+# A part runs a command and adds its name and result to its summary file
 PART = part() { name=$$1; shift; \
     if "$$@"; then echo "$$name: passed" >> $$summary; else echo "$$name: FAILED" >> $$summary; fi; }
 
-# A sign-off run in a release's copy records its rows there; they replace
-# that configuration's rows in the project's run table
-RECORD = record() { if grep -q "^$$1," $$2; then \
-        { head -1 runs/signoff.csv; { tail -n +2 runs/signoff.csv | grep -v "^$$1,"; grep "^$$1," $$2; } | sort -s -t, -k1,1; } \
-            > runs/signoff.csv.$$$$ && mv runs/signoff.csv.$$$$ runs/signoff.csv; \
-    else echo "$$1: the sign-off run wrote no row"; fi; }
-
 NOT_RUN = not_run() { for name in "$$@"; do echo "$$name: FAILED, not run after the flow failed" >> $$summary; done; }
 
-# Release 1.0
-signoff-1.0-build:
-	@mkdir -p $(LOGS); summary=$(LOGS)/signoff_parts.txt; : > $$summary; $(PART); \
-	part flow $(SUBMAKE) final
+signoff-build:
+	@mkdir -p $(LOGS); summary=$(SUMMARY).build; : > $$summary; $(PART); \
+	part flow $(SUBMAKE) final; \
+	if grep -q '^flow: passed' $$summary; then part views $(SUBMAKE) views; fi
 
-signoff-1.0-checks: signoff-1.0-build
-	@summary=$(LOGS)/signoff_parts.txt; $(PART); $(NOT_RUN); \
-	built=0; grep -q '^flow: passed' $$summary && built=1; \
-	if [ $$built -eq 1 ]; then \
-	    part views $(SUBMAKE) NUM_CORES=$(CHECK_CORES) views; \
+signoff-run: signoff-build
+	@summary=$(SUMMARY).run; : > $$summary; $(PART); $(NOT_RUN); \
+	if grep -q '^views: passed' $(SUMMARY).build; then \
 	    part "signoff run" signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) -j $(CHECK_CORES) --record --out $(SIGNOFF_OUT); \
+	    part latency $(SUBMAKE) LATENCY_RUN=$(SIGNOFF_OUT) latency; \
 	else \
-	    not_run views "signoff run"; \
-	fi; \
+	    not_run "signoff run" latency; \
+	fi
+
+signoff-checks: signoff-build
+	@summary=$(SUMMARY).checks; : > $$summary; $(PART); $(NOT_RUN); \
 	for target in $(SIGNOFF_PARTS); do \
-	    if [ $$built -eq 1 ] || [ $$target = four-state ]; then \
-	        part $$target $(SUBMAKE) NUM_CORES=$(CHECK_CORES) -o $(BUILD_DIR)/6_final.odb LATENCY_RUN=$(SIGNOFF_OUT) $$target; \
+	    if grep -q '^views: passed' $(SUMMARY).build; then \
+	        part $$target $(SUBMAKE) -o $(BUILD_DIR)/6_final.odb $$target; \
 	    else \
 	        not_run $$target; \
 	    fi; \
-	done
+	done; \
+	part four-state $(SUBMAKE) four-state
 
-# Release 1.1
-signoff-1.1-build: signoff-1.0-build
-	@mkdir -p $(ECO_DIR)/logs; summary=$(ECO_DIR)/logs/signoff_parts.txt; : > $$summary; $(PART); $(NOT_RUN); \
-	if grep -q '^flow: passed' $(LOGS)/signoff_parts.txt; then \
-	    part flow $(SUBMAKE) final-1.1; \
-	else \
-	    not_run flow; \
-	fi
-
-# The ECO's sign-off run starts in the patched copy, whose design.json and
-# testbench are release 1.1's. The project's own checks then read the ECO's
-# database, netlist and bench logs.
-signoff-1.1-checks: signoff-1.1-build
-	@summary=$(ECO_DIR)/logs/signoff_parts.txt; $(PART); $(RECORD); $(NOT_RUN); \
-	if grep -q '^flow: passed' $$summary; then \
-	    part views $(SUBMAKE) NUM_CORES=$(CHECK_CORES) views-1.1; \
-	    cp runs/signoff.csv $(ECO_SRC)/runs/signoff.csv; \
-	    part "signoff run" sh -c 'cd $(ECO_SRC) && signoff run signoff/$(DESIGN)_1_1.toml \
-	        -D build=$(abspath $(ECO_DIR)) -D start=$(abspath $(BUILD_DIR)) -j $(CHECK_CORES) --record \
-	        --out $(abspath $(ECO_SIGNOFF_OUT))'; \
-	    record $(DESIGN)_1_1 $(ECO_SRC)/runs/signoff.csv; \
-	    for target in lane-report clock-report final-check; do \
-	        part $$target $(SUBMAKE) NUM_CORES=$(CHECK_CORES) BUILD_DIR=$(ECO_DIR) -o $(ECO_DIR)/6_final.odb $$target; \
-	    done; \
-	    part latency bash tb/latency/last_response.sh $(ECO_SIGNOFF_OUT); \
-	    part eco-patch-bad $(SUBMAKE) -o $(BUILD_DIR)/6_final.odb eco-patch-bad; \
-	    part scan-shift env WORK_DIR=$(ECO_DIR)/scan_shift bash tb/scan_shift/run.sh $(ECO_DIR)/6_final.v; \
-	else \
-	    not_run views "signoff run" lane-report clock-report final-check latency eco-patch-bad scan-shift; \
-	fi; \
-	part four-state env WORK_DIR=$(abspath $(ECO_DIR))/four_state bash $(ECO_SRC)/tb/four_state/run.sh
-
-signoff-1.1: signoff-1.1-checks
-	@echo "make signoff-1.1:"; cat $(ECO_DIR)/logs/signoff_parts.txt; \
-	! grep -q FAILED $(ECO_DIR)/logs/signoff_parts.txt
-
-# Release 1.2
-signoff-1.2-build: signoff-1.1-build
-	@mkdir -p $(ECO12_DIR)/logs; summary=$(ECO12_DIR)/logs/signoff_parts.txt; : > $$summary; $(PART); $(NOT_RUN); \
-	if grep -q '^flow: passed' $(ECO_DIR)/logs/signoff_parts.txt; then \
-	    part flow $(SUBMAKE) final-1.2; \
-	else \
-	    not_run flow; \
-	fi
-
-signoff-1.2-checks: signoff-1.2-build
-	@summary=$(ECO12_DIR)/logs/signoff_parts.txt; $(PART); $(RECORD); $(NOT_RUN); \
-	if grep -q '^flow: passed' $$summary; then \
-	    part views $(SUBMAKE) NUM_CORES=$(CHECK_CORES) views-1.2; \
-	    part spare-check $(SUBMAKE) NUM_CORES=$(CHECK_CORES) spare-check; \
-	    part spare-check-bad $(SUBMAKE) NUM_CORES=$(CHECK_CORES) spare-check-bad; \
-	    $(SUBMAKE) src-1.2 && cp runs/signoff.csv $(ECO12_SRC)/runs/signoff.csv; \
-	    part "signoff run" sh -c 'cd $(ECO12_SRC) && signoff run signoff/$(DESIGN)_1_2.toml \
-	        -D build=$(abspath $(ECO12_DIR)) -D start=$(abspath $(ECO_DIR)) -j $(CHECK_CORES) --record \
-	        --out $(abspath $(ECO12_SIGNOFF_OUT))'; \
-	    record $(DESIGN)_1_2 $(ECO12_SRC)/runs/signoff.csv; \
-	    for target in lane-report clock-report final-check; do \
-	        part $$target $(SUBMAKE) NUM_CORES=$(CHECK_CORES) BUILD_DIR=$(ECO12_DIR) -o $(ECO12_DIR)/6_final.odb $$target; \
-	    done; \
-	    part latency bash tb/latency/last_response.sh $(ECO12_SIGNOFF_OUT); \
-	    part scan-shift env WORK_DIR=$(ECO12_DIR)/scan_shift bash tb/scan_shift/run.sh $(ECO12_DIR)/6_final.v; \
-	    part scan-shift-spares $(SUBMAKE) scan-shift-spares; \
-	else \
-	    not_run views spare-check spare-check-bad "signoff run" lane-report clock-report final-check latency scan-shift \
-	        scan-shift-spares; \
-	fi; \
-	part four-state env WORK_DIR=$(abspath $(ECO12_DIR))/four_state bash $(ECO_SRC)/tb/four_state/run.sh
-
-signoff-1.2: signoff-1.2-checks
-	@echo "make signoff-1.2:"; cat $(ECO12_DIR)/logs/signoff_parts.txt; \
-	! grep -q FAILED $(ECO12_DIR)/logs/signoff_parts.txt
-
-# Thread count of each placement and routing stage of the three releases,
-# from its log
+# Thread count of each placement and routing stage, from its log
 RELEASE_LOGS := $(addprefix $(LOGS)/,2_1_floorplan.log 2_2_pdn.log 3_1_global_place.log 3_2_detail_place.log \
-                    4_cts.log 5_route.log 5_3_eco.log 6_final.log) \
-                $(addprefix $(ECO_DIR)/logs/,5_eco_1_1.log 5_3_eco_1_1_repair.log 6_final.log) \
-                $(addprefix $(ECO12_DIR)/logs/,5_eco_1_2.log 5_3_eco_1_2_hold.log 6_final.log)
+                    3_3_spares.log 4_cts.log 5_route.log 5_3_eco.log 6_final.log)
 threads:
 	@for log in $(RELEASE_LOGS); do \
 	    count=$$(sed -n 's/.*ORD-0030\] Using \([0-9]*\) thread.*/\1/p' $$log 2> /dev/null | head -1); \
@@ -624,15 +392,11 @@ threads:
 	    fi; \
 	done
 
-# The two lanes, with the builds ahead of the checks wherever both can start
 signoff:
-	@$(MAKE) --no-print-directory -j2 signoff-1.0-checks signoff-1.2-build signoff-1.1-checks signoff-1.2-checks; \
+	@$(MAKE) --no-print-directory -j2 signoff-run signoff-checks; \
 	$(MAKE) --no-print-directory -s threads; \
-	echo "make signoff:"; \
-	for release in 1.0:$(LOGS) 1.1:$(ECO_DIR)/logs 1.2:$(ECO12_DIR)/logs; do \
-	    echo "release $${release%%:*}:"; sed 's/^/    /' $${release#*:}/signoff_parts.txt; \
-	done; \
-	! grep -q FAILED $(LOGS)/signoff_parts.txt $(ECO_DIR)/logs/signoff_parts.txt $(ECO12_DIR)/logs/signoff_parts.txt
+	echo "make signoff:"; cat $(SUMMARY).build $(SUMMARY).run $(SUMMARY).checks | sed 's/^/    /'; \
+	! grep -q FAILED $(SUMMARY).build $(SUMMARY).run $(SUMMARY).checks
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -26,10 +26,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # ==============================================================================
 
-# Scan enable is held high while the chains shift
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable is left free, so that its paths to the SE pins of the scan
+# flops and clock gates are timed here against the port budget below.
 
-# With scan_en high every scan flop takes SI, so a path into its D pin
+# A scan flop takes SI while the chains shift, so a path into its D pin
 # carries no data in this mode. Those paths are left untimed here and are
 # timed in the functional mode. The synchronizers' first stages keep their
 # crossing bounds below.

@@ -80,7 +80,8 @@ set func_sdc [file join [file dirname $flow_dir] constraints func.sdc]
 
 # The flow leaves scan_en free, so that the shift paths from QN to SI get
 # hold repair. Paths from scan_en itself are left out here, because the
-# enable is held in functional mode and its paths are timed in shift mode.
+# enable is held in functional mode. They are timed in the shift mode's SDC,
+# which leaves scan_en free, at sign-off and by check_scan_enable.tcl.
 proc read_constraints {{tree_built 0}} {
     set ::clock_tree_built $tree_built
     set ::scan_enable_free 1

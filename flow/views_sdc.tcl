@@ -13,7 +13,7 @@ foreach corner $corners {
     read_spef -corner $corner $build/6_final.spef
 }
 
-# Read as sign-off reads the mode, with scan_en set by the SDC itself. Both
+# Read as sign-off reads the mode, from the SDC alone. Both
 # corners are loaded, so each port delay takes the reference pin nearest the
 # mean arrival at SS and FF together and one file serves both. Sign-off picks
 # the pin per corner, so a port path can differ from its figure by a few ps.
