@@ -138,7 +138,8 @@ The following rules apply to the sequence.
 
 * At power-up both resets must be asserted, with clk_core and mclk running.
   Each rck must run for at least 16 rising edges before ``rst_mem_n``
-  rises. The partial-sum memory is not cleared by either reset.
+  rises. The activation memory and the partial-sum memory are not cleared
+  by either reset.
 * The resets are independent. Either can be asserted alone in the middle of
   traffic, and the two can be released in either order.
 * The memory controller must be reset together with ``rst_mem_n``, so that
@@ -190,16 +191,18 @@ without crossing the block.
 
 Signals inside the block use M1 to M7, and cl2 has no signal wire above M7.
 M8 and M9 carry the power feed, so chip-level signals should not cross the
-block. The supplies are VDD and VSS at 0.63 V nominal. The block's supply
+block. The supplies are VDD and VSS, with VDD at 0.70 V nominal. Setup is
+signed off at the kit's SS corner (0.63 V, 100 C), and hold at SS and at
+FF (0.77 V, 0 C). The block's supply
 pins are its M9 straps, 15 for each net, 1.6 µm wide and 10.8 µm apart
 within a net, running the full height of the core. The VDD straps start at
 x = 5.76 µm and the VSS straps at x = 3.36 µm. The chip's grid must land on
 those straps along their length.
 
-The block is held to an IR drop of 3% (18.9 mV on each rail), measured from
-its M9 pins inward at SS on the sign-off workload. The share that the block
-uses in signoff-5 is given below. The worst drop on both rails lies at the
-compute-half queue macro in the east strip.
+The block is held to an IR drop of 3% of the SS supply (18.9 mV on each
+rail), measured from its M9 pins inward at SS on the sign-off workload. The
+share that the block uses in signoff-5 is given below. The worst drop on
+both rails lies at the compute-half queue macro in the east strip.
 
 ====== ========= =============== ============
 Rail   Drop      Share of 0.63 V Limit
@@ -245,14 +248,15 @@ rules.
   lays them out. Each 64-byte beat is split into two 32-byte halves, one on
   each subchannel at the same line address, and two scale beats precede
   every group of 64 rows.
-* The bound of 13 core cycles from a job's last beat to its last response
-  holds only while ``hrsp_ready`` is high. The controller must keep it high
-  in the response slot that it books after a job's last beat.
+* The bound of 13 core cycles from a job's last row beat to its last
+  response holds only while ``hrsp_ready`` is high. The controller must keep
+  it high in the response slot that it books after a job's last row beat.
 * A matrix wider than 256 beats runs as first, middle and last passes of at
   most 1,024 rows each. The partial-sum memory is indexed by row only, so it
   holds the sums of one such matrix at a time.
-* An activation write waits at the port until every job accepted before it
-  has consumed its last beat. Software that needs a new vector should expect
+* An activation write is accepted at once and held inside the block, and
+  the port takes no further request until every job accepted before it has
+  consumed its last row beat. Software that needs a new vector should expect
   the port to stall for that long.
 
 6. Scan

@@ -327,8 +327,8 @@ Bits not listed read as 0, and writes to them are ignored.
 
 PAUSE
   While PAUSE is 1, a job that has not issued its first read issues none.
-  Jobs that have started run to completion. Clearing PAUSE lets the queue
-  run again.
+  Jobs that have started run to completion. An invalid job is not held and
+  ends INVALID in its turn. Clearing PAUSE lets the queue run again.
 
 PENDING
   Jobs accepted whose last response has not left the east pins.
@@ -344,8 +344,12 @@ REVISION
 ERROR
   Each bit is set when its event occurs and cleared by writing 1 to it.
   INVALID is set by an invalid descriptor, ABORTED when a job ends ABORTED,
-  UNMAPPED by an access to an unmapped address. A set and a clear in the
-  same cycle leave the bit set.
+  UNMAPPED by an access to an unmapped address. INVALID and ABORTED are set
+  in the job's turn in queue order, before its status response enters the
+  response output register. A read sets UNMAPPED on the edge at which its
+  answer enters the response output register, and a write on the edge at
+  which it takes effect (section 7.1). A set and a clear in the same cycle
+  leave the bit set.
 
 READ_ONLY (release 1.1)
   Set by a register write to ID, STATUS, JOBS_DONE or BEATS, on the edge at
@@ -374,13 +378,16 @@ below, with the outcome.
    * - Case
      - Outcome
    * - Job after job
-     - Jobs run, and their responses leave, in acceptance order. The
-       queue holds 64 descriptors, and the stages around it hold up to
-       three more, so between 64 and 67 descriptors of jobs that have not
-       started are accepted before a descriptor waits at the port.
+     - Jobs run, and their responses leave, in acceptance order. A job
+       keeps its place until it has consumed its last beat, pad beat
+       included, and an invalid job until its status is formed. The queue
+       holds 64 descriptors and the stages around it up to three more, so
+       between 64 and 67 accepted jobs hold places when the next
+       descriptor waits at the port.
    * - Activation write after a job
-     - The write is held inside the block until every job accepted before
-       it has consumed its last beat, and ``hreq_ready`` stays low for the
+     - The write is accepted at once and held inside the block until every
+       job accepted before it has consumed its last row beat (an invalid job
+       until its status is formed), and ``hreq_ready`` stays low for the
        next request meanwhile. Earlier jobs use the old line, later jobs the
        new one.
    * - Two writes to one activation line
@@ -393,10 +400,12 @@ below, with the outcome.
    * - Register read against result flits and status
      - The order is free. A result flit or status response always wins the
        output register over a waiting register answer.
-   * - Register read of JOBS_DONE, STATUS or ERROR
+   * - Register read of JOBS_DONE, STATUS, ERROR or BEATS
      - The value is sampled on the edge at which the answer enters the
        response output register. It counts every job whose last response
        left on or before that edge, and every error event up to that edge.
+       A descriptor accepted on that edge is not counted in PENDING. BEATS
+       counts the beats consumed before that edge.
    * - Register write after a register read
      - The write is held inside the block until every earlier read has
        been sampled, so the read returns the old value. It is released on
@@ -420,21 +429,25 @@ below, with the outcome.
 7.2 Resets
 ----------
 
-Both resets are asynchronous and active low. The core reset
-``rst_core_n`` clears the host interface, the registers, the job queue, the
-computation and the response path. The memory reset ``rst_mem_n`` clears
-the read request logic, the lane buffers and their pointers and the read
-credits. A memory reset requires the memory controller to be reset with it,
-so no read is outstanding afterwards. A reset reaches the logic of each
-clock within 3 cycles of that clock after it is asserted, and leaves it 3
-cycles after it is removed. Edges are counted from the first rising edge
-after the reset pin changes, and a port signal "low from the fourth edge"
-is low when sampled at that edge and at every later one while the reset
-lasts. No port accepts a transfer while the logic
-behind it is in reset: ``hreq_ready`` is low from the fourth clk_core edge
-after either reset is asserted. A request accepted before that edge is
-dropped or aborted with the jobs that the reset ends. The effect of each
-reset is given below.
+Both resets are asynchronous and active low. The core reset ``rst_core_n``
+clears the host interface, the registers, the job queue, the computation and
+the response path. The memory reset ``rst_mem_n`` clears the read request
+logic, the lane buffers and their pointers and the read credits. The
+activation memory is not cleared by either reset. A memory reset requires
+the memory controller to be reset with it, so no read is outstanding
+afterwards. Inside each clock domain a reset asserts on the second or third
+rising edge of that clock after the pin falls, and releases on the fourth or
+fifth edge after the pin rises. Edges are counted from the first rising edge
+after the reset pin changes, and a port signal that is "low from" a given
+edge is low when sampled at that edge and at every later one while the reset
+lasts. No port accepts a transfer while the logic behind it is in reset:
+``hreq_ready`` is low from the fourth clk_core edge after either reset is
+asserted. Under ``rst_core_n``, a register or activation request accepted
+before that edge may still take effect, and a descriptor is dropped with the
+other jobs. Under ``rst_mem_n`` alone, register and activation requests
+accepted before that edge take effect as usual, and a descriptor accepted
+before it that finds room in the queue ends ABORTED, or INVALID if it is
+invalid. The effect of each reset is given below.
 
 .. list-table::
    :header-rows: 1
@@ -443,20 +456,20 @@ reset is given below.
      - Effect
    * - ``rst_core_n`` alone
      - Every queued and running job is dropped without a response.
-       ``hrsp_valid`` is low from the fourth clk_core edge after
+       ``hrsp_valid`` is low from the fifth clk_core edge after
        ``rst_core_n`` falls. A response accepted before that edge may belong
        to a dropped job. No new read is started, but a request already
        presented on an ``mrq`` port is held until it is accepted. After
        ``rst_core_n`` rises, ``hreq_ready`` stays low until the data of
        every read issued before the reset has arrived and been discarded.
    * - ``rst_mem_n`` alone
-     - ``mrq0_valid`` and ``mrq1_valid`` are low from the fourth mclk edge after
+     - ``mrq0_valid`` and ``mrq1_valid`` are low from the fifth mclk edge after
        ``rst_mem_n`` falls, and lane inputs are ignored.
-       Every valid job that has not consumed its last beat ends with an
+       Every valid job that has not consumed its last row beat ends with an
        ABORTED status, in queue order. An invalid job still ends INVALID.
        A running job may return some complete
        result flits before its status, which is always its last response.
-       Jobs that had consumed their last beat complete normally.
+       Jobs that had consumed their last row beat complete normally.
        ``hreq_ready`` stays low until the ABORTED statuses are queued and
        the reset has ended.
    * - both
@@ -474,7 +487,10 @@ may carry any request, which is held until accepted.
 With ``hrsp_ready`` high, a job's last response is presented at the east
 pins (``hrsp_valid`` and ``hrsp_last`` high in the output register) no later
 than the 13th clk_core edge after the edge at which its last row beat is
-consumed. With the lanes
-delivering one word each per rck cycle and both request ports ready, the
-block consumes one beat per 1.41 clk_core cycles or faster (51.2 GB/s),
-scale beats included.
+consumed. A beat whose release waits for nothing else is consumed on the
+fifth clk_core edge after the rck edge that writes its last lane word (the
+rck edge after the one that delivers it). A clk_core edge that comes too
+soon after that rck edge to capture the lane's write pointer is not counted.
+With the lanes delivering one word each per rck cycle and both request ports
+ready, the block consumes one beat per 1.41 clk_core cycles or faster
+(51.2 GB/s), scale beats included.
