@@ -256,8 +256,9 @@ users:
 * The fakeregfile write mask is tied high.
 * ``u_act_mem/u_ramM`` holds bytes 8M to 8M+7 of every activation line, so
   band N reads ``u_ram(2N)`` and ``u_ram(2N+1)``.
-* An activation write reaches the macros only while no job is streaming, so
-  a write never meets a read on a single port.
+* An activation write reaches the macros only while no job streams a row
+  beat. A pad beat released in the same cycle loses the port to the write,
+  and its read data is not used.
 * A lane word is read only after its write pointer has crossed the
   synchronizer, several cycles after the write.
 
