@@ -19,7 +19,7 @@ module csr #(
     output logic [31:0]     read_data,
 
     // Events
-    input  logic            job_push,
+    input  logic            job_accepted,
     input  logic            response_last_left,
     input  logic            beat_taken,
     input  logic            event_invalid,
@@ -83,8 +83,8 @@ module csr #(
     logic [7:0]     pending_stay;
     logic [7:0]     pending_left;
 
-    assign pending_up   = job_push && !left_delayed;
-    assign pending_down = !job_push && left_delayed;
+    assign pending_up   = job_accepted && !left_delayed;
+    assign pending_down = !job_accepted && left_delayed;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -105,7 +105,7 @@ module csr #(
         end
     end
 
-    // Sampled value, pending_base + job_push - left_delayed - response_last_left
+    // Sampled value, pending_base + job_accepted - left_delayed - response_last_left
     always_comb begin
         case ({pending_up, pending_down})
             2'b10:   pending_stay = pending_plus_one;

@@ -17,6 +17,7 @@ module host_rx (
     output logic            job_push,
     output logic [73:0]     job_descriptor,
     input  logic            job_full,
+    output logic            job_accepted,
 
     // Activation memory
     output logic            act_write,
@@ -93,6 +94,20 @@ module host_rx (
     assign act_data       = request_data;
     assign reg_address    = request_address;
     assign reg_write_data = request_data[31:0];
+
+    // ========================================================================
+    // Accepted jobs
+    // ========================================================================
+
+    // PENDING counts a descriptor from its acceptance, so a descriptor held
+    // for queue room is counted too
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            job_accepted <= 1'b0;
+        end else begin
+            job_accepted <= accept && (hreq_kind == KIND_JOB);
+        end
+    end
 
     // ========================================================================
     // Ready

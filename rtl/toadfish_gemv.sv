@@ -141,6 +141,7 @@ module toadfish_gemv #(
     logic           job_push;
     logic [73:0]    job_descriptor;
     logic           job_full;
+    logic           job_accepted;
     logic           act_write;
     logic [7:0]     act_line;
     logic [511:0]   act_data;
@@ -173,6 +174,7 @@ module toadfish_gemv #(
         .job_push          (job_push),
         .job_descriptor    (job_descriptor),
         .job_full          (job_full),
+        .job_accepted      (job_accepted),
         .act_write         (act_write),
         .act_line          (act_line),
         .act_data          (act_data),
@@ -212,7 +214,7 @@ module toadfish_gemv #(
         .read_strobe        (csr_read_strobe),
         .read_data          (csr_read_data),
         .pause              (pause),
-        .job_push           (job_push),
+        .job_accepted       (job_accepted),
         .response_last_left (response_last_left),
         .beat_taken         (beat_taken),
         .event_invalid      (event_invalid),
