@@ -16,6 +16,7 @@ module host_rx (
     // Job queue
     output logic            job_push,
     output logic [73:0]     job_descriptor,
+    output logic            job_aborted,
     input  logic            job_full,
     output logic            job_accepted,
 
@@ -94,6 +95,19 @@ module host_rx (
     assign act_data       = request_data;
     assign reg_address    = request_address;
     assign reg_write_data = request_data[31:0];
+
+    // A job held here while the stream stops for a memory reset misses the
+    // abort walk. It enters the queue afterwards, marked to end ABORTED
+    // without a read.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            job_aborted <= 1'b0;
+        end else if (request_free) begin
+            job_aborted <= 1'b0;
+        end else if (!stream_ready && (request_kind == KIND_JOB)) begin
+            job_aborted <= 1'b1;
+        end
+    end
 
     // ========================================================================
     // Accepted jobs

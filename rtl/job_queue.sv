@@ -9,11 +9,12 @@ module job_queue (
     // push from the host port
     input  logic            job_push,
     input  logic [73:0]     job_descriptor,
+    input  logic            job_aborted,
     output logic            job_full,
 
     // compute half, head of queue
     output logic            descriptor_valid,
-    output logic [42:0]     descriptor,
+    output logic [43:0]     descriptor,
     input  logic            descriptor_pop,
 
     // memory half, head of queue (mclk)
@@ -21,7 +22,7 @@ module job_queue (
     input  logic            memory_reset,
     input  logic            memory_restart,
     output logic            memory_valid,
-    output logic [56:0]     memory_descriptor,
+    output logic [57:0]     memory_descriptor,
     input  logic            memory_pop
 );
 
@@ -91,7 +92,7 @@ module job_queue (
         .write_clk     (clk),
         .write_enable  (job_push),
         .write_address (write_pointer[5:0]),
-        .write_data    ({21'd0, push_invalid, push_tag, push_pass, push_act_line, push_width_m1, push_rows}),
+        .write_data    ({20'd0, job_aborted, push_invalid, push_tag, push_pass, push_act_line, push_width_m1, push_rows}),
         .read_clk      (clk),
         .read_enable   (1'b1),
         .read_address  (compute_pointer_next[5:0]),
@@ -99,7 +100,7 @@ module job_queue (
     );
 
     assign descriptor_valid = written_pointer != compute_pointer;
-    assign descriptor       = compute_word[42:0];
+    assign descriptor       = compute_word[43:0];
 
     // ========================================================================
     // Memory half (mclk)
@@ -151,7 +152,7 @@ module job_queue (
         .write_clk     (clk),
         .write_enable  (job_push),
         .write_address (write_pointer[5:0]),
-        .write_data    ({7'd0, push_invalid, push_width_m1, push_rows, push_address}),
+        .write_data    ({6'd0, job_aborted, push_invalid, push_width_m1, push_rows, push_address}),
         .read_clk      (memory_clk),
         .read_enable   (1'b1),
         .read_address  (memory_pointer_next[5:0]),
@@ -159,7 +160,7 @@ module job_queue (
     );
 
     assign memory_valid      = !memory_restart && (queued_pointer != memory_pointer);
-    assign memory_descriptor = memory_word[56:0];
+    assign memory_descriptor = memory_word[57:0];
 
     // ========================================================================
     // Full flag (clk_core)

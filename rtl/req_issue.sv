@@ -9,7 +9,7 @@ module req_issue (
 
     // memory half of the queue head
     input  logic            memory_valid,
-    input  logic [56:0]     memory_descriptor,
+    input  logic [57:0]     memory_descriptor,
     output logic            memory_pop,
 
     // levels and pointers from the core (clk_core)
@@ -68,6 +68,7 @@ module req_issue (
     logic        head_take;
     logic [31:0] head_address;
     logic        head_invalid;
+    logic        head_aborted;
     logic [15:0] head_rows;
     logic [7:0]  head_width_m1;
 
@@ -103,6 +104,7 @@ module req_issue (
         if (memory_pop) begin
             head_address  <= memory_descriptor[31:0];
             head_invalid  <= memory_descriptor[56];
+            head_aborted  <= memory_descriptor[57];
             head_rows     <= memory_descriptor[47:32];
             head_width_m1 <= memory_descriptor[55:48];
         end
@@ -123,10 +125,11 @@ module req_issue (
         end
     end
 
+    // A job aborted before it entered the queue reads nothing, as an invalid one
     always_ff @(posedge clk) begin
         if (head_take) begin
             size_address <= head_address;
-            size_invalid <= head_invalid;
+            size_invalid <= head_invalid || head_aborted;
             size_low     <= head_rows * head_low_factor;
             size_high    <= head_rows * head_width_m1[7:4];
             size_groups  <= {1'b0, head_rows[15:6]} + {10'd0, |head_rows[5:0]};

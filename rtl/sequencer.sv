@@ -9,7 +9,7 @@ module sequencer (
 
     // compute half of the queue head
     input  logic            descriptor_valid,
-    input  logic [42:0]     descriptor,
+    input  logic [43:0]     descriptor,
     output logic            descriptor_pop,
 
     // host port levels
@@ -67,6 +67,7 @@ module sequencer (
     logic [1:0]     prefetch_pass;
     logic [7:0]     prefetch_tag;
     logic           prefetch_invalid;
+    logic           prefetch_marker;
 
     assign prefetch_rows     = prefetch[15:0];
     assign prefetch_width_m1 = prefetch[23:16];
@@ -79,9 +80,12 @@ module sequencer (
     // waits for the release loop.
     assign descriptor_pop = descriptor_valid && !prefetch_full;
 
+    // A job that is invalid, or was aborted before it entered the queue,
+    // ends with a marker alone
     always_ff @(posedge clk) begin
         if (descriptor_pop) begin
-            prefetch <= descriptor;
+            prefetch        <= descriptor[42:0];
+            prefetch_marker <= descriptor[42] || descriptor[43];
         end
     end
 
@@ -146,7 +150,7 @@ module sequencer (
         end else if (job_end) begin
             if (!prefetch_full) begin
                 following_phase[EMPTY] = 1'b1;
-            end else if (prefetch_invalid || abort_mode) begin
+            end else if (prefetch_marker || abort_mode) begin
                 following_phase[MARKER] = 1'b1;
             end else begin
                 following_phase[SCALE0] = 1'b1;
@@ -244,7 +248,7 @@ module sequencer (
 
     always_comb begin
         if (job_end) begin
-            ok_following = prefetch_full && !prefetch_invalid;
+            ok_following = prefetch_full && !prefetch_marker;
         end else if (phase[SCALE1]) begin
             ok_following = ok_now_row;
         end else if (inside_row) begin
@@ -283,7 +287,7 @@ module sequencer (
     end
 
     // A marker leaves in a cycle with no release and takes one entry
-    assign marker_following = job_end && prefetch_full && (prefetch_invalid || abort_mode);
+    assign marker_following = job_end && prefetch_full && (prefetch_marker || abort_mode);
     assign marker_next      = step ? marker_following : phase[MARKER];
 
     always_ff @(posedge clk) begin

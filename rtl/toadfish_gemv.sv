@@ -140,6 +140,7 @@ module toadfish_gemv #(
 
     logic           job_push;
     logic [73:0]    job_descriptor;
+    logic           job_aborted;
     logic           job_full;
     logic           job_accepted;
     logic           act_write;
@@ -173,6 +174,7 @@ module toadfish_gemv #(
         .hreq_data         (hreq_data),
         .job_push          (job_push),
         .job_descriptor    (job_descriptor),
+        .job_aborted       (job_aborted),
         .job_full          (job_full),
         .job_accepted      (job_accepted),
         .act_write         (act_write),
@@ -226,10 +228,10 @@ module toadfish_gemv #(
     // ========================================================================
 
     logic           descriptor_valid;
-    logic [42:0]    descriptor;
+    logic [43:0]    descriptor;
     logic           descriptor_pop;
     logic           memory_valid;
-    logic [56:0]    memory_descriptor;
+    logic [57:0]    memory_descriptor;
     logic           memory_pop;
 
     job_queue u_job_queue (
@@ -237,6 +239,7 @@ module toadfish_gemv #(
         .reset             (core_reset),
         .job_push          (job_push),
         .job_descriptor    (job_descriptor),
+        .job_aborted       (job_aborted),
         .job_full          (job_full),
         .descriptor_valid  (descriptor_valid),
         .descriptor        (descriptor),
