@@ -25,6 +25,7 @@ module host_rx (
     output logic [7:0]      act_line,
     output logic [511:0]    act_data,
     input  logic            stream_idle,
+    output logic            act_held,
 
     // Registers and read answers
     output logic            reg_write,
@@ -110,7 +111,7 @@ module host_rx (
     end
 
     // ========================================================================
-    // Accepted jobs
+    // Levels for PENDING and PAUSE
     // ========================================================================
 
     // PENDING counts a descriptor from its acceptance, so a descriptor held
@@ -120,6 +121,18 @@ module host_rx (
             job_accepted <= 1'b0;
         end else begin
             job_accepted <= accept && (hreq_kind == KIND_JOB);
+        end
+    end
+
+    // PAUSE passes every job ahead of a held activation write. The level is
+    // a copy of the port flop, kept apart so that its route to the mclk
+    // synchronizer does not load hreq_ready.
+    (* keep *)
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            act_held <= 1'b0;
+        end else if (request_free) begin
+            act_held <= accept && (hreq_kind == KIND_ACTIVATION);
         end
     end
 

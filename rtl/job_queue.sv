@@ -23,7 +23,9 @@ module job_queue (
     input  logic            memory_restart,
     output logic            memory_valid,
     output logic [57:0]     memory_descriptor,
-    input  logic            memory_pop
+    input  logic            memory_pop,
+    output logic [6:0]      memory_pointer,
+    output logic [6:0]      queued_pointer
 );
 
     // ========================================================================
@@ -107,8 +109,6 @@ module job_queue (
     // ========================================================================
 
     logic [6:0]  write_gray_memory;
-    logic [6:0]  queued_pointer;
-    logic [6:0]  memory_pointer;
     logic [6:0]  memory_pointer_next;
     logic [6:0]  memory_gray;
     // verilator lint_off UNUSEDSIGNAL

@@ -11,9 +11,12 @@ module req_issue (
     input  logic            memory_valid,
     input  logic [57:0]     memory_descriptor,
     output logic            memory_pop,
+    input  logic [6:0]      memory_pointer,
+    input  logic [6:0]      queued_pointer,
 
     // levels and pointers from the core (clk_core)
     input  logic            pause,
+    input  logic            act_held,
     input  logic [6:0]      freed_gray,
 
     // issued reads to the core
@@ -39,15 +42,16 @@ module req_issue (
     // ========================================================================
 
     logic       pause_sync;
+    logic       act_held_sync;
     logic [6:0] freed_gray_sync;
     logic [6:0] freed_count;
 
     sync_bits #(
-        .WIDTH (8)
+        .WIDTH (9)
     ) u_sync_core (
         .clk (clk),
-        .d   ({pause, freed_gray}),
-        .q   ({pause_sync, freed_gray_sync})
+        .d   ({pause, act_held, freed_gray}),
+        .q   ({pause_sync, act_held_sync, freed_gray_sync})
     );
 
     always_ff @(posedge clk) begin
@@ -71,6 +75,7 @@ module req_issue (
     logic        head_aborted;
     logic [15:0] head_rows;
     logic [7:0]  head_width_m1;
+    logic [6:0]  head_index;
 
     logic        size_valid;
     logic        size_take;
@@ -79,11 +84,13 @@ module req_issue (
     logic [19:0] size_low;
     logic [19:0] size_high;
     logic [10:0] size_groups;
+    logic [6:0]  size_index;
 
     logic        count_valid;
     logic        count_take;
     logic [31:0] count_address;
     logic        count_invalid;
+    logic [6:0]  count_index;
     // verilator lint_off UNUSEDSIGNAL
     logic [24:0] count_total;
     // verilator lint_on UNUSEDSIGNAL
@@ -107,6 +114,7 @@ module req_issue (
             head_aborted  <= memory_descriptor[57];
             head_rows     <= memory_descriptor[47:32];
             head_width_m1 <= memory_descriptor[55:48];
+            head_index    <= memory_pointer;
         end
     end
 
@@ -133,6 +141,7 @@ module req_issue (
             size_low     <= head_rows * head_low_factor;
             size_high    <= head_rows * head_width_m1[7:4];
             size_groups  <= {1'b0, head_rows[15:6]} + {10'd0, |head_rows[5:0]};
+            size_index   <= head_index;
         end
     end
 
@@ -158,6 +167,7 @@ module req_issue (
                            + {5'd0, size_low}
                            + {13'd0, size_groups, 1'b0}
                            + 25'd1;
+            count_index   <= size_index;
         end
     end
 
@@ -168,6 +178,7 @@ module req_issue (
     logic        next_valid;
     logic [31:0] next_address;
     logic [23:0] next_pairs;
+    logic [6:0]  next_index;
     logic        next_move;
 
     // An invalid job issues no read and is dropped here. A valid job has at
@@ -188,6 +199,7 @@ module req_issue (
         if (count_take) begin
             next_address <= count_address;
             next_pairs   <= count_total[24:1];
+            next_index   <= count_index;
         end
     end
 
@@ -199,6 +211,7 @@ module req_issue (
     logic        last;
     logic [31:0] pair_address;
     logic [23:0] pairs_left;
+    logic [6:0]  active_index;
     logic        push;
     logic [1:0]  pair_count;
 
@@ -220,6 +233,7 @@ module req_issue (
             last         <= 1'b0;
             pair_address <= next_address;
             pairs_left   <= next_pairs;
+            active_index <= next_index;
         end else if (push) begin
             last         <= pairs_left == 24'd2;
             pair_address <= pair_address + 32'd1;
@@ -253,6 +267,17 @@ module req_issue (
             queued_address[queue_write] <= pair_address;
             queued_first[queue_write]   <= job_first;
         end
+    end
+
+    // A valid job has at least two pairs, so the queue holds at most one
+    // first pair, and the place in the job queue of the newest is kept
+    logic [6:0] first_index;
+    logic [6:0] first_index_next;
+
+    assign first_index_next = (push && job_first) ? active_index : first_index;
+
+    always_ff @(posedge clk) begin
+        first_index <= first_index_next;
     end
 
     always_ff @(posedge clk) begin
@@ -322,14 +347,26 @@ module req_issue (
     // Request ports
     // ========================================================================
 
-    // The first pair of a job waits while PAUSE is set. Both ports load
-    // together, each enabled by its own ready, so a pair can leave every
-    // cycle and the two halves of a pair never part.
+    // The first pair of a job waits while PAUSE is set, except while an
+    // activation write is held at the host port, or once 64 descriptors are
+    // queued behind the job. A request waiting at the port then never waits
+    // for a held job. The hold is registered, one cycle late.
+    logic [6:0] first_behind;
+    logic       first_held;
+
+    assign first_behind = queued_pointer - first_index_next - 7'd1;
+
+    always_ff @(posedge clk) begin
+        first_held <= pause_sync && !act_held_sync && (first_behind < 7'd64);
+    end
+
+    // Both ports load together, each enabled by its own ready, so a pair can
+    // leave every cycle and the two halves of a pair never part.
     logic pair_ready;
 
     assign pair_ready = (pair_count != 2'd0)
                      && credit_ok
-                     && !(queued_first[queue_read] && pause_sync)
+                     && !(queued_first[queue_read] && first_held)
                      && !stop;
 
     assign load = pair_ready

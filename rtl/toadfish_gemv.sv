@@ -147,6 +147,7 @@ module toadfish_gemv #(
     logic [7:0]     act_line;
     logic [511:0]   act_data;
     logic           stream_idle;
+    logic           act_held;
     logic           stream_ready;
     logic           port_open;
     logic           reg_write;
@@ -181,6 +182,7 @@ module toadfish_gemv #(
         .act_line          (act_line),
         .act_data          (act_data),
         .stream_idle       (stream_idle),
+        .act_held          (act_held),
         .reg_write         (reg_write),
         .reg_read          (reg_read),
         .reg_address       (reg_address),
@@ -233,6 +235,8 @@ module toadfish_gemv #(
     logic           memory_valid;
     logic [57:0]    memory_descriptor;
     logic           memory_pop;
+    logic [6:0]     memory_pointer;
+    logic [6:0]     queued_pointer;
 
     job_queue u_job_queue (
         .clk               (clk_core),
@@ -249,7 +253,9 @@ module toadfish_gemv #(
         .memory_restart    (mem_reset_mclk),
         .memory_valid      (memory_valid),
         .memory_descriptor (memory_descriptor),
-        .memory_pop        (memory_pop)
+        .memory_pop        (memory_pop),
+        .memory_pointer    (memory_pointer),
+        .queued_pointer    (queued_pointer)
     );
 
     // ========================================================================
@@ -268,7 +274,10 @@ module toadfish_gemv #(
         .memory_valid      (memory_valid),
         .memory_descriptor (memory_descriptor),
         .memory_pop        (memory_pop),
+        .memory_pointer    (memory_pointer),
+        .queued_pointer    (queued_pointer),
         .pause             (pause),
+        .act_held          (act_held),
         .freed_gray        (freed_gray),
         .issued_gray       (issued_gray),
         .issue_idle        (issue_idle),

@@ -67,7 +67,7 @@ reason = "Gray pointers, two-flop synchronizer in the reading domain, bits bound
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_csr.pause", "u_req_issue.issue_idle", "u_req_issue.issue_running"]
+from   = ["u_csr.pause", "u_host_rx.act_held", "u_req_issue.issue_idle", "u_req_issue.issue_running"]
 reason = "levels that stay for many cycles of either clock, two-flop synchronizer"
 
 [[crossing]]
