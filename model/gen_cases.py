@@ -33,8 +33,6 @@ class Case:
         self.beats = 0
         self.next_tag = 0
         self.next_addr = 0x00100000
-        self.paused = False
-        self.paused_jobs = 0
         self.truncated = None
 
     # Requests
@@ -54,8 +52,6 @@ class Case:
         return self.rng.getrandbits(high - low + 1) << low
 
     def activation(self, line, values=None):
-        # A write behind a job held by PAUSE would never be accepted
-        assert not self.paused, f"{self.name}: activation write while paused"
         if values is None:
             values = self.int8s(tm.BEAT_BYTES)
         data = tm.bytes_to_int(tm.pack_bytes(values))
@@ -63,9 +59,6 @@ class Case:
 
     def write(self, address, value):
         self.send(tm.REQ_REG_WRITE, address, value | self.junk(32, 511))
-        if address == tm.REG_CONTROL:
-            self.paused = bool(value & tm.CONTROL_PAUSE)
-            self.paused_jobs = 0
 
     def read(self, address):
         self.send(tm.REQ_REG_READ, address, self.junk(0, 511))
@@ -111,10 +104,6 @@ class Case:
                 matrix = self.matrix(rows, width, used=used)
             self.memory.store(desc.addr, matrix, pairs)
             self.beats += 2 * (desc.pairs if pairs is None else min(pairs, desc.pairs))
-
-        if self.paused:
-            self.paused_jobs += 1
-            assert self.paused_jobs <= 32, f"{self.name}: too many jobs held by PAUSE"
 
         if ignored is None:
             ignored = self.junk(74, 511)

@@ -406,8 +406,8 @@ def test_registers():
 def test_id_revision():
     engine = tm.Engine(tm.LineMemory())
     (answer,) = engine.request(tm.REQ_REG_READ, tm.REG_ID, 0)
-    assert answer.data == 0x54470140
-    assert (answer.data >> 8) & 0xFF == tm.REVISION == 0x01
+    assert answer.data == 0x54470240
+    assert (answer.data >> 8) & 0xFF == tm.REVISION == 0x02
     assert answer.data & 0xFF == tm.MAC_COLUMNS
 
 

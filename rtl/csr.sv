@@ -36,7 +36,7 @@ module csr #(
     localparam logic [15:0] ADDRESS_BEATS     = 16'h0005;
     localparam logic [15:0] ADDRESS_SCRATCH   = 16'h0006;
 
-    localparam logic [7:0]  REVISION          = 8'h01;
+    localparam logic [7:0]  REVISION          = 8'h02;
     localparam logic [31:0] ID_VALUE          = {16'h5447, REVISION, MAC_COLUMNS[7:0]};
 
     // Counters advance in segments whose carries are kept in registers
