@@ -19,6 +19,7 @@ module host_rx (
     output logic            job_aborted,
     input  logic            job_full,
     output logic            job_accepted,
+    output logic [6:0]      accepted_gray,
 
     // Activation memory
     output logic            act_write,
@@ -121,6 +122,23 @@ module host_rx (
             job_accepted <= 1'b0;
         end else begin
             job_accepted <= accept && (hreq_kind == KIND_JOB);
+        end
+    end
+
+    // Descriptors accepted, in step with the queue's write pointer, so that
+    // req_issue can tell when a descriptor waits on a job held by PAUSE
+    logic [6:0] accepted_count;
+    logic [6:0] accepted_count_next;
+
+    assign accepted_count_next = accepted_count + 7'd1;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            accepted_count <= '0;
+            accepted_gray  <= '0;
+        end else if (job_accepted) begin
+            accepted_count <= accepted_count_next;
+            accepted_gray  <= accepted_count_next ^ (accepted_count_next >> 1);
         end
     end
 

@@ -24,8 +24,7 @@ module job_queue (
     output logic            memory_valid,
     output logic [57:0]     memory_descriptor,
     input  logic            memory_pop,
-    output logic [6:0]      memory_pointer,
-    output logic [6:0]      queued_pointer
+    output logic [6:0]      memory_pointer
 );
 
     // ========================================================================
@@ -109,6 +108,7 @@ module job_queue (
     // ========================================================================
 
     logic [6:0]  write_gray_memory;
+    logic [6:0]  queued_pointer;
     logic [6:0]  memory_pointer_next;
     logic [6:0]  memory_gray;
     // verilator lint_off UNUSEDSIGNAL

@@ -12,11 +12,11 @@ module req_issue (
     input  logic [57:0]     memory_descriptor,
     output logic            memory_pop,
     input  logic [6:0]      memory_pointer,
-    input  logic [6:0]      queued_pointer,
 
     // levels and pointers from the core (clk_core)
     input  logic            pause,
     input  logic            act_held,
+    input  logic [6:0]      accepted_gray,
     input  logic [6:0]      freed_gray,
 
     // issued reads to the core
@@ -43,20 +43,23 @@ module req_issue (
 
     logic       pause_sync;
     logic       act_held_sync;
+    logic [6:0] accepted_gray_sync;
+    logic [6:0] accepted_count;
     logic [6:0] freed_gray_sync;
     logic [6:0] freed_count;
 
     sync_bits #(
-        .WIDTH (9)
+        .WIDTH (16)
     ) u_sync_core (
         .clk (clk),
-        .d   ({pause, act_held, freed_gray}),
-        .q   ({pause_sync, act_held_sync, freed_gray_sync})
+        .d   ({pause, act_held, accepted_gray, freed_gray}),
+        .q   ({pause_sync, act_held_sync, accepted_gray_sync, freed_gray_sync})
     );
 
     always_ff @(posedge clk) begin
         for (int bit_index = 0; bit_index < 7; bit_index++) begin
-            freed_count[bit_index] <= ^(freed_gray_sync >> bit_index);
+            accepted_count[bit_index] <= ^(accepted_gray_sync >> bit_index);
+            freed_count[bit_index]    <= ^(freed_gray_sync >> bit_index);
         end
     end
 
@@ -348,16 +351,18 @@ module req_issue (
     // ========================================================================
 
     // The first pair of a job waits while PAUSE is set, except while an
-    // activation write is held at the host port, or once 64 descriptors are
-    // queued behind the job. A request waiting at the port then never waits
-    // for a held job. The hold is registered, one cycle late.
+    // activation write is held at the host port, or once 66 descriptors are
+    // accepted behind the job. The queue and the sequencer then hold the job
+    // and the 65 after it, and the 66th waits at the port for room, so no
+    // request waits for good on a held job. The hold is registered, one
+    // cycle late.
     logic [6:0] first_behind;
     logic       first_held;
 
-    assign first_behind = queued_pointer - first_index_next - 7'd1;
+    assign first_behind = accepted_count - first_index_next - 7'd1;
 
     always_ff @(posedge clk) begin
-        first_held <= pause_sync && !act_held_sync && (first_behind < 7'd64);
+        first_held <= pause_sync && !act_held_sync && (first_behind < 7'd66);
     end
 
     // Both ports load together, each enabled by its own ready, so a pair can

@@ -143,6 +143,7 @@ module toadfish_gemv #(
     logic           job_aborted;
     logic           job_full;
     logic           job_accepted;
+    logic [6:0]     accepted_gray;
     logic           act_write;
     logic [7:0]     act_line;
     logic [511:0]   act_data;
@@ -178,6 +179,7 @@ module toadfish_gemv #(
         .job_aborted       (job_aborted),
         .job_full          (job_full),
         .job_accepted      (job_accepted),
+        .accepted_gray     (accepted_gray),
         .act_write         (act_write),
         .act_line          (act_line),
         .act_data          (act_data),
@@ -236,7 +238,6 @@ module toadfish_gemv #(
     logic [57:0]    memory_descriptor;
     logic           memory_pop;
     logic [6:0]     memory_pointer;
-    logic [6:0]     queued_pointer;
 
     job_queue u_job_queue (
         .clk               (clk_core),
@@ -254,8 +255,7 @@ module toadfish_gemv #(
         .memory_valid      (memory_valid),
         .memory_descriptor (memory_descriptor),
         .memory_pop        (memory_pop),
-        .memory_pointer    (memory_pointer),
-        .queued_pointer    (queued_pointer)
+        .memory_pointer    (memory_pointer)
     );
 
     // ========================================================================
@@ -275,9 +275,9 @@ module toadfish_gemv #(
         .memory_descriptor (memory_descriptor),
         .memory_pop        (memory_pop),
         .memory_pointer    (memory_pointer),
-        .queued_pointer    (queued_pointer),
         .pause             (pause),
         .act_held          (act_held),
+        .accepted_gray     (accepted_gray),
         .freed_gray        (freed_gray),
         .issued_gray       (issued_gray),
         .issue_idle        (issue_idle),

@@ -62,7 +62,8 @@ reason = "scan flops are swapped in and chains stitched on the placed database"
 scheme = "synchroniser"
 from   = ["u_lane_rx*.write_gray", "u_lane_rx*.write_pointer",
           "u_release.freed_gray", "u_req_issue.issued_gray",
-          "u_job_queue.write_gray", "u_job_queue.memory_gray", "u_job_queue.memory_pointer"]
+          "u_job_queue.write_gray", "u_job_queue.memory_gray", "u_job_queue.memory_pointer",
+          "u_host_rx.accepted_gray", "u_host_rx.accepted_count"]
 reason = "Gray pointers, two-flop synchronizer in the reading domain, bits bounded by set_max_delay"
 
 [[crossing]]
