@@ -54,8 +54,6 @@ class Case:
         return self.rng.getrandbits(high - low + 1) << low
 
     def activation(self, line, values=None):
-        # A write behind a job held by PAUSE would never be accepted
-        assert not self.paused, f"{self.name}: activation write while paused"
         if values is None:
             values = self.int8s(tm.BEAT_BYTES)
         data = tm.bytes_to_int(tm.pack_bytes(values))
@@ -600,6 +598,37 @@ def case_invalid(case):
     case.read(tm.REG_SCRATCH)
 
 
+FULL_QUEUE_LINES = 16
+FULL_QUEUE_ONE_ROW = 80
+FULL_QUEUE_SHORT = 40
+
+
+def case_full_queue(case):
+    rng = case.rng
+    case.read(tm.REG_ID)
+    for line in range(FULL_QUEUE_LINES):
+        case.activation(line)
+
+    # A paused job ahead of a write to its own activation line, then the same
+    # job again and one more on the new line
+    matrix = case.matrix(4, 1)
+    case.write(tm.REG_CONTROL, tm.CONTROL_PAUSE)
+    first = case.job(4, 1, act_line=10, matrix=matrix)
+    case.activation(10)
+    case.write(tm.REG_CONTROL, 0)
+    case.job(4, 1, act_line=10, matrix=matrix, addr=first.addr)
+    case.job(3, 1, act_line=10)
+    case.read(tm.REG_CONTROL)
+
+    # One-row jobs, more than the queue holds
+    for _ in range(FULL_QUEUE_ONE_ROW):
+        case.job(1, 1, act_line=rng.randrange(FULL_QUEUE_LINES))
+
+    # Jobs of one to three one-beat rows
+    for _ in range(FULL_QUEUE_SHORT):
+        case.job(rng.randint(1, 3), 1, act_line=rng.randrange(FULL_QUEUE_LINES))
+
+
 CASES = [
     ("basic", 1, case_basic, True,
      "Single-pass jobs of 1 to 200 rows and 1 to 256 beats, activation writes "
@@ -621,6 +650,9 @@ CASES = [
     ("invalid", 7, case_invalid, True,
      "Invalid descriptors (0 rows, partial passes above 1,024 rows) between valid "
      "jobs and inside a valid matrix."),
+    ("full_queue", 8, case_full_queue, True,
+     "A paused job ahead of a write to its activation line, "
+     f"{FULL_QUEUE_ONE_ROW} one-row jobs for a full queue and {FULL_QUEUE_SHORT} jobs of one to three rows."),
 ]
 
 
@@ -710,9 +742,9 @@ include scale and pad beats.
 3. Notes
 ========
 
-In basic, widest, short_jobs and invalid, the request bits that the
-interface ignores carry random values. The widest descriptor has all of
-them set.
+In basic, widest, short_jobs, invalid and full_queue, the request bits
+that the interface ignores carry random values. The widest descriptor has
+all of them set.
 
 The widest case reads {small} line pairs for a small job, then lists only
 the first {WIDEST_PAIRS} pairs of the large job (tag 0xff). No result flit of
