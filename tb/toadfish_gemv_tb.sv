@@ -48,6 +48,14 @@ module toadfish_gemv_tb;
     localparam int PAUSE_ENFORCED = 2;
     localparam int PAUSE_HELD     = 3;
 
+    // Jobs of the full_queue case, in order
+    localparam int FULL_QUEUE_PAUSED  = 3;
+    localparam int FULL_QUEUE_ONE_ROW = 80;
+    localparam int FULL_QUEUE_SHORT   = 40;
+
+    localparam int QUEUE_ROOM         = 64;
+    localparam int PORT_BOUND_CYCLES  = 2000;
+
     typedef struct packed {
         int     job;
         int     next;
@@ -541,6 +549,24 @@ module toadfish_gemv_tb;
     longint pause_limit = 0;
     longint pause_accept_cycle = 0;
 
+    // PAUSE yields to the jobs that a request held on the port waits for
+    longint yield_reads    = 0;
+    bit     yield_open     = 0;
+    longint yield_end_mclk = -1;
+
+    // Port acceptance bound
+    int     port_bound = 0;
+    string  port_label;
+    longint port_wait  = 0;
+    bit     port_stuck = 0;
+    int     last_kind  = -1;
+
+    // Full queue figures
+    longint status_full      = 0;
+    longint aborted_statuses = 0;
+    longint full_point_start = -1;
+    longint full_point       = -1;
+
     function automatic longint lane_delivered(input int lane);
         case (lane)
             0:       return u_memory0.u_lane_low.delivered - lane_base[0];
@@ -560,6 +586,19 @@ module toadfish_gemv_tb;
 
     function automatic longint issued_reads(input int port);
         return (port == 0) ? u_memory0.issued - issue_base[0] : u_memory1.issued - issue_base[1];
+    endfunction
+
+    // Lets the job in progress, or the next one, read to its end
+    function automatic void yield_head();
+        longint reached = issued_reads(0) + (mrq0_valid ? 1 : 0);
+        if (issued_reads(1) + (mrq1_valid ? 1 : 0) > reached)
+            reached = issued_reads(1) + (mrq1_valid ? 1 : 0);
+        foreach (job_read_ends[i])
+            if (job_read_ends[i] > reached) begin
+                if (job_read_ends[i] > yield_reads)
+                    yield_reads = job_read_ends[i];
+                break;
+            end
     endfunction
 
     task automatic accept_job(input int job);
@@ -654,7 +693,10 @@ module toadfish_gemv_tb;
         if (act_hold_beats >= 0 && delivered_beats() < act_hold_beats)
             fail($sformatf("request of kind %0d accepted behind an activation write with %0d of %0d beats of earlier jobs not yet delivered",
                            hreq_kind, act_hold_beats - delivered_beats(), act_hold_beats));
+        if (act_hold_beats >= 0 && pause_state != PAUSE_OFF)
+            yield_end_mclk = mclk_edges;
         act_hold_beats = -1;
+        last_kind      = int'(hreq_kind);
 
         // Likewise a register write may be taken, but not the request behind it
         foreach (answers[i])
@@ -672,8 +714,12 @@ module toadfish_gemv_tb;
                     fail("descriptor accepted without a case job behind it");
             end
 
-            2'd1:
+            // Every job ahead of a held activation write may run under PAUSE
+            2'd1: begin
                 act_hold_beats = accepted_beats;
+                if (pause_state != PAUSE_OFF && accepted_reads > yield_reads)
+                    yield_reads = accepted_reads;
+            end
 
             2'd2: begin
                 if (core_cycle == release_edge)
@@ -688,6 +734,8 @@ module toadfish_gemv_tb;
                         if (pause_state == PAUSE_OFF) begin
                             pause_state        = PAUSE_HELD;
                             pause_accept_cycle = core_cycle;
+                            yield_reads        = 0;
+                            yield_end_mclk     = -1;
                         end
                     end else begin
                         pause_state = PAUSE_OFF;
@@ -748,8 +796,10 @@ module toadfish_gemv_tb;
         end
         if (seen[522:521] == 2'd2 && seen[511:0] == 512'd1)
             error_invalid = 1;
-        if (seen[522:521] == 2'd2 && seen[511:0] == 512'd2)
+        if (seen[522:521] == 2'd2 && seen[511:0] == 512'd2) begin
             error_aborted = 1;
+            aborted_statuses++;
+        end
 
         if (job_records.size() == 0) begin
             fail({"job response with no job waiting: ", describe(seen)});
@@ -828,13 +878,14 @@ module toadfish_gemv_tb;
                 if ((value & entry.mask) !== (entry.value & entry.mask))
                     fail($sformatf("register %02h read %08h, expected %08h (mask %08h, case answer %0d)",
                                    tag, value, entry.value, entry.mask, entry.answer));
+            // A descriptor accepted on the sampling edge is not counted
             CHECK_STATUS: begin
                 pending = value[7:0];
-                if (value[31:8] !== '0
-                    || (pending !== 8'(entry.jobs_at_seen - entry.finals_at_seen)
-                        && pending !== 8'(entry.jobs_at_seen_low - entry.finals_at_seen)))
-                    fail($sformatf("STATUS read %08h, expected PENDING %0d (%0d accepted, %0d done when sampled)",
-                                   value, entry.jobs_at_seen - entry.finals_at_seen, entry.jobs_at_seen,
+                if (entry.jobs_at_seen_low - entry.finals_at_seen >= QUEUE_ROOM + 4)
+                    status_full++;
+                if (value[31:8] !== '0 || pending !== 8'(entry.jobs_at_seen_low - entry.finals_at_seen))
+                    fail($sformatf("STATUS read %08h, expected PENDING %0d (%0d jobs accepted before the sampling edge, %0d last responses on or before it)",
+                                   value, entry.jobs_at_seen_low - entry.finals_at_seen, entry.jobs_at_seen_low,
                                    entry.finals_at_seen));
             end
             default: ;
@@ -942,6 +993,28 @@ module toadfish_gemv_tb;
         if (release_write_cycle >= 0 && core_cycle > release_write_cycle)
             release_check();
 
+        // Acceptance bound of the sequences that set one
+        if (port_bound > 0 && hreq_valid && !hreq_ready) begin
+            port_wait++;
+            if (port_wait == port_bound) begin
+                fail($sformatf("%s: request of kind %0d presented for %0d core cycles without being accepted",
+                               port_label, hreq_kind, port_wait));
+                port_stuck = 1;
+            end
+        end else begin
+            port_wait = 0;
+        end
+
+        // A descriptor held for queue room under PAUSE lets the jobs ahead
+        // of it start. The window closes 8 mclk cycles after the port moves.
+        if (pause_state != PAUSE_OFF && !hreq_ready && last_kind == 0 && jobs_accepted - finals >= QUEUE_ROOM) begin
+            yield_open = 1;
+            yield_head();
+        end else if (yield_open) begin
+            yield_open     = 0;
+            yield_end_mclk = mclk_edges;
+        end
+
         // A response that leaves while rst_core_n is asserted has been flagged
         if (hrsp_valid && hrsp_ready && !finished && rst_core_n) begin
             last_progress_ps = now_ps();
@@ -967,6 +1040,7 @@ module toadfish_gemv_tb;
     always @(posedge mclk) begin
         longint presented [2];
         longint reached;
+        longint allowed;
 
         if (checks_armed && !finished) begin
             // The request valids are low from the fourth mclk edge of the reset
@@ -985,6 +1059,10 @@ module toadfish_gemv_tb;
             // PAUSE: no job may start later than 8 mclk cycles after the write takes effect
             presented[0] = issued_reads(0) + (mrq0_valid ? 1 : 0);
             presented[1] = issued_reads(1) + (mrq1_valid ? 1 : 0);
+            if (yield_end_mclk >= 0 && mclk_edges < yield_end_mclk + 8)
+                yield_head();
+            if (full_point_start >= 0 && full_point < 0 && (mrq0_valid || mrq1_valid))
+                full_point = jobs_accepted_total - full_point_start;
             if (pause_state == PAUSE_ARMED && mclk_edges >= pause_mclk + 8) begin
                 reached     = (presented[0] > presented[1]) ? presented[0] : presented[1];
                 pause_limit = reached;
@@ -996,9 +1074,10 @@ module toadfish_gemv_tb;
                         end
                 pause_state = PAUSE_ENFORCED;
             end
-            if (pause_state == PAUSE_ENFORCED && (presented[0] > pause_limit || presented[1] > pause_limit))
+            allowed = (yield_reads > pause_limit) ? yield_reads : pause_limit;
+            if (pause_state == PAUSE_ENFORCED && (presented[0] > allowed || presented[1] > allowed))
                 fail($sformatf("read %0d started while PAUSE held the queue at %0d reads",
-                               (presented[0] > presented[1]) ? presented[0] : presented[1], pause_limit));
+                               (presented[0] > presented[1]) ? presented[0] : presented[1], allowed));
         end
 
         mrq0_shown = mrq0_valid && !mrq0_ready;
@@ -1035,8 +1114,14 @@ module toadfish_gemv_tb;
             accepted_beats = 0;
             accepted_reads = 0;
             job_read_ends.delete();
+            yield_reads    = 0;
+            yield_end_mclk = -1;
         end
         if (core) begin
+            last_kind            = -1;
+            yield_open           = 0;
+            yield_reads          = 0;
+            yield_end_mclk       = -1;
             job_records.delete();
             answers.delete();
             silent               = 1;
@@ -1460,6 +1545,9 @@ module toadfish_gemv_tb;
         final_counters();
 
         stall_before_status();
+        final_counters();
+
+        pending_with_full_queue();
         final_counters();
     endtask
 
@@ -1890,58 +1978,6 @@ module toadfish_gemv_tb;
         wait_idle("PAUSE with a running job");
     endtask
 
-    // PAUSE keeps every descriptor out of the memory side, so the port must
-    // take at least the 64 that the queue holds and then stop. Descriptors
-    // held in stages around the queue are not bounded by the specification.
-    // The blocked port also holds back the write that would clear PAUSE, so a
-    // core reset ends the check.
-    task automatic queue_full_check(input int first_job, input string label);
-        longint accepted_start;
-        longint taken;
-
-        bench_write(REG_CONTROL, 32'h1);
-        push_case_range(0, first_job, 0, 0);
-        wait_idle("activation lines before the full queue");
-        accepted_start = u_host.accepted;
-        for (int i = 0; i < 72; i++)
-            push_request(first_job);
-        wait_cycles(3000);
-        taken = u_host.accepted - accepted_start;
-        $display("toadfish_gemv_tb: %0d of 72 descriptors accepted while PAUSE held them, %s", taken, label);
-        if (taken < 64)
-            fail($sformatf("only %0d descriptors accepted while PAUSE held them %s, the queue holds 64",
-                           taken, label));
-        else if (taken == 72)
-            fail($sformatf("every descriptor accepted while PAUSE held them %s, the port never stopped", label));
-
-        // Registers and counters start again from their reset values
-        apply_resets(1, 0, 0, -1);
-        beats_total = 0;
-    endtask
-
-    task automatic registers_queue_full();
-        int first_job = 0;
-
-        while (first_job < request_count && request_job[first_job] != 0)
-            first_job++;
-        queue_full_check(first_job, "after the case traffic");
-
-        // The full point must not move with the number of jobs run before
-        push_case_range(0, first_job, 0, 0);
-        for (int i = 0; i < 20; i++)
-            push_request(first_job);
-        wait_idle("jobs ahead of the second full queue");
-        queue_full_check(first_job, "after 20 jobs from reset");
-
-        bench_read(REG_CONTROL);
-        bench_read(REG_BEATS);
-        push_case_range(0, first_job, 0, 0);
-        for (int i = 0; i < 3; i++)
-            push_request(first_job);
-        wait_idle("jobs after the full queue");
-        final_counters();
-    endtask
-
     // A PAUSE write waits behind a register read that cannot be answered.
     // Jobs queued ahead of it must stop 8 mclk cycles after the write is
     // released, which the PAUSE monitor checks.
@@ -1991,10 +2027,225 @@ module toadfish_gemv_tb;
 
         registers_pause();
         final_counters();
-        registers_queue_full();
 
         traffic_full_rate();
         pause_behind_read(3, 0);
+
+        switch_case("full_queue");
+        paused_job_before_activation_write();
+        registers_queue_full();
+    endtask
+
+    // ----------------------------------------------------------------------
+    // Full queue and held requests
+    // ----------------------------------------------------------------------
+
+    function automatic int one_row_job(input int k);
+        return job_request(FULL_QUEUE_PAUSED + k);
+    endfunction
+
+    function automatic int short_job(input int k);
+        return job_request(FULL_QUEUE_PAUSED + FULL_QUEUE_ONE_ROW + k);
+    endfunction
+
+    task automatic switch_case(input string name);
+        if (!bench_idle())
+            wait_idle({"case ", case_name});
+        case_name = name;
+        load_case(name);
+        if (name == "full_queue" && job_count != FULL_QUEUE_PAUSED + FULL_QUEUE_ONE_ROW + FULL_QUEUE_SHORT) begin
+            fail($sformatf("case full_queue holds %0d jobs, the testbench expects %0d", job_count,
+                           FULL_QUEUE_PAUSED + FULL_QUEUE_ONE_ROW + FULL_QUEUE_SHORT));
+            finish_run();
+        end
+    endtask
+
+    // Activation lines of the case, ahead of its first register write
+    task automatic push_full_queue_lines();
+        push_case_range(0, job_request(0) - 1, 0, 0);
+    endtask
+
+    task automatic bound_port(input string label);
+        port_label = label;
+        port_wait  = 0;
+        port_stuck = 0;
+        port_bound = PORT_BOUND_CYCLES;
+    endtask
+
+    // A sequence that hangs, at the port or inside, fails here, and a core
+    // reset clears the block so that the run can go on.
+    task automatic finish_sequence(input string label, input longint limit_ns, output bit completed);
+        longint deadline = now_ps() + limit_ns * 1000;
+
+        while (!bench_idle() && !port_stuck && now_ps() < deadline)
+            #5_000;
+        port_bound = 0;
+        completed  = bench_idle();
+        if (!completed) begin
+            if (!port_stuck)
+                fail($sformatf("%s: not finished after %0d ns, %0d requests queued, %0d jobs and %0d register answers awaited, hreq_valid %0d hreq_ready %0d",
+                               label, limit_ns, u_host.pending.size(), job_records.size(), answers.size(),
+                               hreq_valid, hreq_ready));
+            port_stuck = 0;
+            apply_resets(1, 0, 0, -1);
+            beats_total = 0;
+
+            // Activation writes held at the hang were dropped
+            for (int i = 0; i < job_request(FULL_QUEUE_PAUSED); i++)
+                if (case_requests[i][529:528] == 2'd1)
+                    push_request(i);
+            wait_idle({label, ", core reset after the hang"});
+        end else begin
+            port_stuck = 0;
+            wait_cycles(40);
+        end
+    endtask
+
+    // PAUSE holds a job whose activation line is written next. The write
+    // waits for that job and the write that clears PAUSE waits behind it,
+    // so the job must run. It reads the old line, the jobs after the write
+    // the new one, and the case responses tell the two apart.
+    task automatic paused_job_before_activation_write();
+        string label       = "paused job ahead of an activation write";
+        int    pause_write = job_request(0) - 1;
+        bit    completed;
+
+        if (case_requests[pause_write][529:528] != 2'd2 || case_requests[pause_write + 2][529:528] != 2'd1
+            || case_responses[job_resp_start[0]][511:0] == case_responses[job_resp_start[1]][511:0])
+            fail("case full_queue has no paused job ahead of a write that changes its results");
+
+        traffic_full_rate();
+        push_full_queue_lines();
+        wait_idle("activation lines");
+        bound_port(label);
+        push_case_range(pause_write, job_request(FULL_QUEUE_PAUSED), 1, 0);
+        push_read_rule(SOURCE_STATUS, REG_STATUS);
+        finish_sequence(label, 20_000, completed);
+    endtask
+
+    // More descriptors than the queue holds while PAUSE holds them all. The
+    // port takes 64 to 67 before the first read, then the held descriptor
+    // must let jobs run until the rest, and the write that clears PAUSE, are
+    // taken.
+    task automatic paused_overflow(input int count, input string label);
+        bit completed;
+
+        traffic_full_rate();
+        bench_write(REG_CONTROL, 32'h1);
+        bench_read(REG_CONTROL);
+        wait_idle("PAUSE ahead of the full queue");
+
+        full_point_start = jobs_accepted_total;
+        full_point       = -1;
+        bound_port(label);
+        for (int k = 0; k < count; k++)
+            push_request(one_row_job(k));
+        bench_write(REG_CONTROL, 32'h0);
+        bench_read(REG_CONTROL);
+        push_read_rule(SOURCE_STATUS, REG_STATUS);
+        finish_sequence(label, 20_000, completed);
+
+        if (completed)
+            $display("toadfish_gemv_tb: %s, %0d descriptors accepted before the first read", label, full_point);
+        if (completed && (full_point < QUEUE_ROOM || full_point > QUEUE_ROOM + 3))
+            fail($sformatf("%s: %0d descriptors accepted before the first read, the queue and its stages hold 64 to 67",
+                           label, full_point));
+        full_point_start = -1;
+    endtask
+
+    task automatic registers_queue_full();
+        paused_overflow(68, "68 descriptors under PAUSE");
+
+        // The full point must not move with the queue pointers
+        for (int k = 0; k < 20; k++)
+            push_request(one_row_job(k));
+        wait_idle("jobs ahead of the second full queue");
+        paused_overflow(72, "72 descriptors under PAUSE after 20 jobs");
+        final_counters();
+    endtask
+
+    // 80 one-row jobs from power-up against a memory of 2 us latency. By
+    // core edge 750, 32 jobs read at the limit of 64 outstanding reads, the
+    // rest wait in the queue, one more is held for room and no beat has come
+    // back. The memory reset must end every accepted job ABORTED, in queue
+    // order, with no read for any of them afterwards, and the descriptors
+    // taken after it run as usual.
+    task automatic memory_reset_full_queue();
+        string  label          = "memory reset of a full queue";
+        longint accepted_start = jobs_accepted_total;
+        longint aborted_start  = aborted_statuses;
+        longint taken;
+        bit     waiting;
+        bit     completed;
+
+        traffic_full_rate();
+        u_memory0.latency_min_ps = 2_000_000;
+        u_memory0.latency_max_ps = 2_000_000;
+        u_memory1.latency_min_ps = 2_000_000;
+        u_memory1.latency_max_ps = 2_000_000;
+        push_full_queue_lines();
+        for (int k = 0; k < FULL_QUEUE_ONE_ROW; k++)
+            push_request(one_row_job(k));
+
+        wait (core_edges >= 750);
+        taken   = jobs_accepted_total - accepted_start;
+        waiting = hreq_valid && !hreq_ready;
+        $display("toadfish_gemv_tb: %s at core edge %0d, %0d of %0d descriptors accepted, %0d reads issued, %0d beats back",
+                 label, core_edges, taken, FULL_QUEUE_ONE_ROW, issued_reads(0), delivered_beats());
+        if (!waiting || delivered_beats() != 0 || taken >= FULL_QUEUE_ONE_ROW)
+            fail($sformatf("%s missed its aim: descriptor waiting %0d, %0d beats back, %0d descriptors accepted",
+                           label, waiting, delivered_beats(), taken));
+
+        // The presented descriptor stays with the host, the rest follow it
+        apply_resets(0, 1, 0, -1);
+        for (longint k = taken + 1; k < FULL_QUEUE_ONE_ROW; k++)
+            push_request(one_row_job(int'(k)));
+        finish_sequence(label, 40_000, completed);
+        if (!completed)
+            return;
+
+        if (aborted_statuses - aborted_start != taken)
+            fail($sformatf("%s: %0d ABORTED statuses for the %0d jobs accepted before it", label,
+                           aborted_statuses - aborted_start, taken));
+        for (int port = 0; port < 2; port++)
+            if (issued_reads(port) != accepted_reads)
+                fail($sformatf("%s: %0d reads on mrq%0d after the reset, the %0d jobs accepted after it need %0d",
+                               label, issued_reads(port), port, FULL_QUEUE_ONE_ROW - taken, accepted_reads));
+        check_after_memory_reset();
+    endtask
+
+    // Jobs of one to three rows, each with one or two STATUS reads, against
+    // a response port open half the time. The jobs back up into a full
+    // queue with a descriptor held for room, and every answer must count
+    // that descriptor.
+    task automatic pending_with_full_queue();
+        string  label      = "STATUS with a full queue";
+        longint full_start = status_full;
+        bit     completed;
+
+        switch_case("full_queue");
+        traffic_full_rate();
+        u_sink.ready_percent     = 50;
+        u_memory0.latency_min_ps = 60_000;
+        u_memory0.latency_max_ps = 60_000;
+        u_memory1.latency_min_ps = 60_000;
+        u_memory1.latency_max_ps = 60_000;
+        push_full_queue_lines();
+        wait_idle("activation lines");
+
+        bound_port(label);
+        for (int i = 0; i < 320; i++) begin
+            push_request(short_job(int'($urandom_range(0, FULL_QUEUE_SHORT - 1))));
+            repeat ($urandom_range(1, 2))
+                push_read_rule(SOURCE_STATUS, REG_STATUS);
+        end
+        finish_sequence(label, 60_000, completed);
+
+        $display("toadfish_gemv_tb: %s, %0d STATUS answers sampled with 68 or more jobs pending", label,
+                 status_full - full_start);
+        if (completed && status_full - full_start < 20)
+            fail($sformatf("%s: only %0d STATUS answers sampled with 68 or more jobs pending, the traffic missed its aim",
+                           label, status_full - full_start));
     endtask
 
     // ----------------------------------------------------------------------
@@ -2156,7 +2407,12 @@ module toadfish_gemv_tb;
                 pause_behind_read(3, 0);
             end
             "reset_core": run_resets(1, 0, iterations);
-            "reset_mem":  run_resets(0, 1, iterations);
+            "reset_mem": begin
+                switch_case("full_queue");
+                memory_reset_full_queue();
+                switch_case("basic");
+                run_resets(0, 1, iterations);
+            end
             "reset_both": run_resets(1, 1, iterations);
             default:      fail({"unknown test ", test_name});
         endcase
