@@ -2060,9 +2060,11 @@ module toadfish_gemv_tb;
         end
     endtask
 
-    // Activation lines of the case, ahead of its first register write
+    // Every activation write of the case, the new line 10 included
     task automatic push_full_queue_lines();
-        push_case_range(0, job_request(0) - 1, 0, 0);
+        for (int i = 0; i < one_row_job(0); i++)
+            if (case_requests[i][529:528] == 2'd1)
+                push_request(i);
     endtask
 
     task automatic bound_port(input string label);
@@ -2090,10 +2092,8 @@ module toadfish_gemv_tb;
             apply_resets(1, 0, 0, -1);
             beats_total = 0;
 
-            // Activation writes held at the hang were dropped
-            for (int i = 0; i < job_request(FULL_QUEUE_PAUSED); i++)
-                if (case_requests[i][529:528] == 2'd1)
-                    push_request(i);
+            // An activation write held at the hang was dropped
+            push_full_queue_lines();
             wait_idle({label, ", core reset after the hang"});
         end else begin
             port_stuck = 0;
@@ -2115,10 +2115,10 @@ module toadfish_gemv_tb;
             fail("case full_queue has no paused job ahead of a write that changes its results");
 
         traffic_full_rate();
-        push_full_queue_lines();
+        push_case_range(0, pause_write, 0, 0);
         wait_idle("activation lines");
         bound_port(label);
-        push_case_range(pause_write, job_request(FULL_QUEUE_PAUSED), 1, 0);
+        push_case_range(pause_write, one_row_job(0), 1, 0);
         push_read_rule(SOURCE_STATUS, REG_STATUS);
         finish_sequence(label, 20_000, completed);
     endtask
