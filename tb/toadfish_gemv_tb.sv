@@ -21,7 +21,7 @@ module toadfish_gemv_tb;
     localparam longint HANG_PS        = 40_000_000;
     localparam real    BEAT_TARGET    = 1.41;
 
-    localparam logic [31:0] ID_RESET = 32'h5447_0140;
+    localparam logic [31:0] ID_RESET = 32'h5447_0240;
 
     localparam logic [15:0] REG_ID        = 16'h0000;
     localparam logic [15:0] REG_CONTROL   = 16'h0001;
@@ -588,13 +588,11 @@ module toadfish_gemv_tb;
         return (port == 0) ? u_memory0.issued - issue_base[0] : u_memory1.issued - issue_base[1];
     endfunction
 
-    // Lets the job in progress, or the next one, read to its end
+    // Lets the oldest job without all its beats read to its end
     function automatic void yield_head();
-        longint reached = issued_reads(0) + (mrq0_valid ? 1 : 0);
-        if (issued_reads(1) + (mrq1_valid ? 1 : 0) > reached)
-            reached = issued_reads(1) + (mrq1_valid ? 1 : 0);
+        longint delivered = delivered_beats();
         foreach (job_read_ends[i])
-            if (job_read_ends[i] > reached) begin
+            if (2 * job_read_ends[i] > delivered) begin
                 if (job_read_ends[i] > yield_reads)
                     yield_reads = job_read_ends[i];
                 break;
@@ -1005,8 +1003,9 @@ module toadfish_gemv_tb;
             port_wait = 0;
         end
 
-        // A descriptor held for queue room under PAUSE lets the jobs ahead
-        // of it start. The window closes 8 mclk cycles after the port moves.
+        // A descriptor held for queue room under PAUSE lets the oldest job
+        // run, one at a time. The window closes 8 mclk cycles after the port
+        // moves on.
         if (pause_state != PAUSE_OFF && !hreq_ready && last_kind == 0 && jobs_accepted - finals >= QUEUE_ROOM) begin
             yield_open = 1;
             yield_head();
