@@ -16,13 +16,17 @@ module host_rx (
     // Job queue
     output logic            job_push,
     output logic [73:0]     job_descriptor,
+    output logic            job_aborted,
     input  logic            job_full,
+    output logic            job_accepted,
+    output logic [6:0]      accepted_gray,
 
     // Activation memory
     output logic            act_write,
     output logic [7:0]      act_line,
     output logic [511:0]    act_data,
     input  logic            stream_idle,
+    output logic            act_held,
 
     // Registers and read answers
     output logic            reg_write,
@@ -93,6 +97,62 @@ module host_rx (
     assign act_data       = request_data;
     assign reg_address    = request_address;
     assign reg_write_data = request_data[31:0];
+
+    // A job held here while the stream stops for a memory reset misses the
+    // abort walk. It enters the queue afterwards, marked to end ABORTED
+    // without a read.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            job_aborted <= 1'b0;
+        end else if (request_free) begin
+            job_aborted <= 1'b0;
+        end else if (!stream_ready && (request_kind == KIND_JOB)) begin
+            job_aborted <= 1'b1;
+        end
+    end
+
+    // ========================================================================
+    // Levels for PENDING and PAUSE
+    // ========================================================================
+
+    // PENDING counts a descriptor from its acceptance, so a descriptor held
+    // for queue room is counted too
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            job_accepted <= 1'b0;
+        end else begin
+            job_accepted <= accept && (hreq_kind == KIND_JOB);
+        end
+    end
+
+    // Descriptors accepted, in step with the queue's write pointer, so that
+    // req_issue can tell when a descriptor waits on a job held by PAUSE
+    logic [6:0] accepted_count;
+    logic [6:0] accepted_count_next;
+
+    assign accepted_count_next = accepted_count + 7'd1;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            accepted_count <= '0;
+            accepted_gray  <= '0;
+        end else if (job_accepted) begin
+            accepted_count <= accepted_count_next;
+            accepted_gray  <= accepted_count_next ^ (accepted_count_next >> 1);
+        end
+    end
+
+    // PAUSE passes every job ahead of a held activation write. The level is
+    // a copy of the port flop, kept apart so that its route to the mclk
+    // synchronizer does not load hreq_ready.
+    (* keep *)
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            act_held <= 1'b0;
+        end else if (request_free) begin
+            act_held <= accept && (hreq_kind == KIND_ACTIVATION);
+        end
+    end
 
     // ========================================================================
     // Ready

@@ -9,11 +9,14 @@ module req_issue (
 
     // memory half of the queue head
     input  logic            memory_valid,
-    input  logic [56:0]     memory_descriptor,
+    input  logic [57:0]     memory_descriptor,
     output logic            memory_pop,
+    input  logic [6:0]      memory_pointer,
 
     // levels and pointers from the core (clk_core)
     input  logic            pause,
+    input  logic            act_held,
+    input  logic [6:0]      accepted_gray,
     input  logic [6:0]      freed_gray,
 
     // issued reads to the core
@@ -39,20 +42,24 @@ module req_issue (
     // ========================================================================
 
     logic       pause_sync;
+    logic       act_held_sync;
+    logic [6:0] accepted_gray_sync;
+    logic [6:0] accepted_count;
     logic [6:0] freed_gray_sync;
     logic [6:0] freed_count;
 
     sync_bits #(
-        .WIDTH (8)
+        .WIDTH (16)
     ) u_sync_core (
         .clk (clk),
-        .d   ({pause, freed_gray}),
-        .q   ({pause_sync, freed_gray_sync})
+        .d   ({pause, act_held, accepted_gray, freed_gray}),
+        .q   ({pause_sync, act_held_sync, accepted_gray_sync, freed_gray_sync})
     );
 
     always_ff @(posedge clk) begin
         for (int bit_index = 0; bit_index < 7; bit_index++) begin
-            freed_count[bit_index] <= ^(freed_gray_sync >> bit_index);
+            accepted_count[bit_index] <= ^(accepted_gray_sync >> bit_index);
+            freed_count[bit_index]    <= ^(freed_gray_sync >> bit_index);
         end
     end
 
@@ -68,8 +75,10 @@ module req_issue (
     logic        head_take;
     logic [31:0] head_address;
     logic        head_invalid;
+    logic        head_aborted;
     logic [15:0] head_rows;
     logic [7:0]  head_width_m1;
+    logic [6:0]  head_index;
 
     logic        size_valid;
     logic        size_take;
@@ -78,11 +87,13 @@ module req_issue (
     logic [19:0] size_low;
     logic [19:0] size_high;
     logic [10:0] size_groups;
+    logic [6:0]  size_index;
 
     logic        count_valid;
     logic        count_take;
     logic [31:0] count_address;
     logic        count_invalid;
+    logic [6:0]  count_index;
     // verilator lint_off UNUSEDSIGNAL
     logic [24:0] count_total;
     // verilator lint_on UNUSEDSIGNAL
@@ -103,8 +114,10 @@ module req_issue (
         if (memory_pop) begin
             head_address  <= memory_descriptor[31:0];
             head_invalid  <= memory_descriptor[56];
+            head_aborted  <= memory_descriptor[57];
             head_rows     <= memory_descriptor[47:32];
             head_width_m1 <= memory_descriptor[55:48];
+            head_index    <= memory_pointer;
         end
     end
 
@@ -123,13 +136,15 @@ module req_issue (
         end
     end
 
+    // A job aborted before it entered the queue reads nothing, as an invalid one
     always_ff @(posedge clk) begin
         if (head_take) begin
             size_address <= head_address;
-            size_invalid <= head_invalid;
+            size_invalid <= head_invalid || head_aborted;
             size_low     <= head_rows * head_low_factor;
             size_high    <= head_rows * head_width_m1[7:4];
             size_groups  <= {1'b0, head_rows[15:6]} + {10'd0, |head_rows[5:0]};
+            size_index   <= head_index;
         end
     end
 
@@ -155,6 +170,7 @@ module req_issue (
                            + {5'd0, size_low}
                            + {13'd0, size_groups, 1'b0}
                            + 25'd1;
+            count_index   <= size_index;
         end
     end
 
@@ -165,6 +181,7 @@ module req_issue (
     logic        next_valid;
     logic [31:0] next_address;
     logic [23:0] next_pairs;
+    logic [6:0]  next_index;
     logic        next_move;
 
     // An invalid job issues no read and is dropped here. A valid job has at
@@ -185,6 +202,7 @@ module req_issue (
         if (count_take) begin
             next_address <= count_address;
             next_pairs   <= count_total[24:1];
+            next_index   <= count_index;
         end
     end
 
@@ -196,6 +214,7 @@ module req_issue (
     logic        last;
     logic [31:0] pair_address;
     logic [23:0] pairs_left;
+    logic [6:0]  active_index;
     logic        push;
     logic [1:0]  pair_count;
 
@@ -217,6 +236,7 @@ module req_issue (
             last         <= 1'b0;
             pair_address <= next_address;
             pairs_left   <= next_pairs;
+            active_index <= next_index;
         end else if (push) begin
             last         <= pairs_left == 24'd2;
             pair_address <= pair_address + 32'd1;
@@ -250,6 +270,17 @@ module req_issue (
             queued_address[queue_write] <= pair_address;
             queued_first[queue_write]   <= job_first;
         end
+    end
+
+    // A valid job has at least two pairs, so the queue holds at most one
+    // first pair, and the place in the job queue of the newest is kept
+    logic [6:0] first_index;
+    logic [6:0] first_index_next;
+
+    assign first_index_next = (push && job_first) ? active_index : first_index;
+
+    always_ff @(posedge clk) begin
+        first_index <= first_index_next;
     end
 
     always_ff @(posedge clk) begin
@@ -319,14 +350,28 @@ module req_issue (
     // Request ports
     // ========================================================================
 
-    // The first pair of a job waits while PAUSE is set. Both ports load
-    // together, each enabled by its own ready, so a pair can leave every
-    // cycle and the two halves of a pair never part.
+    // The first pair of a job waits while PAUSE is set, except while an
+    // activation write is held at the host port, or once 66 descriptors are
+    // accepted behind the job. The queue and the sequencer then hold the job
+    // and the 65 after it, and the 66th waits at the port for room, so no
+    // request waits for good on a held job. The hold is registered, one
+    // cycle late.
+    logic [6:0] first_behind;
+    logic       first_held;
+
+    assign first_behind = accepted_count - first_index_next - 7'd1;
+
+    always_ff @(posedge clk) begin
+        first_held <= pause_sync && !act_held_sync && (first_behind < 7'd66);
+    end
+
+    // Both ports load together, each enabled by its own ready, so a pair can
+    // leave every cycle and the two halves of a pair never part.
     logic pair_ready;
 
     assign pair_ready = (pair_count != 2'd0)
                      && credit_ok
-                     && !(queued_first[queue_read] && pause_sync)
+                     && !(queued_first[queue_read] && first_held)
                      && !stop;
 
     assign load = pair_ready

@@ -140,11 +140,15 @@ module toadfish_gemv #(
 
     logic           job_push;
     logic [73:0]    job_descriptor;
+    logic           job_aborted;
     logic           job_full;
+    logic           job_accepted;
+    logic [6:0]     accepted_gray;
     logic           act_write;
     logic [7:0]     act_line;
     logic [511:0]   act_data;
     logic           stream_idle;
+    logic           act_held;
     logic           stream_ready;
     logic           port_open;
     logic           reg_write;
@@ -172,11 +176,15 @@ module toadfish_gemv #(
         .hreq_data         (hreq_data),
         .job_push          (job_push),
         .job_descriptor    (job_descriptor),
+        .job_aborted       (job_aborted),
         .job_full          (job_full),
+        .job_accepted      (job_accepted),
+        .accepted_gray     (accepted_gray),
         .act_write         (act_write),
         .act_line          (act_line),
         .act_data          (act_data),
         .stream_idle       (stream_idle),
+        .act_held          (act_held),
         .reg_write         (reg_write),
         .reg_read          (reg_read),
         .reg_address       (reg_address),
@@ -212,7 +220,7 @@ module toadfish_gemv #(
         .read_strobe        (csr_read_strobe),
         .read_data          (csr_read_data),
         .pause              (pause),
-        .job_push           (job_push),
+        .job_accepted       (job_accepted),
         .response_last_left (response_last_left),
         .beat_taken         (beat_taken),
         .event_invalid      (event_invalid),
@@ -224,17 +232,19 @@ module toadfish_gemv #(
     // ========================================================================
 
     logic           descriptor_valid;
-    logic [42:0]    descriptor;
+    logic [43:0]    descriptor;
     logic           descriptor_pop;
     logic           memory_valid;
-    logic [56:0]    memory_descriptor;
+    logic [57:0]    memory_descriptor;
     logic           memory_pop;
+    logic [6:0]     memory_pointer;
 
     job_queue u_job_queue (
         .clk               (clk_core),
         .reset             (core_reset),
         .job_push          (job_push),
         .job_descriptor    (job_descriptor),
+        .job_aborted       (job_aborted),
         .job_full          (job_full),
         .descriptor_valid  (descriptor_valid),
         .descriptor        (descriptor),
@@ -244,7 +254,8 @@ module toadfish_gemv #(
         .memory_restart    (mem_reset_mclk),
         .memory_valid      (memory_valid),
         .memory_descriptor (memory_descriptor),
-        .memory_pop        (memory_pop)
+        .memory_pop        (memory_pop),
+        .memory_pointer    (memory_pointer)
     );
 
     // ========================================================================
@@ -263,7 +274,10 @@ module toadfish_gemv #(
         .memory_valid      (memory_valid),
         .memory_descriptor (memory_descriptor),
         .memory_pop        (memory_pop),
+        .memory_pointer    (memory_pointer),
         .pause             (pause),
+        .act_held          (act_held),
+        .accepted_gray     (accepted_gray),
         .freed_gray        (freed_gray),
         .issued_gray       (issued_gray),
         .issue_idle        (issue_idle),
