@@ -2027,12 +2027,13 @@ module toadfish_gemv_tb;
         registers_pause();
         final_counters();
 
-        traffic_full_rate();
-        pause_behind_read(3, 0);
-
         switch_case("full_queue");
         paused_job_before_activation_write();
         registers_queue_full();
+
+        switch_case("basic");
+        traffic_full_rate();
+        pause_behind_read(3, 0);
     endtask
 
     // ----------------------------------------------------------------------
