@@ -5,7 +5,7 @@
 source [file join [file dirname [file normalize [info script]]] .. flow setup.tcl]
 source $flow_dir/report.tcl
 source [file join [file dirname [file normalize [info script]]] held_route.tcl]
-source [file join [file dirname [file normalize [info script]]] spares.tcl]
+source $flow_dir/spares_lib.tcl
 
 read_db $::env(ECO_START_ODB)
 set_parasitics

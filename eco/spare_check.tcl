@@ -2,8 +2,8 @@
 # spare_check.tcl               Spare table and spare rules on a database
 # ==============================================================================
 
-source [file join [file dirname [file normalize [info script]]] spares.tcl]
 set flow_dir [file join [file dirname [file dirname [file normalize [info script]]]] flow]
+source $flow_dir/spares_lib.tcl
 
 set failures 0
 proc result {ok item detail} {

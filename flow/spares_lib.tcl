@@ -1,5 +1,5 @@
 # ==============================================================================
-# spares.tcl                    Spare group mix, sites and rules
+# spares_lib.tcl                Spare group mix, sites and rules
 # ==============================================================================
 
 # One group, by name suffix. ASAP7 has no two-input multiplexer, so AO22

@@ -198,7 +198,7 @@ patched sources. The files of releases 1.0 and 1.1 are not edited.
 
 | Target | Script | Step |
 |---|---|---|
-| `eco-1.2` | `eco/eco_1_2.tcl`, `eco/spares.tcl`, `eco/held_route.tcl`, `flow/extract.tcl` | 69 spare groups in free sites (design specification, section 11), their tie nets and the two signal nets beside the g_queue[2] clock wire routed with every other wire held, extraction |
+| `eco-1.2` | `eco/eco_1_2.tcl`, `flow/spares_lib.tcl`, `eco/held_route.tcl`, `flow/extract.tcl` | 69 spare groups in free sites (design specification, section 11), their tie nets and the two signal nets beside the g_queue[2] clock wire routed with every other wire held, extraction |
 | `eco-1.2` | `eco/eco_1_2_hold.tcl` | spare supplies connected, hold at FF on this ECO's own parasitics, delay cells, nets across the spare flops' M2 shapes routed again, one whole-database route on M2 to M7 |
 | `final-1.2` | `flow/final.tcl`, `flow/gds.py` | fill, final database, SPEF, GDS |
 | `views-1.2` | `make views` on the ECO's folder, `eco/spare_check.tcl` | hand-off views, pin table and LEF pins compared with 1.0's, spare table written and read back |
