@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/report.tcl
 
-read_db $build/3_2_detail_place.odb
+read_db $build/3_3_spares.odb
 set_parasitics
 read_constraints
 restrict_cells {*}$slvt_cells
