@@ -966,8 +966,9 @@ the metal and via layers.
 11.2 Number and placement
 -------------------------
 
-The groups are placed by ``eco/eco_1_2.tcl`` from the layout itself, in two
-steps.
+The groups are placed by the flow's spare stage (``flow/spares.tcl``, which
+writes ``3_3_spares.odb``) after detailed placement and ahead of the clock
+trees, in two steps.
 
 1. The control units, where a later fix is most likely, get one group for
    each started 1,500 cells and at least one for each instance of the unit
@@ -984,36 +985,35 @@ steps.
 Every point of the standard-cell rows must lie within 25 µm of every cell of
 a complete group. 25 µm of M2 to M4 adds under 10 ps at SS, so a spare can
 be wired into any path that has that much slack. The cells are legalized
-into free sites with every cell of release 1.1 locked, and none may lie in a
-macro keep-out (1.0 µm by 1.08 µm around each macro).
+into free sites with every placed cell locked, so that none of them moves,
+and none may lie in a macro keep-out (1.0 µm by 1.08 µm around each macro).
+The spare cells are then fixed (FIRM), so that the legalizations of the
+clock and routing stages leave them in place, and the router routes the tie
+nets with the design's own nets.
 
-The groups of release 1.2 are counted below by the unit region in which
-their tie cell lies, as given by the spare table of the views (section 7 of
-the integration notes).
+The groups of release 1.3 are counted below by the unit that they serve,
+with the unit's cells on the placed database.
 
-====================== =======
-Region                 Groups
-====================== =======
-u_rsp_pack             14
-u_lane_buffer          9
-u_sequencer            5
-u_req_issue            4
-u_host_rx              2
-u_csr                  2
-u_lane_rx              2
-u_release              1
-u_job_queue            1
-control units          40
-u_mac_array            19
-u_row_acc              6
-u_act_mem              3
-u_scaler               1
-total                  69
-====================== =======
+====================== ======== =======
+Unit                   Cells    Groups
+====================== ======== =======
+u_rsp_pack             13,483   9
+u_sequencer            6,525    5
+u_req_issue            2,930    2
+u_host_rx              2,287    2
+u_release              1,541    2
+u_lane_rx              1,352    4
+u_csr                  1,035    1
+u_lane_buffer          617      4
+u_job_queue            535      1
+control units          30,305   30
+distance rule                   36
+total                           66
+====================== ======== =======
 
-The 69 groups hold 828 cells, 1.09% of the block's 75,939 logic cells, and
-98.6 µm² of area, 0.25% of the core, which takes the final utilization from
-54.5% to about 54.8% against the 52% target of the outline. The control
-units hold 40 groups, one for each 830 of their cells, against 19 in the
-multiplier array, one for each 1,450. Every row point lies within 22.7 µm of
-a complete group.
+The 66 groups hold 792 cells, 1.14% of the 69,664 logic cells of the placed
+database, and 94.3 µm² of area, 0.24% of the core, which takes the
+utilization at placement from 52.2% to 52.5%. The control units hold one
+group for each 1,010 of their cells. No legalized spare cell lies more than
+3.6 µm from its planned site, and every row point lies within 22.5 µm of a
+complete group.
