@@ -71,12 +71,12 @@ $(eval $(call stamp,floorplan,$(STAMPS)/synth.sha1 $(SETUP) flow/floorplan.tcl f
 $(eval $(call stamp,pdn,$(STAMPS)/floorplan.sha1 $(SETUP) flow/pdn.tcl,))
 $(eval $(call stamp,global_place,$(STAMPS)/pdn.sha1 $(SETUP) flow/global_place.tcl flow/scan_stitch.tcl,$(PLACE_DENSITY) $(GPL_TIMING_DRIVEN)))
 $(eval $(call stamp,detail_place,$(STAMPS)/global_place.sha1 $(SETUP) flow/detail_place.tcl flow/report.tcl,$(PLACE_REPAIR_TIMING)))
-$(eval $(call stamp,spares,$(STAMPS)/detail_place.sha1 $(SETUP) flow/spares.tcl flow/spares_lib.tcl flow/units.tcl,))
+$(eval $(call stamp,spares,$(STAMPS)/detail_place.sha1 $(SETUP) flow/spares.tcl flow/spares_lib.tcl flow/units.tcl flow/report.tcl,))
 $(eval $(call stamp,cts,$(STAMPS)/spares.sha1 $(SETUP) flow/cts.tcl flow/cts_core.tcl flow/report.tcl,))
 $(eval $(call stamp,route,$(STAMPS)/cts.sha1 $(SETUP) flow/route.tcl flow/report.tcl,))
 $(eval $(call stamp,eco,$(STAMPS)/route.sha1 $(SETUP) flow/extract.tcl flow/eco.tcl flow/report.tcl,))
 $(eval $(call stamp,final,$(STAMPS)/eco.sha1 $(SETUP) flow/final.tcl flow/gds.py,))
-$(eval $(call stamp,views,$(STAMPS)/final.sha1 $(SETUP) constraints/shift.sdc flow/views.tcl flow/views_sdc.tcl flow/views_check.tcl flow/views_sta.tcl flow/lane_report.tcl flow/units.tcl eco/spare_check.tcl,))
+$(eval $(call stamp,views,$(STAMPS)/final.sha1 $(SETUP) constraints/shift.sdc flow/views.tcl flow/views_sdc.tcl flow/views_check.tcl flow/views_sta.tcl flow/lane_report.tcl flow/units.tcl flow/spares_lib.tcl eco/spare_check.tcl,))
 
 # ==============================================================================
 # Stages
