@@ -301,24 +301,21 @@ Code Name     Meaning
 
 Registers are 32 bits wide and addressed by ``hreq_addr``. A read of an
 unmapped address returns 0, a write to it is ignored, and both set
-ERROR.UNMAPPED. Writes to read-only registers are ignored, and in release
-1.1 they set ERROR.READ_ONLY. Every register is reset by ``rst_core_n``.
-Release 1.1 differs from release 1.0 in the ID and ERROR rows only, and
-each release has its own row there. The map is given below.
+ERROR.UNMAPPED. Writes to read-only registers are ignored and set
+ERROR.READ_ONLY. Every register is reset by ``rst_core_n``. The map is
+given below.
 
-======= ========= ====== ======= ============ =====================================================
-Address Name      Access Release Reset        Fields
-======= ========= ====== ======= ============ =====================================================
-0x0000  ID        RO     1.0     0x54470040   bits 15:8 REVISION (0x00), bits 7:0 MAC_COLUMNS (64)
-0x0000  ID        RO     1.1     0x54470140   bits 15:8 REVISION (0x01), bits 7:0 MAC_COLUMNS (64)
-0x0001  CONTROL   RW     both    0x00000000   bit 0 PAUSE, bits 31:1 read as 0
-0x0002  STATUS    RO     both    0x00000000   bits 7:0 PENDING
-0x0003  JOBS_DONE RO     both    0x00000000   jobs completed, modulo 2\ :sup:`32`
-0x0004  ERROR     RW1C   1.0     0x00000000   bit 0 INVALID, bit 1 ABORTED, bit 2 UNMAPPED
-0x0004  ERROR     RW1C   1.1     0x00000000   bit 0 INVALID, bit 1 ABORTED, bit 2 UNMAPPED, bit 3 READ_ONLY
-0x0005  BEATS     RO     both    0x00000000   beats consumed, modulo 2\ :sup:`32`
-0x0006  SCRATCH   RW     both    0x00000000   free for software
-======= ========= ====== ======= ============ =====================================================
+======= ========= ====== ============ =====================================================
+Address Name      Access Reset        Fields
+======= ========= ====== ============ =====================================================
+0x0000  ID        RO     0x54470240   bits 15:8 REVISION (0x02), bits 7:0 MAC_COLUMNS (64)
+0x0001  CONTROL   RW     0x00000000   bit 0 PAUSE, bits 31:1 read as 0
+0x0002  STATUS    RO     0x00000000   bits 7:0 PENDING
+0x0003  JOBS_DONE RO     0x00000000   jobs completed, modulo 2\ :sup:`32`
+0x0004  ERROR     RW1C   0x00000000   bit 0 INVALID, bit 1 ABORTED, bit 2 UNMAPPED, bit 3 READ_ONLY
+0x0005  BEATS     RO     0x00000000   beats consumed, modulo 2\ :sup:`32`
+0x0006  SCRATCH   RW     0x00000000   free for software
+======= ========= ====== ============ =====================================================
 
 Bits not listed read as 0, and writes to them are ignored.
 
@@ -326,20 +323,32 @@ Bits not listed read as 0, and writes to them are ignored.
 ----------
 
 PAUSE
-  While PAUSE is 1, a job that has not issued its first read issues none.
-  Jobs that have started run to completion. An invalid job is not held and
-  ends INVALID in its turn. Clearing PAUSE lets the queue run again.
+  While PAUSE is 1, a job that has not issued its first read issues none,
+  unless a request at the host port waits for it. Such a job starts as if
+  PAUSE were 0. It is any job accepted before an activation write that is
+  held inside the block (section 7.1), or any job behind which 66
+  descriptors have been accepted. With every job held, the second case is
+  the oldest job while a descriptor waits at the port for queue room. Jobs
+  that have started run to completion. An invalid job is not held and ends
+  INVALID in its turn. Clearing PAUSE lets the queue run again.
 
 PENDING
-  Jobs accepted whose last response has not left the east pins.
+  Jobs whose descriptor has been accepted at the host port and whose last
+  response has not left the east pins. A descriptor is counted from the
+  edge after the one that accepts it, also while it waits inside the block
+  for queue room.
 
 JOBS_DONE
   Jobs whose last response (last flit or status) has left the east pins,
   whatever their outcome.
 
 REVISION
-  The stepping of the block. Release 1.0 reads 0x00 and release 1.1 reads
-  0x01, so firmware can tell the two apart.
+  The stepping of the block, so that firmware can tell releases apart.
+  Release 1.0 reads 0x00, releases 1.1 and 1.2 read 0x01 and release 1.3
+  reads 0x02. Release 1.0 has no READ_ONLY flag, and releases before 1.3
+  hold every unstarted job under PAUSE, count PENDING from the job queue
+  and leave a descriptor that waits for queue room out of the abort of a
+  memory reset.
 
 ERROR
   Each bit is set when its event occurs and cleared by writing 1 to it.
@@ -351,12 +360,11 @@ ERROR
   which it takes effect (section 7.1). A set and a clear in the same cycle
   leave the bit set.
 
-READ_ONLY (release 1.1)
+READ_ONLY
   Set by a register write to ID, STATUS, JOBS_DONE or BEATS, on the edge at
   which that write takes effect (section 7.1). The register written is not
   changed. A write to ERROR or to an unmapped address never sets it, and an
-  unmapped write sets UNMAPPED only. In release 1.0 bit 3 reads as 0 and
-  such a write is dropped without a flag.
+  unmapped write sets UNMAPPED only.
 
 BEATS
   Beats taken from the lanes by jobs, scale and pad beats included. Words
@@ -383,13 +391,14 @@ below, with the outcome.
        included, and an invalid job until its status is formed. The queue
        holds 64 descriptors and the stages around it up to three more, so
        between 64 and 67 accepted jobs hold places when the next
-       descriptor waits at the port.
+       descriptor waits at the port. While PAUSE holds every job, 67 are
+       accepted, and the oldest job then starts (section 6.2).
    * - Activation write after a job
      - The write is accepted at once and held inside the block until every
        job accepted before it has consumed its last row beat (an invalid job
        until its status is formed), and ``hreq_ready`` stays low for the
-       next request meanwhile. Earlier jobs use the old line, later jobs the
-       new one.
+       next request meanwhile. PAUSE does not hold those jobs (section
+       6.2). Earlier jobs use the old line, later jobs the new one.
    * - Two writes to one activation line
      - The later write wins.
    * - Register reads among themselves
@@ -402,10 +411,11 @@ below, with the outcome.
        output register over a waiting register answer.
    * - Register read of JOBS_DONE, STATUS, ERROR or BEATS
      - The value is sampled on the edge at which the answer enters the
-       response output register. It counts every job whose last response
-       left on or before that edge, and every error event up to that edge.
-       A descriptor accepted on that edge is not counted in PENDING. BEATS
-       counts the beats consumed before that edge.
+       response output register. It counts every descriptor accepted before
+       that edge, every job whose last response left on or before that
+       edge, and every error event up to that edge. A descriptor accepted
+       on that edge is not counted in PENDING. BEATS counts the beats
+       consumed before that edge.
    * - Register write after a register read
      - The write is held inside the block until every earlier read has
        been sampled, so the read returns the old value. It is released on
@@ -416,8 +426,7 @@ below, with the outcome.
        held write, this is the first cycle in which that answer is presented
        on ``hrsp``. The write takes effect on the next edge, which is also
        the first edge on which the next request can be accepted. A write
-       to a read-only register sets ERROR.READ_ONLY (release 1.1) on that
-       same edge.
+       to a read-only register sets ERROR.READ_ONLY on that same edge.
    * - Register read after a register write
      - Returns the new value.
    * - CONTROL.PAUSE write against queued jobs
@@ -445,9 +454,10 @@ lasts. No port accepts a transfer while the logic behind it is in reset:
 asserted. Under ``rst_core_n``, a register or activation request accepted
 before that edge may still take effect, and a descriptor is dropped with the
 other jobs. Under ``rst_mem_n`` alone, register and activation requests
-accepted before that edge take effect as usual, and a descriptor accepted
-before it that finds room in the queue ends ABORTED, or INVALID if it is
-invalid. The effect of each reset is given below.
+accepted before that edge take effect as usual, and every descriptor
+accepted before it ends ABORTED, or INVALID if it is invalid, including one
+that waits inside the block for queue room. The effect of each reset is
+given below.
 
 .. list-table::
    :header-rows: 1
@@ -466,12 +476,14 @@ invalid. The effect of each reset is given below.
      - ``mrq0_valid`` and ``mrq1_valid`` are low from the fifth mclk edge after
        ``rst_mem_n`` falls, and lane inputs are ignored.
        Every valid job that has not consumed its last row beat ends with an
-       ABORTED status, in queue order. An invalid job still ends INVALID.
-       A running job may return some complete
-       result flits before its status, which is always its last response.
-       Jobs that had consumed their last row beat complete normally.
-       ``hreq_ready`` stays low until the ABORTED statuses are queued and
-       the reset has ended.
+       ABORTED status, in queue order, and issues no read after the reset.
+       An invalid job still ends INVALID. A running job may return some
+       complete result flits before its status, which is always its last
+       response. Jobs that had consumed their last row beat complete
+       normally. ``hreq_ready`` stays low until the reset has ended and the
+       statuses of the jobs in the queue are queued. The status of a
+       descriptor that waited for queue room follows them, ahead of every
+       response of a later job.
    * - both
      - As ``rst_core_n`` alone. No response is sent for any job.
 
