@@ -25,10 +25,11 @@ interface specification and is not repeated here.
 
 Requests arrive on the host port at the east edge. ``host_rx`` registers
 each one and decodes its kind. A job descriptor is split as it enters the
-job queue. Its memory half (line address, row count, width and an invalid
-flag, 57 bits) is written to one 64-bit queue macro that ``req_issue`` reads
-in mclk. Its compute half (row count, width, activation line, pass, tag and
-the invalid flag, 43 bits) is written to a second macro that the
+job queue. Its memory half (line address, row count, width, an invalid flag
+and an abort mark, 58 bits) is written to one 64-bit queue macro that
+``req_issue`` reads in mclk. Its compute half (row count, width, activation
+line, pass, tag, the invalid flag and the abort mark, 44 bits) is written to
+a second macro that the
 ``sequencer`` reads in clk_core. Activation writes go to the eight
 single-port macros of ``act_mem``, and register accesses to ``csr``.
 
@@ -532,6 +533,10 @@ queue write pointer            clk_core, mclk       Gray
 queue memory-half read pointer mclk, clk_core       Gray, for the queue full test
 descriptor memory half         clk_core, mclk       memory-half queue macro
 PAUSE                          clk_core, mclk       level
+held activation write          clk_core, mclk       level, releases PAUSE for the jobs
+                                                    ahead of the write
+accepted descriptor count      clk_core, mclk       Gray, releases PAUSE for a job with
+                                                    66 descriptors behind it
 rst_core_n                     port, clk_core, mclk reset synchronizer (section 6.2)
 rst_mem_n                      port, mclk,          reset synchronizer (section 6.2)
                                clk_core, rck0..3
@@ -583,12 +588,18 @@ clk_core    clears ``host_rx``, ``csr``, the queue's     clears the lane read po
             pipeline, ``row_acc`` (not the partial-sum   ``sequencer`` walks the queue and ends each
             memory) and ``rsp_pack``. The release unit   job not past its last row beat with an
             then discards lane words until every issued  ABORTED marker, running job first.
-            read is freed, and hreq_ready stays low      hreq_ready stays low during the walk.
-            until that drain ends.
+            read is freed, and hreq_ready stays low      hreq_ready stays low during the walk. A
+            until that drain ends.                       descriptor held in ``host_rx`` for queue
+                                                         room is marked aborted and enters the
+                                                         queue after the walk, and the
+                                                         ``sequencer`` ends it in its turn with an
+                                                         ABORTED marker, or INVALID if it is
+                                                         invalid.
 mclk        clears the queue's memory-half read          clears ``req_issue``, the issued count and
             pointer. ``req_issue`` starts no new read    the credits. ``req_issue`` restarts from the
-            and holds a presented request until it is    synchronized queue write pointer.
-            accepted.
+            and holds a presented request until it is    synchronized queue write pointer and drops
+            accepted.                                    a descriptor marked aborted like an invalid
+                                                         one, without a read.
 rck0..rck3  no effect                                    clears the capture flops and the write
                                                          pointer, and lane inputs are ignored.
 =========== ============================================ ============================================
