@@ -1,0 +1,101 @@
+.. ===========================================================================
+.. release_1_3.rst : release 1.3, host-port repairs on a new layout
+.. ===========================================================================
+
+========================
+Run record: release 1.3
+========================
+
+1. Change and method
+====================
+
+Release 1.3 repairs four faults of the function, seen at the ports of
+releases 1.0 to 1.2, and times ``scan_en`` in shift mode, which no run of
+the flow or of sign-off did before. Its RTL is release 1.1's with the
+repairs, and ID.REVISION reads 0x02. The repairs change the RTL of a laid
+out design. An ECO on release 1.2's final database would first need
+releases 1.0, 1.1 and 1.2 built again, since no build folder of them was
+kept, and a new layout of one release is shorter than those three builds. The
+block is therefore laid out anew by the flow, which now places the spare
+groups of release 1.2 itself (design specification, section 11). Releases
+1.0 to 1.2 are built and judged by ``make signoff`` at commit 6affede, and
+their ECO scripts stay in ``eco/`` as their record.
+
+2. Faults and repairs
+=====================
+
+Each fault has a test in the bench, inside the existing runs, which failed
+on release 1.1's RTL and passes on release 1.3's. The failing lines below
+are the bench's own.
+
+1. PAUSE, a queued job and an activation write to its line closed the host
+   port for good. ``host_rx`` holds the activation write until every
+   earlier job has consumed its last row beat, and ``req_issue`` held the
+   first pair of every job while PAUSE was set, so the write that clears
+   PAUSE never reached the block. ``req_issue`` now lets a job start under
+   PAUSE while an activation write is held (``act_held``, a copy of the
+   port flop, synchronized beside PAUSE)::
+
+       registers: paused job ahead of an activation write: request of kind 2
+       presented for 2000 core cycles without being accepted
+
+2. More descriptors than the queue holds, under PAUSE, closed the port the
+   same way, since queue room appears only when a job consumes its last
+   beat. ``host_rx`` counts accepted descriptors in Gray code, and
+   ``req_issue`` lets a job start once 66 descriptors are accepted behind
+   it, which with every job held is the oldest job while a descriptor waits
+   for room. An earlier form of the repair counted 64 queued descriptors
+   behind the job; it let jobs start with no request waiting, and was
+   replaced::
+
+       registers: 68 descriptors under PAUSE: request of kind 0 presented for
+       2000 core cycles without being accepted
+
+3. A descriptor held in ``host_rx`` for queue room when ``rst_mem_n`` fell
+   entered the queue after the abort walk and read memory after the reset.
+   ``host_rx`` now marks it (``job_aborted``), the mark travels in a spare
+   bit of each queue half, ``req_issue`` drops the job as it drops an
+   invalid one, and the ``sequencer`` ends it ABORTED, or INVALID if it is
+   invalid, in its turn::
+
+       reset_mem: memory reset of a full queue at core edge 750, 67 of 80
+       descriptors accepted, 64 reads issued, 0 beats back
+       reset_mem: job 69 completed normally although its last beat had not
+       arrived before the memory reset
+
+4. STATUS.PENDING counted a descriptor from its write into the queue, so it
+   read one short while an accepted descriptor waited for room. ``csr`` now
+   counts from ``host_rx.job_accepted``, one flop after the port's
+   handshake, and every STATUS read of every run is checked exactly::
+
+       stall: STATUS read 00000043, expected PENDING 68 (734 jobs accepted
+       before the sampling edge, 666 last responses on or before it)
+
+The bench's check of PAUSE allows the jobs ahead of a held activation write
+and, while a descriptor waits for room, the oldest unfinished job. An RTL
+that let every queued job start in that case failed the registers run
+(``read 2925 started while PAUSE held the queue at 2924 reads``); that RTL
+was a trial outside the tree. The new case ``full_queue`` holds the
+sequences' jobs, from ``model/gen_cases.py``.
+
+With the repairs, the bench's 12 runs took 8.5 s together (7.9 s before),
+coverage is 100% of lines and 99.7% of branches, and 28 of 30 mutants and 20
+of 20 in control logic are caught (run with ``signoff run --only
+design,bench,coverage,mutants`` on the merged tree).
+
+3. scan_en in shift mode
+========================
+
+The shift SDC held ``scan_en`` at 1 by case analysis and the functional SDC
+at 0, and the flow's constraint setup adds a false path from it, so its
+fan-out to 13,133 SE pins of scan flops and clock gates was timed in no
+run. The shift SDC now leaves it free. ``flow/check_scan_enable.tcl`` reads
+a database in shift mode and fails when an SE pin has no timed path; on the
+final database it also fails on negative setup or hold slack from
+``scan_en``. On the floorplan database of a trial run it gave::
+
+    old shift SDC:  FAIL timed_pins  26266 untimed (13,133 pins, setup and hold)
+    new shift SDC:  ok   timed_pins  0 untimed
+
+CI runs it on the placed database, and ``make scan-enable-bad`` shows it
+failing with ``scan_en`` held high.
