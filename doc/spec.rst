@@ -475,10 +475,10 @@ The clock nets are routed without a non-default rule, with neither double
 spacing nor a shield, so a signal wire may run on the track beside a clock
 wire. In release 1.1 one such wire, 32 µm of a scan net beside the
 g_queue[2] drive net of ``rsp_pack``, made those registers' clock 4.7 ps
-later and cost the same in fast-corner hold. Release 1.2 routes that net and
-one other away from the wire again. A new layout of the block would route
-every clock net below the tree's drive buffers with double spacing, which an
-ECO cannot add without moving the wires beside it.
+later and cost the same in fast-corner hold. The routed ECO of the flow
+repairs hold on the extracted wires, so such a neighbour is paid for in
+hold buffers. Double spacing of every clock net below the tree's drive
+buffers is not applied in release 1.3.
 
 ===== ======================= ===== ==================================================
 Level Cell                    Count Place
@@ -1004,28 +1004,27 @@ clock and routing stages leave them in place, and the router routes the tie
 nets with the design's own nets.
 
 The groups of release 1.3 are counted below by the unit that they serve,
-with the unit's cells on the placed database.
+with the unit's cells on the placed database (build cl7, log of the spare
+stage).
 
 ====================== ======== =======
 Unit                   Cells    Groups
 ====================== ======== =======
-u_rsp_pack             13,483   9
-u_sequencer            6,525    5
-u_req_issue            2,930    2
-u_host_rx              2,287    2
-u_release              1,541    2
+u_rsp_pack             13,501   10
+u_sequencer            6,537    5
+u_req_issue            3,247    3
+u_host_rx              2,421    2
+u_release              1,542    2
 u_lane_rx              1,352    4
-u_csr                  1,035    1
-u_lane_buffer          617      4
-u_job_queue            535      1
-control units          30,305   30
-distance rule                   36
-total                           66
+u_csr                  1,059    1
+u_lane_buffer          654      4
+u_job_queue            516      1
+control units          30,829   32
+distance rule                   35
+total                           67
 ====================== ======== =======
 
-The 66 groups hold 792 cells, 1.14% of the 69,664 logic cells of the placed
-database, and 94.3 µm² of area, 0.24% of the core, which takes the
-utilization at placement from 52.2% to 52.5%. The control units hold one
-group for each 1,010 of their cells. No legalized spare cell lies more than
-3.6 µm from its planned site, and every row point lies within 22.5 µm of a
-complete group.
+The 67 groups hold 804 cells and 95.7 µm² of area, 0.24% of the core,
+which takes the utilization at placement from 52.4% to 52.6%. No placed
+cell moved, no legalized spare cell lies more than 3.6 µm from its planned
+site, and every row point lies within 22.7 µm of a complete group.

@@ -48,6 +48,17 @@ cl3     ac1cdf8 ECO 1.1 final    +3 / 0          +45  +228 0        0   76,633 1
 cl3     7555b5f ECO 1.1 final    +3 / 0          +45  +228 0        0   76,633 11,545 54.5%
 cl5     165674c ECO 1.2 final    +3 / 0          +45  +228 0        0   77,462 11,644 54.8%
 cl6     13772de ECO 1.2 final    +3 / 0          +45  +228 0        0   77,462 11,644 54.8%
+trial   -       detail placement -4 / -25        +32  +145              70,358
+trial   -       clock tree       0 / -1          +16  +228              74,910 11,421 54.2%
+trial   -       global route     0 / 0           +42  +236 0            75,442 11,462 54.3%
+trial   -       detailed route                             0        0   75,442 11,462 54.3%
+cl7     b15047f synthesis                                               67,398
+cl7     b15047f detail placement -7 / -44        +38  +149              70,791 10,705 52.4%
+cl7     b15047f spares           -7 / -44        +38  +149              71,595 10,800 52.6%
+cl7     b15047f clock tree       -9 / -11        +18  +233              75,653 11,507 54.4%
+cl7     b15047f global route     0 / 0           +14  +223 0            76,386 11,563 54.5%
+cl7     b15047f detailed route                             0        0   76,386 11,563 54.5%
+cl7     b15047f routed ECO       +2 / 0          +50  +221 0        0   77,308 11,618 54.7%
 ======= ======= ================ =============== ==== ==== ======== === ====== ====== =====
 
 cl1 and cl2 are closure builds, made by make from a clean checkout
@@ -77,6 +88,13 @@ of 70e548a whose build folder is the kept one, with cl3's release 1.0 and
 stages by make at commit 13772de, whose release 1.2 files hash as
 70e548a's); ``make signoff`` ran there to its end (release_1_2.rst,
 section 9).
+
+The trial is a clone of 6affede with release 1.1's patch applied to its
+sources, run by make from an empty folder on this machine to show that the
+flow closes on a netlist other than the frozen one; it was stopped after
+detailed routing. cl7 is a clean clone of b15047f, release 1.3's first
+commit with every build input, whose build folder is the kept one, built
+there from empty by ``make signoff-build`` (release_1_3.rst).
 
 The sign-off runs are listed below.
 
@@ -131,3 +149,6 @@ The records are:
 * release_1_2.rst: release 1.2, its spare cells, the hold repair at FF by
   class, the faults met on the way, ``make signoff-1.2`` on cl5, and ``make
   signoff`` of the three releases and the release run on cl6.
+* release_1_3.rst: release 1.3, the four faults of the function and their
+  tests, ``scan_en`` in shift mode, the new layout with the flow's spare
+  stage, and its sign-off.
