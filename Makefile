@@ -288,11 +288,16 @@ spare-check-bad:
 	    echo "spare-check-bad: $$name fails as expected ($$expect)"; \
 	done
 
-# scan_en timed in shift mode on the final database, with the clock tree
+# scan_en timed in shift mode on the final database with its parasitics, one
+# corner a session
 scan-enable: $(BUILD_DIR)/6_final.odb
 	@mkdir -p $(LOGS)
-	CHECK_ODB=$(BUILD_DIR)/6_final.odb CHECK_TREE_BUILT=1 $(RUN_OR) flow/check_scan_enable.tcl > $(LOGS)/check_scan_enable_final.log 2>&1; \
-	    status=$$?; grep -E '^(ok|FAIL|check_scan_enable)' $(LOGS)/check_scan_enable_final.log; test $$status -eq 0
+	status=0; for corner in slow fast; do \
+	    log=$(LOGS)/check_scan_enable_$$corner.log; \
+	    CORNERS=$$corner CHECK_ODB=$(BUILD_DIR)/6_final.odb CHECK_SPEF=$(BUILD_DIR)/6_final.spef CHECK_TREE_BUILT=1 \
+	        $(RUN_OR) flow/check_scan_enable.tcl > $$log 2>&1 || status=1; \
+	    grep -E '^(ok|FAIL|check_scan_enable)' $$log; \
+	done; test $$status -eq 0
 
 # The shift mode with scan_en held high must fail the check
 scan-enable-bad: $(CHECK_ODB)

@@ -98,6 +98,18 @@ foreach clock [lsort -unique $chain_clocks] {
     set_input_delay {*}[at_mean_arrival $clock] -min 0        -add_delay [get_ports scan_en]
 }
 
+# scan_en has one budget against each chain clock, for the flops of that
+# clock. A path launched against one clock and captured by another is the
+# same transition counted against the wrong clock, and would otherwise fall
+# under the crossing bounds below.
+foreach launch [lsort -unique $chain_clocks] {
+    foreach capture [lsort -unique $chain_clocks] {
+        if {$launch eq $capture} continue
+        # scan_en against a clock other than the capturing one, see above
+        set_false_path -from [get_clocks $launch] -through [get_ports scan_en] -to [get_clocks $capture]
+    }
+}
+
 # ==============================================================================
 # Resets
 # ==============================================================================

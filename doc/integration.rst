@@ -268,7 +268,8 @@ latch is needed and the chains need no clock relation to one another. Chains
 clk_core.
 
 In shift mode the tester holds ``scan_en`` high and drives every clock pin
-at 100 MHz. Both resets should be held high during shift and capture, so
+at 100 MHz. ``scan_en`` is timed in shift mode against a quarter of the
+shift period, as every port is there. Both resets should be held high during shift and capture, so
 that the 16 asynchronous flops of the reset synchronizers, which are outside
 the chains, keep their released state. ``scan_en`` must be low in functional
 operation. Chains 0 to 3 hold 146 flops each, chain 4 holds 499, chains 5 to
@@ -310,8 +311,8 @@ pin table           every pin with direction, side, layer, position and clock
                     with the side given as core.
 lane report         rck insertion, capture skew and worst data offset of each
                     lane at SS and FF (section 1.2)
-spare table         release 1.2 only: every spare cell with its master, place
-                    and unit region (toadfish_gemv.spares.csv, section 8)
+spare table         every spare cell with its master, place and unit region
+                    (toadfish_gemv.spares.csv, section 8)
 =================== ==============================================================
 
 The Liberty models stand for the block in a chip-level timing run. Their

@@ -17,6 +17,10 @@ read_db $odb_file
 set ::clock_tree_built [expr {[info exists ::env(CHECK_TREE_BUILT)] && $::env(CHECK_TREE_BUILT)}]
 read_sdc $sdc_file
 set_parasitics
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+    read_spef $::env(CHECK_SPEF)
+}
+puts "check_scan_enable: [file tail $odb_file], [file tail $sdc_file], corner $corners"
 
 # ==============================================================================
 # Enable pins

@@ -13,6 +13,19 @@ read_db $build/5_route.odb
 set_parasitics
 read_constraints 1
 
+# Hold from scan_en is timed here as shift mode times it, from each chain
+# clock's budget to that clock's own flops, so that its misses get delay
+# cells with the others. Its setup is left to shift mode's 10 ns period.
+reset_path -from [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+set scan_clocks [lsort -unique [lmap clock [all_clocks] {get_name $clock}]]
+foreach launch $scan_clocks {
+    foreach capture $scan_clocks {
+        if {$launch eq $capture} continue
+        set_false_path -hold -from [get_clocks $launch] -through [get_ports scan_en] -to [get_clocks $capture]
+    }
+}
+
 # Every corner reads the SPEF on its own. One read for all corners left the
 # fast corner's hold about 6 ps away from sign-off's.
 foreach corner $corners {
@@ -166,6 +179,10 @@ proc faster_master {inst} {
 set hold_margin     6.0
 set swap_hold_floor 14.0
 
+# Endpoints below this setup slack are swapped. On cl7 the worst clk_core
+# setup slack after this stage was +1.6 ps here and -0.2 ps at sign-off.
+set setup_margin 3.0
+
 # Paths from an input port count 9 ps short. Their input delay refers to a
 # clock pin near the mean arrival, which this session picks over both
 # corners and sign-off at each corner alone. On eco-1 that put host input
@@ -212,7 +229,7 @@ set hold_skips  0
 set hold_undos  0
 set misses [hold_misses]
 for {set pass 0} {$pass < 6} {incr pass} {
-    set paths [find_timing_paths -path_delay max -slack_max 0 -group_path_count 400 -endpoint_path_count 1]
+    set paths [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 400 -endpoint_path_count 1]
     if {![llength $paths]} break
 
     # Path ends go stale once hold is timed, so the cells are listed first
