@@ -11,12 +11,14 @@ source $flow_dir/report.tcl
 # gave clock arrivals about 100 ps below the SPEF's.
 read_db $build/5_route.odb
 set_parasitics
-read_constraints 1
 
-# Hold from scan_en is timed here as shift mode times it, from each chain
-# clock's budget to that clock's own flops, so that its misses get delay
-# cells with the others. Its setup is left to shift mode's 10 ns period.
-reset_path -from [get_ports scan_en]
+# The constraints are read as read_constraints reads them, except that hold
+# from scan_en is timed here as shift mode times it, from each chain clock's
+# budget to that clock's own flops, so that its misses get delay cells with
+# the others. Its setup is left to shift mode's 10 ns period.
+set ::clock_tree_built  1
+set ::scan_enable_free 1
+read_sdc $func_sdc
 set_false_path -setup -from [get_ports scan_en]
 set scan_clocks [lsort -unique [lmap clock [all_clocks] {get_name $clock}]]
 foreach launch $scan_clocks {
