@@ -272,12 +272,11 @@ at 100 MHz. ``scan_en`` is timed in shift mode against a quarter of the
 shift period, as every port is there. Both resets should be held high during shift and capture, so
 that the 16 asynchronous flops of the reset synchronizers, which are outside
 the chains, keep their released state. ``scan_en`` must be low in functional
-operation. Chains 0 to 3 hold 146 flops each, chain 4 holds 499, chains 5 to
-7 hold 2,398 each and chain 9 holds 2,394. Chain 8 holds 2,398 flops in
-release 1.0 and 2,399 in release 1.1, whose READ_ONLY flop joins it. A chain
-of odd length returns its data inverted, because every scan flop drives its
-successor from QN. The 69 spare flops of release 1.2 (section 8) are in no
-chain, and their clock, data and scan pins are tied low.
+operation. Chains 0 to 3 hold 146 flops each, chain 4 holds 566, chains 5 to
+8 hold 2,401 each and chain 9 holds 2,400. A chain of odd length returns its
+data inverted, because every scan flop drives its successor from QN. The 67
+spare flops (section 8) are in no chain, and their clock, data and scan pins
+are tied low.
 
 7. Hand-off views
 =================
@@ -327,7 +326,7 @@ keeps their derate of 10%.
 8. Spare cells
 ==============
 
-Release 1.2 carries 69 groups of spare cells, so that a later fix can be
+The block carries 67 groups of spare cells, so that a later fix can be
 made in the metal and via layers alone. Each group holds two inverters, two
 buffers, NAND2, NOR2, AOI21, OAI21, an AO22 that serves as a two-input
 multiplexer, XNOR2 and one scan flop, all of masters that the design
@@ -342,7 +341,7 @@ their tie nets. A fix disconnects the inputs it needs from the tie net
 ``spare_g<N>_zero`` and connects them and the output to the logic. The
 spare table of the views lists every spare cell with its master, place
 (lower left corner, µm) and the unit region in which it lies, and a later
-ECO should pick the nearest complete group from it. The 69 spare flops
+ECO should pick the nearest complete group from it. The 67 spare flops
 leave the scan chains of section 6 unchanged, and a tester sees none of
 them.
 

@@ -745,19 +745,17 @@ on the first stage of a synchronizer, so that its output drives only the
 second stage and a short scan connection, never the route to a scan pin.
 
 The chain lengths traced by the scan shift simulation on the final netlist
-of each release are given below. Each SDFH flop drives its successor from
-QN, so a chain of odd length returns its data inverted. Release 1.1 adds the
-READ_ONLY flop to chain 8, after ``u_scaler.result_tag[6]``.
+of release 1.3 (build cl7) are given below. Each SDFH flop drives its
+successor from QN, so a chain of odd length returns its data inverted.
 
-======== ========== =========== ===========
-Chain    Clock      Release 1.0 Release 1.1
-======== ========== =========== ===========
-0 to 3   rck0..rck3 146 each    146 each
-4        mclk       499         499
-5 to 7   clk_core   2,398 each  2,398 each
-8        clk_core   2,398       2,399
-9        clk_core   2,394       2,394
-======== ========== =========== ===========
+======== ========== ===========
+Chain    Clock      Flops
+======== ========== ===========
+0 to 3   rck0..rck3 146 each
+4        mclk       566
+5 to 8   clk_core   2,401 each
+9        clk_core   2,400
+======== ========== ===========
 
 9. Timing budgets
 =================

@@ -63,7 +63,7 @@ scheme = "synchroniser"
 from   = ["u_lane_rx*.write_gray", "u_lane_rx*.write_pointer",
           "u_release.freed_gray", "u_req_issue.issued_gray",
           "u_job_queue.write_gray", "u_job_queue.memory_gray", "u_job_queue.memory_pointer",
-          "u_host_rx.accepted_gray", "u_host_rx.accepted_count"]
+          "u_host_rx.accepted_gray"]
 reason = "Gray pointers, two-flop synchronizer in the reading domain, bits bounded by set_max_delay"
 
 [[crossing]]
@@ -84,6 +84,22 @@ from   = ["rst_mem_n"]
 to     = ["u_reset_mem_core.hold", "u_reset_mem_mclk.hold", "u_reset_mem_lane*.hold"]
 modes  = ["func"]
 reason = "asynchronous assertion into the six reset synchronizers of the memory reset"
+
+# With scan_en free in shift mode, the reset pins reach the same
+# synchronizers there
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_reset_core_core.hold", "u_reset_core_mclk.hold"]
+modes  = ["shift"]
+reason = "asynchronous assertion into the two reset synchronizers of the core reset, in shift mode"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_mem_n"]
+to     = ["u_reset_mem_core.hold", "u_reset_mem_mclk.hold", "u_reset_mem_lane*.hold"]
+modes  = ["shift"]
+reason = "asynchronous assertion into the six reset synchronizers of the memory reset, in shift mode"
 
 # ----------------------------------------------------------------------------
 # Power
