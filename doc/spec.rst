@@ -845,8 +845,8 @@ needs it.
 10.2 As built
 -------------
 
-The plan set a target of about 50,000 placed cells at 64 columns. The
-closure build cl2 (release 1.0) has 67,110 cells after synthesis and 76,575 in the final
+The plan set a target of about 50,000 placed cells at 64 columns. Release
+1.3 (build cl7) has 67,378 cells after synthesis and 77,416 in the final
 database, standard cells only, with taps, fill and macros left out.
 Flops and clock gates carry their unit in their instance names
 (``u_<unit>``). Logic that synthesis renamed, and every cell that the flow
@@ -854,7 +854,7 @@ added, is counted by the rule of the layout picture. It takes the unit most
 common among the cells that it drives, working back from the registers for
 at most 32 levels, or else that of the cells that feed it. Clock-tree and
 tie cells are counted apart. The command below gives the count, here on the
-synthesized netlist and on the final database of cl2.
+synthesized netlist and on the final database.
 
 ::
 
@@ -867,25 +867,25 @@ buffers and the eight reset synchronizers are each counted as one unit.
 ================= ============ ============ ===========
 Unit              Synthesized  Final        Final share
 ================= ============ ============ ===========
-u_mac_array       27,130       27,533       36.0%
-u_rsp_pack        12,605       14,150       18.5%
-u_sequencer       6,492        6,571        8.6%
-u_adder_tree      4,462        4,475        5.8%
-u_row_acc         3,870        4,191        5.5%
-u_host_rx         1,739        3,804        5.0%
-u_req_issue       2,959        3,046        4.0%
-u_scaler          2,937        2,975        3.9%
-u_act_mem         547          1,880        2.5%
-u_release         1,521        1,561        2.0%
-u_lane_rx         816          1,363        1.8%
-u_lane_buffer     597          1,036        1.4%
-u_csr             999          1,036        1.4%
-u_job_queue       364          562          0.7%
-u_reset           60           71           0.1%
-clock tree        0            1,627        2.1%
-tie cells         2            694          0.9%
-no unit reached   10           0            0.0%
-total             67,110       76,575       100%
+u_mac_array       27,090       27,579       35.6%
+u_rsp_pack        12,661       14,081       18.2%
+u_sequencer       6,498        6,579        8.5%
+u_adder_tree      4,442        4,462        5.8%
+u_row_acc         3,815        4,198        5.4%
+u_host_rx         1,872        4,117        5.3%
+u_req_issue       3,166        3,257        4.2%
+u_scaler          2,874        2,910        3.8%
+u_act_mem         546          1,684        2.2%
+u_release         1,524        1,565        2.0%
+u_lane_rx         816          1,359        1.8%
+u_csr             1,054        1,091        1.4%
+u_lane_buffer     596          909          1.2%
+u_job_queue       352          533          0.7%
+u_reset           60           74           0.1%
+clock tree        0            1,790        2.3%
+tie cells         2            759          1.0%
+no unit reached   10           469          0.6%
+total             67,378       77,416       100%
 ================= ============ ============ ===========
 
 The same counts are set against the parts of the plan below.
@@ -893,38 +893,38 @@ The same counts are set against the parts of the plan below.
 ======================================================= ======== ============ ========
 Part, units                                             Plan     Synthesized  Final
 ======================================================= ======== ============ ========
-multipliers (u_mac_array)                               17,000   27,130       27,533
-adder tree (u_adder_tree)                               3,000    4,462        4,475
-lanes, release, sequencer (u_lane_rx, u_lane_buffer,    5,000    9,426        10,531
+multipliers (u_mac_array)                               17,000   27,090       27,579
+adder tree (u_adder_tree)                               3,000    4,442        4,462
+lanes, release, sequencer (u_lane_rx, u_lane_buffer,    5,000    9,434        10,412
 u_release, u_sequencer)
-host, activation write and response paths (u_host_rx,   6,000    14,891       19,834
+host, activation write and response paths (u_host_rx,   6,000    15,079       19,882
 u_act_mem, u_rsp_pack)
-scaler, row accumulate, queue, requests, registers      4,000    11,129       11,810
+scaler, row accumulate, queue, requests, registers      4,000    11,261       11,989
 (u_scaler, u_row_acc, u_job_queue, u_req_issue, u_csr)
-reset synchronizers, tie cells, no unit                          72           765
-clock tree                                                       0            1,627
-total                                                   35,000   67,110       76,575
+reset synchronizers, tie cells, no unit                          72           1,302
+clock tree                                                       0            1,790
+total                                                   35,000   67,378       77,416
 ======================================================= ======== ============ ========
 
 The excess over the plan lies in synthesis. The synthesized count is 1.9
 times the plan's 35,000, and every part is over its estimate. Most of the
-32,110 extra cells are in the multipliers (10,130 more, with the carry-save
+32,378 extra cells are in the multipliers (10,090 more, with the carry-save
 registers at E2 and the 16-bit products at E3), in the response path
-(``rsp_pack`` alone has 12,605 cells, with its 523-bit output register,
+(``rsp_pack`` alone has 12,661 cells, with its 523-bit output register,
 partial flit and response queue) and in the scaler, row accumulate and
-request logic (7,129 more). The sequencer, with its 64-entry scale store,
-accounts for most of the 4,426 cells over the lane and release estimate.
+request logic (7,261 more). The sequencer, with its 64-entry scale store,
+accounts for most of the 4,434 cells over the lane and release estimate.
 
-The final database has 9,465 cells more than the synthesized netlist, within
-the plan's 7,000 to 12,700 for hold buffers, repair and clock tree. They are
-1,627 clock-tree cells, 692 more tie cells and 7,167 buffers and delay cells,
-less 21 cells of synthesis that the flow removed. Of the buffers and delay
-cells, 3,460 are hold cells (627 of them from the routed ECO), well under the
-plan's 7,700, 1,664 are port buffers and 2,025 are slew and wire repair
-buffers. The rule counts them with the units that they drive, so ``host_rx``
-(2,065 more), ``act_mem`` (1,333 more) and the lane units (986 more) grow
-the most. They take the input buffers of the hreq and lane pins and the hold
-cells on the host input paths and at the macro inputs.
+The final database has 10,038 cells more than the synthesized netlist,
+within the plan's 7,000 to 12,700 for hold buffers, repair and clock tree.
+They include 1,790 clock-tree cells, 3,403 hold cells (1,022 of them from
+the routed ECO), 1,664 port buffers, 1,973 slew and wire repair buffers,
+804 spare cells (section 11) and 690 more tie cells. Those add up to 286
+more than the difference, which are synthesized cells that repair removed.
+The rule counts the added cells with the units that they drive, so
+``host_rx`` (2,245 more), ``act_mem`` (1,138 more) and the lane units (856
+more) grow the most. They take the input buffers of the hreq and lane pins
+and the hold cells on the host input paths and at the macro inputs.
 
 The function is unchanged by the size. ``MAC_COLUMNS`` stays at 64, for the
 reasons given in the Toadfish-GEMV run record of the first synthesis,

@@ -99,3 +99,77 @@ final database it also fails on negative setup or hold slack from
 
 CI runs it on the placed database, and ``make scan-enable-bad`` shows it
 failing with ``scan_en`` held high.
+
+4. Layout
+=========
+
+The flow is release 1.0's, with the spare stage added between detailed
+placement and the clock trees (design specification, section 11.2) and the
+two changes of section 5 in the routed ECO. Pins, outline, macro places and
+power grid come from the same scripts as before. The pin shapes of the
+floorplan database, dumped by name, layer and box, equal those of release
+1.0's floorplan built at commit 6affede (1,670 shapes).
+
+A trial of the flow on release 1.1's RTL, from an empty folder on this
+machine, came within a picosecond of closure at the clock tree and at global
+route and detailed-routed without violations, so the flow was taken
+unchanged for the new netlist. Build cl7 then ran ``make signoff-build``
+from an empty folder at b15047f. Its stages, from the run table and the
+stage logs, are:
+
+================ =============== ==== ==== ======== === ====== =====
+Stage            clk_core        mclk rck  Overflow DRC Cells  Util
+================ =============== ==== ==== ======== === ====== =====
+synthesis                                               67,398
+detail placement -7.3 / -43.5    +38  +149              70,791 52.4%
+spares           -7.3 / -43.5    +38  +149              71,595 52.6%
+clock tree       -9.3 / -11.4    +18  +233              75,653 54.4%
+global route     0.0 / 0.0       +14  +223 0            76,386 54.5%
+detailed route                                      0   76,386 54.5%
+routed ECO       +1.6 / 0        +50  +221 0        0   77,308 54.7%
+================ =============== ==== ==== ======== === ====== =====
+
+The spare stage placed 804 cells in 67 groups, 32 for the control units
+and 35 for the distance rule, moved no placed cell and left every row point
+within 22.7 µm of a complete group. The whole build to the views took
+about 75 minutes on 8 threads.
+
+5. Sign-off of cl7 and what it changed
+======================================
+
+``make signoff`` on a clean clone of 73ffc53 (cl8), with cl7's build folder,
+failed three parts: the sign-off run (slack and crossings), the new
+``scan-enable`` check and ``scan-shift-spares``. Every other part passed,
+among them drc, lvs, routing, ir, gatesim, equivalence, coverage, mutants,
+the lane and clock reports and the spare checks.
+
+==================================== ======================================= ============================================
+Miss on cl7                          Cause                                   Fix
+==================================== ======================================= ============================================
+shift setup, -3,177 ps (SS, TT, FF)  ``scan_en`` has an input delay against  paths from ``scan_en`` between different
+                                     each chain clock, so a transition       clocks are false in the shift SDC, with the
+                                     launched against mclk or an rck and     reason
+                                     caught by a clk_core flop fell under
+                                     the 889 ps crossing bound
+shift hold, -14.2 ps at FF, -7.7 ps  the port buffer of ``scan_en`` drives   the routed ECO times hold from ``scan_en`` to
+at TT                                a few SE pins of ``mac_array`` flops    each clock's own flops, so those pins get
+                                     directly, whose clock is late           delay cells with the other hold misses
+func setup, -0.2 ps at SS            the routed ECO swapped only endpoints   it swaps endpoints below +3 ps
+                                     below 0 ps; it read +1.6 ps there
+crossings, 16 unlisted in shift      with ``scan_en`` free, the reset pins   shift-mode entries for the two reset schemes
+mode                                 reach their synchronizers in shift
+                                     mode too
+crossings, accepted count            ``u_host_rx.accepted_count`` was        the entry names the Gray register alone
+                                     listed, but only its Gray register
+                                     crosses
+scan-enable, hold                    the check loaded both corners in one    one corner a session, with the SPEF read
+                                     session and read +14.9 ps               (-19.9 ps at FF, -1.6 ps at SS on cl7)
+scan-shift-spares                    the case added groups 0 and 1, which    the case uses groups 900 and 901
+                                     the layout now holds itself
+==================================== ======================================= ============================================
+
+The first attempt at the ECO change removed the flow's false path with
+``reset_path``, which OpenROAD does not have; the stage stopped at once
+(cl9). The routed ECO now reads the functional SDC itself. On cl7's routed
+database it found 35 ``scan_en`` hold paths below its 15 ps margin for port
+paths.
