@@ -98,17 +98,12 @@ foreach clock [lsort -unique $chain_clocks] {
     set_input_delay {*}[at_mean_arrival $clock] -min 0        -add_delay [get_ports scan_en]
 }
 
-# scan_en has one budget against each chain clock, for the flops of that
-# clock. A path launched against one clock and captured by another is the
-# same transition counted against the wrong clock, and would otherwise fall
-# under the crossing bounds below.
-foreach launch [lsort -unique $chain_clocks] {
-    foreach capture [lsort -unique $chain_clocks] {
-        if {$launch eq $capture} continue
-        # scan_en against a clock other than the capturing one, see above
-        set_false_path -from [get_clocks $launch] -through [get_ports scan_en] -to [get_clocks $capture]
-    }
-}
+# scan_en has one budget against each chain clock, and reaches the flops of
+# every clock. A path launched against one clock and captured by another
+# is the same transition counted against another clock, so every scan_en
+# path is bounded by one shift period, in place of the crossing bounds
+# below.
+set_max_delay $shift_period -from [get_ports scan_en]
 
 # ==============================================================================
 # Resets
