@@ -9,16 +9,16 @@ Toadfish-GEMV integration notes
 Toadfish-GEMV (``toadfish_gemv``) is a flat hardened block in the ASAP7
 kit that sits between the CXL controller on its east edge and the memory
 controller of one DDR5-6400 channel on its west edge. It contains 20 SRAM
-macros of the kit and 76,575 standard cells, not counting tap and fill
-cells (build cl2, release 1.0), or 76,633 in release 1.1 (build cl3) and 77,462 in release 1.2 (build
-cl6, 828 of them spare cells). The die is 166.320 µm wide and 248.400 µm tall, with a
+macros of the kit and 77,416 standard cells, 804 of them spare cells, not
+counting tap and fill cells (release 1.3, build cl11). The die is 166.320
+µm wide and 248.400 µm tall, with a
 core of 162.000 x 244.080 µm inside a margin of 2.16 µm. The abstract LEF
 of the block gives the outline that is handed off.
 
 Ports, packets, registers, ordering and the visible effect of the resets are
 defined in the Toadfish-GEMV interface specification. The implementation is
 described in the Toadfish-GEMV design specification. Every measured figure
-below names the build (cl2) or the sign-off run (signoff-5) it comes from,
+below names the build (cl11) or the sign-off run (signoff-19) it comes from,
 and is replaced when a later build is recorded.
 
 1. Clocks
@@ -59,7 +59,7 @@ their pins behind a two-level rck tree of their own. It is what the memory
 controller's launch and the chip's lane route must leave at the pins, so
 each lane's bits must stay matched to its rck along that route.
 
-The lane report of cl2 gives the worst lane at each corner against the
+The lane report of cl11 gives the worst lane at each corner against the
 block's limits, as listed below. Insertion runs from the rck pin to the
 capture flops, skew is taken over the capture flops, and the data offset is
 the difference between data and clock delay from the pins to a capture
@@ -68,8 +68,8 @@ flop.
 ======== ============== ============ ============
 Corner   rck insertion  Capture skew Data offset
 ======== ============== ============ ============
-SS       100.9 ps       12.3 ps      78.7 ps
-FF       60.0 ps        10.4 ps      48.0 ps
+SS       94.2 ps        9.9 ps       69.4 ps
+FF       56.7 ps        8.4 ps       42.7 ps
 limit    150 ps         25 ps        100 ps
 ======== ============== ============ ============
 
@@ -101,8 +101,8 @@ lane0..lane3   rckN      window of        the rckN pin
 scan           own chain a quarter period mean arrival of the chain's clock
 ============== ========= ================ ===================================
 
-The mean arrivals that signoff-5 used and the insertion range of each tree
-in cl2 are given below. The clk_core insertion limit of 350 ps matches the
+The mean arrivals that signoff-19 used and the insertion range of each tree
+in cl11 are given below. The clk_core insertion limit of 350 ps matches the
 CXL controller's tree, so the two can be balanced at the chip level. The
 355 ps of an hreq or hrsp path belong to the chip in full only when the
 controller's registers are clocked at the block's mean arrival.
@@ -110,8 +110,8 @@ controller's registers are clocked at the block's mean arrival.
 ========= ============ ============ ============ ================== ================== ==========
 Clock     Mean, SS     Mean, TT     Mean, FF     Insertion, SS      Insertion, FF      Limit
 ========= ============ ============ ============ ================== ================== ==========
-clk_core  243.7 ps     191.8 ps     165.2 ps     231.3 to 293.8 ps  157.6 to 202.4 ps  350 ps
-mclk      120.8 ps     94.5 ps      81.8 ps      118.5 to 140.2 ps  76.6 to 97.4 ps    350 ps
+clk_core  235.4 ps     185.0 ps     159.5 ps     222.2 to 297.2 ps  146.7 to 206.3 ps  350 ps
+mclk      116.3 ps     90.4 ps      78.0 ps      113.8 to 135.6 ps  71.2 to 95.6 ps    350 ps
 ========= ============ ============ ============ ================== ================== ==========
 
 2. Resets
@@ -189,7 +189,7 @@ without crossing the block.
 3.2 Layers and supplies
 -----------------------
 
-Signals inside the block use M1 to M7, and cl2 has no signal wire above M7.
+Signals inside the block use M1 to M7, and cl11 has no signal wire above M7.
 M8 and M9 carry the power feed, so chip-level signals should not cross the
 block. The supplies are VDD and VSS, with VDD at 0.70 V nominal. Setup is
 signed off at the kit's SS corner (0.63 V, 100 C), and hold at SS and at
@@ -201,7 +201,7 @@ those straps along their length.
 
 The block is held to an IR drop of 3% of the SS supply (18.9 mV on each
 rail), measured from its M9 pins inward at SS on the sign-off workload. The
-share that the block uses in signoff-5 is given below. The worst drop on
+share that the block uses in signoff-19 is given below. The worst drop on
 both rails lies at the compute-half queue macro in the east strip.
 
 ====== ========= =============== ============
@@ -211,9 +211,9 @@ VDD    9.8 mV    1.56%           3%, 18.9 mV
 VSS    12.9 mV   2.04%           3%, 18.9 mV
 ====== ========= =============== ============
 
-The analysis was run at 177.5 mW (about 280 mA). It adds each macro's
+The analysis was run at 176.8 mW (about 281 mA). It adds each macro's
 listed power to the macro model's own Liberty power, so the macros count
-141.6 mW of it and the drop is an upper figure. The chip's own drop down to
+141.5 mW of it and the drop is an upper figure. The chip's own drop down to
 the M9 pins adds to the block's and must be budgeted at the chip level.
 
 4. Memory controller obligations
@@ -348,34 +348,23 @@ them.
 9. Status
 =========
 
-Release 1.0 (commit 1edceea) is signed off. Its build (cl2) was made by
-make from a clean checkout, every project script passed on it, and both
-its sign-off run (signoff-5) and the release run (release-1) gave SIGNOFF
-PASS. Hold at FF has the least margin (+0.6 ps on one rsp_pack path) and
-clk_core skew is 62.5 ps at SS against the 80 ps limit.
+Release 1.3 (commit eb09fb1) is signed off. It repairs four faults of the
+host port, the memory reset and STATUS.PENDING, times ``scan_en`` in shift
+mode and reads ID 0x54470240. It is a new layout of the block by the flow.
+The stages up to detailed routing were built from an empty folder (cl7),
+the routed ECO, final and view stages again after the ECO script changed
+(cl10), and ``make signoff`` on a clean clone of eb09fb1 (cl11) printed
+every part passed, with SIGNOFF PASS on its sign-off run (signoff-19).
+Setup is met with +6.5 ps at SS, and hold with +18.2, +11.2 and +3.2 ps at
+SS, TT and FF. The pin shapes equal release 1.0's, and the outline, macro
+places and power grid come from the same scripts. The cell places, clock
+trees and routing are new, so every view of release 1.3 replaces the
+earlier releases' views. ``make views`` writes them, with the spare table,
+into ``build/toadfish_gemv/views``.
 
-Release 1.1 adds REVISION (ID bits 15:8, 0x01) and ERROR.READ_ONLY, as an
-ECO on release 1.0's layout, built at commit 7555b5f (build cl3). Its pins,
-pin order, outline, cell places and clock tree are release 1.0's, which
-sign-off's frozen check confirmed, and its pin table and abstract LEF pins
-equal release 1.0's. It adds 58 cells (76,633 in all), swaps 43 cells to
-SLVT and reroutes 193 nets. Its sign-off runs (signoff-11 and signoff-12) and the release run (release-2) gave SIGNOFF PASS, with setup at +3.0 ps and hold at FF at +0.05 ps, so views of either release may be taken; take release 1.1's for the stepping that reads ID 0x54470140.
-
-Release 1.2 adds 69 spare cell groups (section 8) and brings hold at FF to
-+4.4 ps, as an ECO on release 1.1's layout with 1.1's function. It is
-signed off on commit 70e548a (build cl6): ``make signoff`` passed every
-part of the three releases, release 1.2's sign-off run (signoff-16) and
-its release run (release-3) gave SIGNOFF PASS, with setup at +3.2 ps and
-hold at +25.3, +14.2 and +4.4 ps at SS, TT and FF. Take release 1.2's views
-for a stepping that may need a metal-only fix later; its ID reads
-0x54470140, as release 1.1's.
-
-Views belong to the release whose build wrote them: ``make views`` writes
-release 1.0's into ``build/toadfish_gemv/views``, ``make views-1.1``
-writes release 1.1's into ``build/toadfish_gemv_1_1/views`` and ``make
-views-1.2`` release 1.2's, with the spare table, into
-``build/toadfish_gemv_1_2/views``. The sets differ in the GDS, netlist,
-SPEF and Liberty timing. The LEF pins and pin table are the same in all
-three, and the lane report of release 1.2 differs from 1.1's by 0.1 ps of
-offset on rck1. The scan chain of section 6 grows by one flop in release
-1.1, and release 1.2 adds no flop to any chain.
+Releases 1.0, 1.1 and 1.2 are built at commit 6affede and keep their own
+views. Their ID reads 0x54470040, 0x54470140 and 0x54470140. They hold
+every unstarted job under PAUSE, count PENDING from the job queue and leave
+a descriptor that waits for queue room out of the abort of a memory reset,
+and a host can stop their host port for good with PAUSE (interface
+specification, section 6.2).

@@ -717,9 +717,9 @@ with about 142 mW of macro power and about 175 mW in all. The grid of
 section 7.1 is sized for that figure.
 
 The eight activation macros draw 24 mW in two columns of four, so the
-straps over them carry the largest current. On cl2 the analysed drop was
-1.56% on VDD and 2.04% on VSS (signoff-5), worst at the compute-half queue
-macro in the east strip.
+straps over them carry the largest current. On release 1.3 (cl10) the
+analysed drop was 1.56% on VDD and 2.04% on VSS, worst at the compute-half
+queue macro in the east strip.
 
 8. Scan
 =======
@@ -745,7 +745,7 @@ on the first stage of a synchronizer, so that its output drives only the
 second stage and a short scan connection, never the route to a scan pin.
 
 The chain lengths traced by the scan shift simulation on the final netlist
-of release 1.3 (build cl7) are given below. Each SDFH flop drives its
+of release 1.3 (build cl10) are given below. Each SDFH flop drives its
 successor from QN, so a chain of odd length returns its data inverted.
 
 ======== ========== ===========
@@ -846,7 +846,7 @@ needs it.
 -------------
 
 The plan set a target of about 50,000 placed cells at 64 columns. Release
-1.3 (build cl7) has 67,378 cells after synthesis and 77,416 in the final
+1.3 (build cl10) has 67,378 cells after synthesis and 77,416 in the final
 database, standard cells only, with taps, fill and macros left out.
 Flops and clock gates carry their unit in their instance names
 (``u_<unit>``). Logic that synthesis renamed, and every cell that the flow
@@ -937,8 +937,8 @@ section 2, and the outline was sized from the measured area at RTL freeze
 11.1 Mix
 --------
 
-From release 1.2 the block carries spare cells in the base layers, so that a
-later fix can be made in metal alone. They are placed in groups. Each group
+The block carries spare cells in the base layers, so that a later fix can
+be made in metal alone. They are placed in groups. Each group
 holds the cells below, all of masters that the synthesized netlist already
 uses, so that a fix finds the same timing views that the design was closed
 with.

@@ -59,6 +59,7 @@ cl7     b15047f clock tree       -9 / -11        +18  +233              75,653 1
 cl7     b15047f global route     0 / 0           +14  +223 0            76,386 11,563 54.5%
 cl7     b15047f detailed route                             0        0   76,386 11,563 54.5%
 cl7     b15047f routed ECO       +2 / 0          +50  +221 0        0   77,308 11,618 54.7%
+cl10    c2c1060 routed ECO       +7 / 0          +50  +221 0        0   77,416 11,626 54.7%
 ======= ======= ================ =============== ==== ==== ======== === ====== ====== =====
 
 cl1 and cl2 are closure builds, made by make from a clean checkout
@@ -94,7 +95,14 @@ sources, run by make from an empty folder on this machine to show that the
 flow closes on a netlist other than the frozen one; it was stopped after
 detailed routing. cl7 is a clean clone of b15047f, release 1.3's first
 commit with every build input, whose build folder is the kept one, built
-there from empty by ``make signoff-build`` (release_1_3.rst).
+there from empty by ``make signoff-build`` (release_1_3.rst). cl8 is a
+clean clone of 73ffc53 on that folder, for ``make signoff``. cl10 is a clean
+clone of c2c1060 on a copy of the folder, in which make redid the routed
+ECO, final and view stages after the ECO script changed; it was
+fast-forwarded to 5b7c00e, which changes only the sign-off configuration's
+crossing list and documents, before its sign-off run began. cl11 is a
+clean clone of eb09fb1 on the same folder, in which make redid only the
+views.
 
 The sign-off runs are listed below.
 
@@ -126,6 +134,11 @@ signoff-14 cl6       none, SIGNOFF PASS, 27 passed (release 1.0, make signoff)  
 signoff-15 cl6       none, SIGNOFF PASS, 28 passed (release 1.1, make signoff)     release_1_2.rst
 signoff-16 cl6       none, SIGNOFF PASS, 28 passed (release 1.2, make signoff)     release_1_2.rst
 release-3  cl6       SIGNOFF PASS, 29 passed (--release, release 1.2)              release_1_2.rst
+signoff-17 cl8       slack (shift-mode scan_en, func setup -0.2 ps), crossings;    release_1_3.rst
+                     25 passed (release 1.3, make signoff)
+signoff-18 cl10      constrained, exceptions (scan_en false paths between          release_1_3.rst
+                     clocks); 25 passed, slack and crossings among them
+signoff-19 cl11      none, SIGNOFF PASS, 27 passed (release 1.3, make signoff)     release_1_3.rst
 ========== ========= ============================================================= =========================================
 
 The records are:

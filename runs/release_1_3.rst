@@ -173,3 +173,61 @@ The first attempt at the ECO change removed the flow's false path with
 (cl9). The routed ECO now reads the functional SDC itself. On cl7's routed
 database it found 35 ``scan_en`` hold paths below its 15 ps margin for port
 paths.
+
+The second ``make signoff``, on a clean clone of c2c1060 with a copy of
+cl7's folder (cl10), redid the routed ECO, final and view stages. The ECO
+swapped 34 cells to SLVT for 8 endpoints below +3 ps and placed 1,022 hold
+cells, and the flow read +6.6 ps of setup at SS and +6.0 ps of hold at FF
+after it. Its sign-off run (signoff-18) passed slack (42 of 42), crossings
+and every own check but ``scan-shift-spares``, and failed two checks of the
+constraints: sign-off counted the false paths of ``scan_en`` between
+clocks as crossings without a bound (constrained), and the loop's
+exception as one that matches no path (exceptions). The shift SDC now
+bounds every ``scan_en`` path by one shift period with a single
+``set_max_delay`` from the port, which in a timing session on cl10's final
+database gave +5.37 ns of setup and +14.4 ps (FF) and +63.8 ps (SS) of hold
+on ``scan_en``, with the rest of shift hold met. ``scan-shift-spares``
+failed because its stray_flop case also added group 0; the case now uses
+group 900 and fails the trace on ``stray_g0_flop`` as intended.
+
+6. Sign-off
+===========
+
+``make signoff`` on a clean clone of eb09fb1 (cl11), on cl10's build
+folder, found every build stage current but the views, which it wrote again
+for the new shift SDC, and printed every part passed in 50 minutes
+(``runs/reports/make_signoff_cl11.txt``). Its sign-off run, signoff-19,
+gave SIGNOFF PASS with 27 checks passed (``runs/reports/signoff-19.txt``).
+
+=============================== ================== ================================
+Figure                          cl7 (signoff-17)   cl11 (signoff-19)
+=============================== ================== ================================
+clk_core setup at SS            -0.2 ps            +6.5 ps
+hold at SS, TT, FF (func)       +18.2, +11.2,      +18.2, +11.2, +3.2 ps
+                                +2.6 ps
+worst shift setup               -4,240 ps          +655 ps
+worst shift hold at FF          -14.2 ps           +3.2 ps
+scan_en hold at FF              -19.9 ps (check)   +14.4 ps (check)
+cells, final                    77,308             77,416
+=============================== ================== ================================
+
+The ``scan_en`` timing in the shift SDC includes the port budget: on the
+final database a path from ``scan_en`` to the SE pin of
+``u_mac_array.g_column[0].activation[0]`` arrives at 2,889 ps at SS, of
+which 2,500 ps are the input delay of a quarter period, against a required
+9,862 ps. Sign-off notes that ``scan_en``, like the reset pins, is timed by
+a ``set_max_delay`` and not by a port budget of its own. The note on the
+false path to the scan flops' D pins in shift mode, present in every earlier
+run, also stands, and no proof of that exception was written.
+
+7. What was not done
+====================
+
+* ``signoff run --release`` was not run on release 1.3.
+* Releases 1.0 to 1.2 were not rebuilt in this tree; they are built at
+  commit 6affede.
+* The clock nets of the new layout are routed without double spacing.
+* The bench's memory-reset checks count a job's pad beat, where the
+  interface specification ends a job's abort window at its last row beat,
+  and the bench checks the reset edges of ``hrsp_valid`` and the ``mrq``
+  valids one edge earlier than the specification gives.

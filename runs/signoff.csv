@@ -1,19 +1,19 @@
 name,figure,value
 toadfish_gemv,bench_cycles_per_beat,1.4045
 toadfish_gemv,bench_last_response_cycles,13
-toadfish_gemv,cell_area_um2,11539.6
+toadfish_gemv,cell_area_um2,11625.6
 toadfish_gemv,core_area_um2,39541
 toadfish_gemv,die_area_um2,41313.9
-toadfish_gemv,excepted_endpoints,13330
+toadfish_gemv,excepted_endpoints,76056
 toadfish_gemv,exceptions,19
-toadfish_gemv,hold_slack_ns,0.000647
+toadfish_gemv,hold_slack_ns,0.003161
 toadfish_gemv,max_delays_ns,10.889
 toadfish_gemv,period_ns,0.889
-toadfish_gemv,power_mw,177.517
-toadfish_gemv,setup_slack_ns,0.002415
-toadfish_gemv,synth_cells,67110
-toadfish_gemv,timed_endpoints,43658
-toadfish_gemv,wire_length_um,623428
+toadfish_gemv,power_mw,176.758
+toadfish_gemv,setup_slack_ns,0.00649
+toadfish_gemv,synth_cells,67378
+toadfish_gemv,timed_endpoints,57142
+toadfish_gemv,wire_length_um,617106
 toadfish_gemv_1_1,bench_cycles_per_beat,1.4045
 toadfish_gemv_1_1,bench_last_response_cycles,13
 toadfish_gemv_1_1,cell_area_um2,11545.5

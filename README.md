@@ -9,9 +9,9 @@ It is one flat block in the ASAP7 kit with 20 SRAM macros and six clocks
 (clk_core at 1.125 GHz, mclk and the four forwarded lane clocks rck0 to rck3 at
 800 MHz), in a functional and a scan-shift mode.
 
-![Final layout of release 1.3 (build @@build@@, commit @@commit@@), cells coloured by unit by the rule given in the legend: macros dark grey, multipliers red, adder tree orange, response path blue, host interface cyan, sequencer green, row accumulator yellow, clock tree black](doc/images/layout.png)
+![Final layout of release 1.3 (build cl11, commit eb09fb1), cells coloured by unit by the rule given in the legend: macros dark grey, multipliers red, adder tree orange, response path blue, host interface cyan, sequencer green, row accumulator yellow, clock tree black](doc/images/layout.png)
 
-**Status: @@status@@**
+**Status: release 1.3 signed off. `make signoff` on commit eb09fb1, from a clean checkout (build cl11), printed every part passed, with SIGNOFF PASS on its sign-off run (signoff-19).**
 
 ## Releases
 
@@ -20,7 +20,7 @@ It is one flat block in the ASAP7 kit with 20 SRAM macros and six clocks
 | 1.0 | 1edceea | the block as specified; ID 0x54470040 | cl2 | signoff-5 and release-1: SIGNOFF PASS |
 | 1.1 | 7555b5f | 1.0 with ID.REVISION 0x01 and ERROR.READ_ONLY, as an ECO on 1.0's final database | cl3 | signoff-11, signoff-12 and release-2: SIGNOFF PASS |
 | 1.2 | 70e548a | 1.1 with 69 spare cell groups and hold at FF brought to +4.4 ps, as an ECO on 1.1's final database | cl6 | signoff-16 and release-3: SIGNOFF PASS |
-| 1.3 | @@commit@@ | 1.2's function with four faults of the host port, the memory reset and STATUS.PENDING repaired, `scan_en` timed in shift mode and ID.REVISION 0x02 (ID 0x54470240), laid out anew by the flow with the spare groups placed before the clock trees | @@build@@ | @@signoff13@@ |
+| 1.3 | eb09fb1 | 1.2's function with four faults of the host port, the memory reset and STATUS.PENDING repaired, `scan_en` timed in shift mode and ID.REVISION 0x02 (ID 0x54470240), laid out anew by the flow with the spare groups placed before the clock trees | cl11 | signoff-19 (`make signoff`): SIGNOFF PASS |
 
 Releases 1.0 to 1.2 are built and judged by `make signoff` at commit
 6affede, which records them in `runs/release_1_0.rst`,
@@ -28,22 +28,48 @@ Releases 1.0 to 1.2 are built and judged by `make signoff` at commit
 release 1.1's patch stay in `eco/`, and their sign-off configurations in
 `signoff/`, outside the build and CI. The tree holds release 1.3, whose
 faults, repairs, layout and sign-off are recorded in `runs/release_1_3.rst`.
-Release 1.3 has the pins, pin order, outline, macro placement and power
-grid of the earlier releases, from the same scripts. Its cell placement,
-clock trees and routing are new.
+Release 1.3's pin shapes equal those of release 1.0's floorplan, compared
+by name, layer and box, and its outline, macro placement and power grid
+come from the same scripts. Its cell placement, clock trees and routing are
+new.
 
 ## Targets and results
 
 The table gives each target of the specification against the figures
 measured on release 1.3, with the run of each (see `runs/README.rst`). They
-come from commit @@commit@@: build @@build@@, its sign-off run
-@@signoff13@@ and the project's own reports of the same `make signoff`
-(`runs/reports/make_signoff_@@build@@.txt`). The figures of the earlier
+come from commit eb09fb1: build cl11, its sign-off run
+signoff-19 and the project's own reports of the same `make signoff`
+(`runs/reports/make_signoff_cl11.txt`). The figures of the earlier
 releases are in their run records.
 
 | Target | Specification | Release 1.3 | Run |
 |---|---|---|---|
-@@targets@@
+| Sustained rate | at most 1.41 core cycles per beat | 1.4045 | signoff-19 |
+| Last beat to last response | at most 13 cycles (output register by E13) | worst E12 (figure 13 in the assertion's count) | signoff-19, `make latency` |
+| clk_core setup at SS | 889 ps | met, +6.5 ps | signoff-19 |
+| mclk, rck0 to rck3 setup at SS | 1,250 ps | met | signoff-19 |
+| Hold at SS, TT and FF | 8 ps uncertainty | met, +18.2, +11.2 and +3.2 ps | signoff-19 |
+| Shift mode | every port a quarter of the 10 ns period | met, setup +655.2 ps at SS, hold +18.2, +11.2 and +3.2 ps at SS, TT and FF | signoff-19 |
+| scan_en in shift mode | a quarter of the 10 ns period | setup +4,685.3 ps at SS, hold +63.8 ps at SS and +14.4 ps at FF | cl11, `make scan-enable` |
+| clk_core insertion and skew at SS | 350 ps, 80 ps | 297.2 ps, 75.0 ps | cl11, `make clock-report` |
+| clk_core insertion and skew at FF | 350 ps, 80 ps | 206.3 ps, 59.6 ps | cl11, `make clock-report` |
+| Host port skew (clk_core) | 44.45 ps | 33.3 ps at SS, 26.0 ps at TT, 22.1 ps at FF | signoff-19 |
+| Clock slew at TT | 60 ps | 32.3 ps | signoff-19 |
+| mclk insertion and skew | 350 ps, 80 ps | 135.6 ps, 21.7 ps (SS) | cl11, `make clock-report` |
+| rck insertion, capture skew, data offset at SS | 150 ps, 25 ps, 100 ps | 94.2 ps, 9.9 ps, 69.4 ps (worst lane) | cl11, `make lane-report` |
+| rck insertion, capture skew, data offset at FF | 150 ps, 25 ps, 100 ps | 56.7 ps, 8.4 ps, 42.7 ps (worst lane) | cl11, `make lane-report` |
+| Slew | 320 ps | 285.1 ps at SS, 0 pins over | signoff-19 |
+| Outline | 1.5 times as tall as wide, at most 41,314 µm² | die 166.320 x 248.400 µm (1.494), 41,314 µm² | signoff-19 |
+| Utilization | 52% | 52.6% placed (52.4% before the spare cells), 54.7% final | cl7 (placed), cl11, `make final-check` |
+| Signal layers | M1 to M7 | no signal wire above M7 | cl11, `make final-check` |
+| Routing | no overflow, no DRC | 0 overflow, 0 router violations; sign-off routing check passed | cl7 (global route), cl10 (routed ECO), signoff-19 |
+| DRC and LVS | no class of error beyond a stock block's | drc passed (85 of 425 windows), lvs passed | signoff-19 |
+| IR drop | 3% per rail | 1.56% VDD, 2.04% VSS | signoff-19 |
+| Power at SS, workload | none set | 176.8 mW, of which macros 141.5 mW (estimate) | signoff-19 |
+| SLVT share | at most 25% of cells | 2.5% (1,923 of 77,416) | cl11, `make final-check` |
+| Size | about 50,000 placed cells | 67,378 synthesized, 77,416 final, of them 804 spare cells (by unit in the design specification) | cl11, signoff-19 |
+| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | signoff-19 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | signoff-19 |
 
 ## Test command
 
@@ -61,7 +87,7 @@ orientation, routing layers, scan chains, scan enable) and `signoff run
 --early` on the placed database. Every part runs even when an earlier one
 fails (the checks of the placed database are skipped once global placement
 fails), and the target ends with the count of the parts that ran and passed.
-@@citime@@
+It took about 12 minutes on a clean checkout of commit 66ad85c, beside a flow run on the same machine.
 
 ## Sign-off
 
@@ -89,7 +115,7 @@ part failed.
 Each own check was seen to fail on a bad input (`tests/cases/check_final`,
 `tests/cases/latency`, `tests/cases/scan_shift`, `tests/cases/floorplan_check`,
 `tests/cases/spares`, `make scan-enable-bad`, and the databases before the
-tree for the clock report). @@runtime@@ The stamps hash file contents
+tree for the clock report). From an empty build folder, the flow to the views took 76 minutes on 8 threads (cl7). The sign-off run takes about 45 minutes, with the own checks beside it (cl10). The stamps hash file contents
 only, so a kept or copied build folder is not rebuilt (`DEVELOPERS.md`).
 
 Placement and routing repeat exactly only at one thread count. `NUM_CORES`
@@ -163,11 +189,16 @@ cause. The points below are within the limits or outside what the sign-off
 judges, or are work not yet done, and are stated so that nobody mistakes
 them:
 
-- `make signoff` on @@commit@@ built release 1.3 from an empty build folder
-  through the routed ECO once (cl7, at commit b15047f), and the run that
-  signed it off (@@build@@) redid the routed ECO, final and view stages
-  from cl7's routed database after the ECO script changed, the earlier
-  stages being current by their stamps (`runs/release_1_3.rst`).
+- Release 1.3's build folder was built in three steps: the flow to the
+  views from an empty folder at commit b15047f (cl7), the routed ECO, final
+  and view stages again after the ECO script changed (cl10), and the views
+  again after the shift SDC changed (cl11), each step by make with the
+  earlier stages current by their stamps (`runs/release_1_3.rst`). No one
+  make run has built release 1.3 from an empty folder to the sign-off.
+  `signoff run --release` was not run on release 1.3.
+- Sign-off notes that the false path to the scan flops' D pins in shift
+  mode (`constraints/shift.sdc`) needs the project's proof or assertion.
+  None was written, as in every earlier release, and the note stands.
 - Releases 1.0, 1.1 and 1.2 are rebuilt and judged only at commit 6affede.
   The ECO scripts of releases 1.1 and 1.2 in `eco/` are not run by this
   tree's Makefile, and their mends listed in `runs/release_1_2.rst`,
@@ -177,7 +208,7 @@ them:
 - Clock nets are routed without a non-default rule, with neither double
   spacing nor a shield, so a signal wire may run beside a clock wire. The
   routed ECO repairs the hold that such a neighbour costs.
-- clk_core skew is @@skew_ss@@ ps at SS, within the 80 ps limit but above the
+- clk_core skew is 75.0 ps at SS, within the 80 ps limit but above the
   72 ps at which the routed ECO aims and the 62.5 ps of release 1.0's
   layout. The earliest sinks are the anchor flops beside the SRAM clock pins.
 - The scan checks (`flow/check_floorplan.tcl`, `tb/scan_shift/scan_trace.py`)
@@ -199,7 +230,7 @@ them:
   174.8 µm) and its east edge (125.0 µm) as fixed coordinates of this outline,
   not from the macro placement, so another outline needs them changed.
 - The sign-off power analysis adds the limits' power of each macro to the macro
-  model's own Liberty power, so macros count @@macro_mw@@ mW of the @@power_mw@@ mW.
+  model's own Liberty power, so macros count 141.5 mW of the 176.8 mW.
   The grid meets the drop limit at that power. The SRAM macros have typical views
   only, so every figure that rests on them is an estimate.
 - Two mutants of the all draw survive and cannot be seen at the ports within a
