@@ -2,9 +2,9 @@
 
 ## Build folder
 
-Every target writes under `build/`. A build of the block holds about 6 GB
-and takes about two hours to route, so `build/` is best a link to a folder
-that outlives the checkout:
+Every target writes under `build/`. A build of the block with its sign-off
+run holds about 4.5 GB, and the flow takes over an hour on 8 threads, so
+`build/` is best a link to a folder that outlives the checkout:
 
     mkdir -p /var/cache/toadfish/keep
     ln -s /var/cache/toadfish/keep build
