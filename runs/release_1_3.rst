@@ -146,9 +146,9 @@ the lane and clock reports and the spare checks.
 ==================================== ======================================= ============================================
 Miss on cl7                          Cause                                   Fix
 ==================================== ======================================= ============================================
-shift setup, -3,177 ps (SS, TT, FF)  ``scan_en`` has an input delay against  paths from ``scan_en`` between different
-                                     each chain clock, so a transition       clocks are false in the shift SDC, with the
-                                     launched against mclk or an rck and     reason
+shift setup, -3,177 ps (SS, TT, FF)  ``scan_en`` has an input delay against  first false paths between clocks, then
+                                     each chain clock, so a transition       every ``scan_en`` path bounded by one shift
+                                     launched against mclk or an rck and     period (signoff-18 and below)
                                      caught by a clk_core flop fell under
                                      the 889 ps crossing bound
 shift hold, -14.2 ps at FF, -7.7 ps  the port buffer of ``scan_en`` drives   the routed ECO times hold from ``scan_en`` to
