@@ -433,7 +433,9 @@ below, with the outcome.
      - The write is released and takes effect as a register write after a
        register read does (see above). Jobs keep starting while the write
        is held. A job whose first read is issued within 8 mclk
-       cycles of the release may start either way, and no job starts later.
+       cycles of the release may start either way, and no job starts later,
+       except as section 6.2 allows while a request at the host port waits
+       for it.
 
 7.2 Resets
 ----------
@@ -454,10 +456,10 @@ lasts. No port accepts a transfer while the logic behind it is in reset:
 asserted. Under ``rst_core_n``, a register or activation request accepted
 before that edge may still take effect, and a descriptor is dropped with the
 other jobs. Under ``rst_mem_n`` alone, register and activation requests
-accepted before that edge take effect as usual, and every descriptor
-accepted before it ends ABORTED, or INVALID if it is invalid, including one
-that waits inside the block for queue room. The effect of each reset is
-given below.
+accepted before that edge take effect as usual. Every valid descriptor
+accepted before it that has not consumed its last row beat ends ABORTED,
+and an invalid one INVALID, including one that waits inside the block for
+queue room. The effect of each reset is given below.
 
 .. list-table::
    :header-rows: 1
