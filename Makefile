@@ -40,7 +40,7 @@ RUN_OR    = $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit
 .PHONY: all synth floorplan global_place detail_place place spares cts route eco final views \
         check placed-check lane-report clock-report final-check early signoff test ci model-test function \
         four-state latency scan-shift scan-shift-bad scan-shift-spares spare-check spare-check-bad \
-        scan-enable scan-enable-bad picture clean FORCE threads signoff-build signoff-run signoff-checks
+        scan-enable scan-enable-bad shift-select shift-select-bad picture clean FORCE threads signoff-build signoff-run signoff-checks
 .DELETE_ON_ERROR:
 
 all: final
@@ -178,12 +178,15 @@ early: $(CHECK_ODB)
 	signoff run signoff/$(DESIGN).toml --early $(CHECK_ODB)
 
 # Constraints that match nothing, unconstrained endpoints, macros, supplies,
-# and scan_en timed in shift mode
+# scan_en timed in shift mode, and the proof of the shift mode's false path
+# to the scan flops' D pins
 placed-check: $(CHECK_ODB)
 	CHECK_ODB=$(CHECK_ODB) CORNERS=slow $(RUN_OR) flow/check_placed.tcl > $(LOGS)/check_placed.log 2>&1; \
 	    status=$$?; grep -E '^(ok|FAIL)|check_placed' $(LOGS)/check_placed.log; test $$status -eq 0
 	CHECK_ODB=$(CHECK_ODB) $(RUN_OR) flow/check_scan_enable.tcl > $(LOGS)/check_scan_enable.log 2>&1; \
 	    status=$$?; grep -E '^(ok|FAIL|note|check_scan_enable)' $(LOGS)/check_scan_enable.log; test $$status -eq 0
+	CHECK_ODB=$(CHECK_ODB) CORNERS=slow $(RUN_OR) flow/check_shift_select.tcl > $(LOGS)/check_shift_select_placed.log 2>&1; \
+	    status=$$?; grep -E '^(ok|FAIL|check_shift_select)' $(LOGS)/check_shift_select_placed.log; test $$status -eq 0
 
 # The reports below read the SPEF that lies beside their database, if the
 # flow wrote one
@@ -299,6 +302,29 @@ scan-enable: $(BUILD_DIR)/6_final.odb
 	    grep -E '^(ok|FAIL|check_scan_enable)' $$log; \
 	done; test $$status -eq 0
 
+# Proof of the shift mode's false path to the scan flops' D pins, on the
+# final database
+shift-select: $(BUILD_DIR)/6_final.odb
+	@mkdir -p $(LOGS)
+	CHECK_ODB=$(BUILD_DIR)/6_final.odb CORNERS=slow $(RUN_OR) flow/check_shift_select.tcl > $(LOGS)/check_shift_select.log 2>&1; \
+	    status=$$?; grep -E '^(ok|FAIL|check_shift_select)' $(LOGS)/check_shift_select.log; test $$status -eq 0
+
+# Each case must fail the proof with the fault its first line names. The
+# spare case needs the spare flops, so the cases run on the final database.
+shift-select-bad: $(BUILD_DIR)/6_final.odb
+	@mkdir -p $(LOGS)
+	@for case in tests/cases/shift_select/*.tcl; do \
+	    name=$$(basename $$case .tcl); log=$(LOGS)/check_shift_select_$$name.log; \
+	    expect=$$(sed -n 's/^# expect: //p' $$case); \
+	    [ -n "$$expect" ] || { echo "shift-select-bad: $$case names no expected fault"; exit 1; }; \
+	    CHECK_ODB=$(BUILD_DIR)/6_final.odb CHECK_EDIT=$$case CORNERS=slow $(RUN_OR) flow/check_shift_select.tcl > $$log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 0 ]; then echo "shift-select-bad: $$name was accepted"; exit 1; fi; \
+	    if ! grep -q '^check_shift_select: [1-9][0-9]* failed' $$log; then echo "shift-select-bad: $$name did not reach the verdict"; tail -5 $$log; exit 1; fi; \
+	    if ! grep '^FAIL' $$log | grep -qF "$$expect"; then echo "shift-select-bad: $$name failed without '$$expect'"; grep '^FAIL' $$log; exit 1; fi; \
+	    echo "shift-select-bad: $$name fails as expected ($$expect)"; \
+	done
+
 # The shift mode with scan_en held high must fail the check
 scan-enable-bad: $(CHECK_ODB)
 	@mkdir -p $(LOGS)
@@ -350,7 +376,7 @@ ci:
 # starts the flow again.
 CHECK_CORES   ?= 7
 SIGNOFF_OUT   ?= build/signoff_full
-SIGNOFF_PARTS := lane-report clock-report final-check scan-shift scan-enable spare-check spare-check-bad scan-shift-spares
+SIGNOFF_PARTS := lane-report clock-report final-check scan-shift scan-enable shift-select shift-select-bad spare-check spare-check-bad scan-shift-spares
 SUBMAKE        = $(MAKE) --no-print-directory -j1
 SUMMARY       := $(LOGS)/signoff_parts.txt
 

@@ -82,6 +82,8 @@ reset simulation in Icarus, synthesis through global placement,
 `flow/check_placed.tcl` (SDC names that match nothing, unconstrained endpoints,
 macro legality, supply connections), `flow/check_scan_enable.tcl` (every SE pin
 timed from `scan_en` in shift mode) and its bad case,
+`flow/check_shift_select.tcl` (the proof of the shift mode's false path to the
+scan flops' D pins, below),
 `flow/check_floorplan.tcl` (outline, utilization, keep-outs, pin sides, macro
 orientation, routing layers, scan chains, scan enable) and `signoff run
 --early` on the placed database. Every part runs even when an earlier one
@@ -108,13 +110,15 @@ part failed.
 | `latency` | `tb/latency/last_response.sh` | worst last-response time over the bench runs of the sign-off run |
 | `scan-shift` | `tb/scan_shift/run.sh` | every chain traced and shifted in shift mode on the final netlist |
 | `scan-enable` | `flow/check_scan_enable.tcl` | every SE pin of a scan flop or clock gate timed from `scan_en` in shift mode, with setup and hold slack |
+| `shift-select` | `flow/check_shift_select.tcl` | proof of the shift mode's false path to the D pins of the cells that its filter selects: with SE = 1 each master's next state (Liberty ff group) follows SI and not D; each SE pin is driven from `scan_en` through buffers and inverters with an even count of inverters, or else the flop's D pin is on a constant net |
+| `shift-select-bad` | `flow/check_shift_select.tcl` | each case of `tests/cases/shift_select` fails with its named fault |
 | `spare-check` | `eco/spare_check.tcl` | spare groups, ties, open outputs, supplies, the distance rule and the spare table |
 | `spare-check-bad` | `eco/spare_check.tcl` | each case of `tests/cases/spares` fails with its named fault |
 | `scan-shift-spares` | `tb/scan_shift/run.sh` | two more spare groups pass the scan trace and a stray flop fails it |
 
 Each own check was seen to fail on a bad input (`tests/cases/check_final`,
 `tests/cases/latency`, `tests/cases/scan_shift`, `tests/cases/floorplan_check`,
-`tests/cases/spares`, `make scan-enable-bad`, and the databases before the
+`tests/cases/spares`, `tests/cases/shift_select`, `make scan-enable-bad`, and the databases before the
 tree for the clock report). From an empty build folder, the flow to the views took 76 minutes on 8 threads (cl7). The sign-off run takes about 45 minutes, with the own checks beside it (cl10). The stamps hash file contents
 only, so a kept or copied build folder is not rebuilt (`DEVELOPERS.md`).
 
@@ -198,7 +202,14 @@ them:
   `signoff run --release` was not run on release 1.3.
 - Sign-off notes that the false path to the scan flops' D pins in shift
   mode (`constraints/shift.sdc`) needs the project's proof or assertion.
-  None was written, as in every earlier release, and the note stands.
+  The proof is `flow/check_shift_select.tcl` (`make shift-select`, and in
+  CI on the placed database): it rests on the Liberty function of each scan
+  flop and on the netlist's path from `scan_en` to each SE pin, and holds
+  only while `scan_en` is 1, which is what the shift mode stands for. The
+  capture cycles, with `scan_en` at 0, run the functional paths, which the
+  functional mode times at its shorter period with the same hold
+  uncertainty (8 ps).
+  Sign-off cannot see the proof, so its note stays in every run.
 - Releases 1.0, 1.1 and 1.2 are rebuilt and judged only at commit 6affede.
   The ECO scripts of releases 1.1 and 1.2 in `eco/` are not run by this
   tree's Makefile, and their mends listed in `runs/release_1_2.rst`,
