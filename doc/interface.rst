@@ -470,8 +470,9 @@ queue room. The effect of each reset is given below.
      - Every queued and running job is dropped without a response.
        ``hrsp_valid`` is low from the fifth clk_core edge after
        ``rst_core_n`` falls. A response accepted before that edge may belong
-       to a dropped job. No new read is started, but a request already
-       presented on an ``mrq`` port is held until it is accepted. After
+       to a dropped job. No new read request is presented from the fifth
+       mclk edge after ``rst_core_n`` falls, and a request presented before
+       that edge is held until it is accepted. After
        ``rst_core_n`` rises, ``hreq_ready`` stays low until the data of
        every read issued before the reset has arrived and been discarded.
    * - ``rst_mem_n`` alone

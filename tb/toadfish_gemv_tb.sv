@@ -61,6 +61,7 @@ module toadfish_gemv_tb;
         int     next;
         int     listed;
         longint end_beat;
+        longint row_end_beat;
         longint read_end;
         int     epoch;
         bit     must_abort;
@@ -381,6 +382,7 @@ module toadfish_gemv_tb;
     int          job_count = 0;
     int          job_read_start [MAX_JOBS];
     int          job_reads      [MAX_JOBS];
+    longint      job_beats      [MAX_JOBS];
     int          job_resp_start [MAX_JOBS];
     int          job_resps      [MAX_JOBS];
     bit          job_valid      [MAX_JOBS];
@@ -454,9 +456,11 @@ module toadfish_gemv_tb;
                 if (job_valid[job]) begin
                     beats          = 2 * longint'((rows + 63) / 64) + longint'(rows) * width;
                     job_reads[job] = int'((beats + 1) / 2);
+                    job_beats[job] = beats;
                     job_resps[job] = (pass == 0 || pass == 3) ? (rows + 15) / 16 : 1;
                 end else begin
                     job_reads[job] = 0;
+                    job_beats[job] = 0;
                     job_resps[job] = 1;
                 end
                 job_read_start[job] = reads_total;
@@ -617,6 +621,8 @@ module toadfish_gemv_tb;
         if (job_resp_start[job] + record.listed > response_count)
             record.listed = (response_count > job_resp_start[job]) ? response_count - job_resp_start[job] : 0;
         record.end_beat   = accepted_beats + 2 * longint'(job_reads[job]);
+        // The last row beat, ahead of a pad beat when the stream is odd
+        record.row_end_beat = accepted_beats + job_beats[job];
         record.read_end   = accepted_reads + longint'(job_reads[job]);
         record.epoch      = mem_epoch;
         record.must_abort = 0;
@@ -839,7 +845,7 @@ module toadfish_gemv_tb;
         record.next++;
         final_response = record.next == job_resps[record.job];
         if (final_response && record.must_abort)
-            fail($sformatf("job %0d completed normally although its last beat had not arrived before the memory reset",
+            fail($sformatf("job %0d completed normally although its last row beat had not arrived before the memory reset",
                            record.job));
         if (record.next >= record.listed && !record.capped)
             void'(job_records.pop_front());
@@ -965,7 +971,7 @@ module toadfish_gemv_tb;
                 fail($sformatf("hreq_ready high on clk_core edge %0d of rst_core_n", core_reset_edges));
             else if (mem_reset_core_edges > 3 && hreq_ready)
                 fail($sformatf("hreq_ready high on clk_core edge %0d of rst_mem_n", mem_reset_core_edges));
-            if (silent && hrsp_valid && (rst_core_n || core_reset_edges > 3))
+            if (silent && hrsp_valid && (rst_core_n || core_reset_edges > 4))
                 fail($sformatf("hrsp_valid %0d core cycles after rst_core_n fell (rst_core_n now %0d): %s",
                                core_cycle - core_assert_cycle, rst_core_n,
                                describe({hrsp_kind, hrsp_tag, hrsp_last, hrsp_data})));
@@ -1042,13 +1048,14 @@ module toadfish_gemv_tb;
         longint allowed;
 
         if (checks_armed && !finished) begin
-            // The request valids are low from the fourth mclk edge of the reset
+            // The request valids are low from the fifth mclk edge of the reset
             mem_reset_edges = rst_mem_n ? 0 : mem_reset_edges + 1;
-            if (mem_reset_edges > 3 && (mrq0_valid || mrq1_valid))
+            if (mem_reset_edges > 4 && (mrq0_valid || mrq1_valid))
                 fail($sformatf("memory request valid %0d mclk cycles into rst_mem_n", mem_reset_edges));
 
-            // Only a request already presented may go out after a core reset
-            if (core_window && mclk_edges > core_assert_mclk + 3 && rst_mem_n) begin
+            // Only a request already presented may go out from the fifth mclk
+            // edge after rst_core_n falls
+            if (core_window && mclk_edges > core_assert_mclk + 4 && rst_mem_n) begin
                 if (mrq0_valid && !mrq0_shown)
                     fail($sformatf("mrq0 started line %h after the core reset", mrq0_addr));
                 if (mrq1_valid && !mrq1_shown)
@@ -1103,7 +1110,7 @@ module toadfish_gemv_tb;
         if (mem) begin
             longint delivered = delivered_beats();
             foreach (job_records[i])
-                if (job_valid[job_records[i].job] && job_records[i].end_beat > delivered)
+                if (job_valid[job_records[i].job] && job_records[i].row_end_beat > delivered)
                     job_records[i].must_abort = 1;
             mem_epoch++;
             u_memory0.reset_now();

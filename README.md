@@ -225,18 +225,15 @@ them:
 - The scan checks (`flow/check_floorplan.tcl`, `tb/scan_shift/scan_trace.py`)
   accept spare flops outside the chains by the name prefix `spare_` alone;
   `spare-check` is what confirms that their pins are tied.
-- The bench's memory-reset checks count a job's pad beat, where the
-  interface specification ends a job's abort window at its last row beat;
-  a job with every row beat and no pad beat at the reset would be flagged
-  wrongly, which no run reaches. The bench also checks that `hrsp_valid` and
-  the `mrq` valids are low from the fourth edge after a reset pin falls,
-  one edge stricter than the specification, and its resets never fall
-  close enough to an edge to tell the two apart.
+- Under a memory reset the bench requires ABORTED of each valid job whose
+  last row beat had not arrived on every lane when the reset fell, and
+  accepts ABORTED from any job accepted before the reset. It does not
+  require that a job which had consumed its last row beat completes
+  normally, as the interface specification says, since consumption is not
+  seen at the ports.
 - The bench fails a request that waits at the host port for 2,000 core
   cycles. The interface specification bounds no such wait; the bound is
   the bench's.
-- The interface specification's row for `rst_core_n` says that no new read
-  is started, but gives no edge from which that holds.
 - `flow/cts_core.tcl` takes the band edges of the clk_core tree (49.2, 107.5 and
   174.8 µm) and its east edge (125.0 µm) as fixed coordinates of this outline,
   not from the macro placement, so another outline needs them changed.
