@@ -272,7 +272,11 @@ at 100 MHz. ``scan_en`` is timed in shift mode against a quarter of the
 shift period, as every port is there. Both resets should be held high during shift and capture, so
 that the 16 asynchronous flops of the reset synchronizers, which are outside
 the chains, keep their released state. ``scan_en`` must be low in functional
-operation. Chains 0 to 3 hold 146 flops each, chain 4 holds 566, chains 5 to
+operation. The shift SDC leaves the paths into the scan flops' D pins
+untimed. That holds while ``scan_en`` is high: ``make shift-select`` shows
+that every such flop then stores SI, or has its D pin tied. A capture
+cycle, with ``scan_en`` low, runs the functional paths, which the
+functional SDC times at its shorter period. Chains 0 to 3 hold 146 flops each, chain 4 holds 566, chains 5 to
 8 hold 2,401 each and chain 9 holds 2,400. A chain of odd length returns its
 data inverted, because every scan flop drives its successor from QN. The 67
 spare flops (section 8) are in no chain, and their clock, data and scan pins
