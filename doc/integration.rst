@@ -352,19 +352,22 @@ them.
 9. Status
 =========
 
-Release 1.3 (commit eb09fb1) is signed off. It repairs four faults of the
-host port, the memory reset and STATUS.PENDING, times ``scan_en`` in shift
-mode and reads ID 0x54470240. It is a new layout of the block by the flow.
-The stages up to detailed routing were built from an empty folder (cl7),
-the routed ECO, final and view stages again after the ECO script changed
-(cl10), and ``make signoff`` on a clean clone of eb09fb1 (cl11) printed
-every part passed, with SIGNOFF PASS on its sign-off run (signoff-19).
-Setup is met with +6.5 ps at SS, and hold with +18.2, +11.2 and +3.2 ps at
-SS, TT and FF. The pin shapes equal release 1.0's, and the outline, macro
-places and power grid come from the same scripts. The cell places, clock
-trees and routing are new, so every view of release 1.3 replaces the
-earlier releases' views. ``make views`` writes them, with the spare table,
-into ``build/toadfish_gemv/views``.
+Release 1.3 (commit eb09fb1, rebuilt at 5b9792c) is signed off. It repairs
+four faults of the host port, the memory reset and STATUS.PENDING, times
+``scan_en`` in shift mode and reads ID 0x54470240. It is a new layout of the
+block by the flow. The stages up to detailed routing were built from an
+empty folder (cl7), the routed ECO, final and view stages again after the
+ECO script changed (cl10), and ``make signoff`` on a clean clone of eb09fb1
+(cl11) printed every part passed, with SIGNOFF PASS on its sign-off run
+(signoff-19). One ``make signoff`` on a clean clone of 5b9792c with an empty
+build folder (cl12) built the same databases and printed every part passed,
+with SIGNOFF PASS on its sign-off run (signoff-20) and on ``signoff run
+--release`` (release-4). Setup is met with +6.5 ps at SS, and hold with
++18.2, +11.2 and +3.2 ps at SS, TT and FF. The pin shapes equal release
+1.0's, and the outline, macro places and power grid come from the same
+scripts. The cell places, clock trees and routing are new, so every view of
+release 1.3 replaces the earlier releases' views. ``make views`` writes
+them, with the spare table, into ``build/toadfish_gemv/views``.
 
 Releases 1.0, 1.1 and 1.2 are built at commit 6affede and keep their own
 views. Their ID reads 0x54470040, 0x54470140 and 0x54470140. They hold

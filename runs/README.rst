@@ -60,6 +60,7 @@ cl7     b15047f global route     0 / 0           +14  +223 0            76,386 1
 cl7     b15047f detailed route                             0        0   76,386 11,563 54.5%
 cl7     b15047f routed ECO       +2 / 0          +50  +221 0        0   77,308 11,618 54.7%
 cl10    c2c1060 routed ECO       +7 / 0          +50  +221 0        0   77,416 11,626 54.7%
+cl12    5b9792c routed ECO       +7 / 0          +50  +221 0        0   77,416 11,626 54.7%
 ======= ======= ================ =============== ==== ==== ======== === ====== ====== =====
 
 cl1 and cl2 are closure builds, made by make from a clean checkout
@@ -102,7 +103,11 @@ ECO, final and view stages after the ECO script changed; it was
 fast-forwarded to 5b7c00e, which changes only the sign-off configuration's
 crossing list and documents, before its sign-off run began. cl11 is a
 clean clone of eb09fb1 on the same folder, in which make redid only the
-views.
+views. cl12 is a clean clone of 5b9792c with an empty build folder, built
+to the sign-off by one ``make signoff``; its databases from synthesis to
+the final GDS equal cl10's, but for one cell's orientation in the
+detail-placed and spare databases, so its stage rows equal cl7's and its
+routed ECO row equals cl10's (release_1_3.rst, section 8).
 
 The sign-off runs are listed below.
 
@@ -139,6 +144,9 @@ signoff-17 cl8       slack (shift-mode scan_en, func setup -0.2 ps), crossings; 
 signoff-18 cl10      constrained, exceptions (scan_en false paths between          release_1_3.rst
                      clocks); 25 passed, slack and crossings among them
 signoff-19 cl11      none, SIGNOFF PASS, 27 passed (release 1.3, make signoff)     release_1_3.rst
+signoff-20 cl12      none, SIGNOFF PASS, 27 passed (release 1.3, make signoff      release_1_3.rst
+                     from an empty build folder)
+release-4  cl12      SIGNOFF PASS, 29 passed (--release, release 1.3)                                                   release_1_3.rst
 ========== ========= ============================================================= =========================================
 
 The records are:

@@ -223,11 +223,68 @@ run, also stands, and no proof of that exception was written.
 7. What was not done
 ====================
 
-* ``signoff run --release`` was not run on release 1.3.
+* ``signoff run --release`` was not run on release 1.3 at this point; it
+  was run later (section 8).
 * Releases 1.0 to 1.2 were not rebuilt in this tree; they are built at
   commit 6affede.
 * The clock nets of the new layout are routed without double spacing.
-* The bench's memory-reset checks count a job's pad beat, where the
+* The bench's memory-reset checks counted a job's pad beat, where the
   interface specification ends a job's abort window at its last row beat,
-  and the bench checks the reset edges of ``hrsp_valid`` and the ``mrq``
-  valids one edge earlier than the specification gives.
+  and the bench checked the reset edges of ``hrsp_valid`` and the ``mrq``
+  valids one edge earlier than the specification gives. Both were mended
+  later (section 8).
+
+8. Rebuild from empty, proof of the shift exception and release run
+====================================================================
+
+Three changes followed the sign-off of section 6, none of them to a build
+input of the layout:
+
+* ``flow/check_shift_select.tcl`` proves the false path of the shift SDC to
+  the scan flops' D pins, which every sign-off run notes as needing the
+  project's proof. It reads the exception's filter from
+  ``constraints/shift.sdc`` and, for those cells, shows from the Liberty ff
+  group of each master that with SE = 1 the next state follows SI and not
+  D, and traces each SE pin back to ``scan_en`` through buffers and
+  inverters with an even count of inverters, or finds the flop's D pin on a
+  constant net (the spare flops). CI runs it on the placed database, and
+  ``make signoff`` on the final one (``shift-select``), with four cases in
+  ``tests/cases/shift_select`` that must fail it (``shift-select-bad``).
+* The bench requires ABORTED under a memory reset only of a job whose last
+  row beat has not arrived (it counted the pad beat), and checks
+  ``hrsp_valid`` and the ``mrq`` valids from the fifth edge after a reset
+  pin falls, as the interface specification gives. The specification's row
+  for ``rst_core_n`` now gives the fifth mclk edge from which no new read
+  request is presented, which the bench checks.
+* The interface specification's memory-reset paragraph and its PAUSE row
+  were made to agree with the rules beside them.
+
+cl12 is a clean clone of 5b9792c with an empty build folder, in which one
+``make signoff`` built the flow, the views and the sign-off with every part
+passed (``runs/reports/make_signoff_cl12.txt``). It took 65 minutes to the
+GDS, 14 more for the views and 35 for the sign-off run beside the own
+checks, 1 hour 54 minutes in all, on 8 threads for the flow. Its databases
+equal those of the kept folder of cl7, cl10 and cl11: the synthesis
+netlist and the floorplan, grid, global placement, clock-tree, global
+route, routed, routed-ECO and final databases have the same bytes, as do
+the final DEF and netlist. The detail-placed and spare databases differ in
+one cell's orientation (_067128_, N against FN, in DEF written from each),
+and the clock-tree stage, which places again, gives the same database from
+both. The SPEF differs only in its date line, and the GDS compares equal in
+KLayout's layout comparison. Every figure of the own checks
+equals cl11's, and its sign-off run, signoff-20, gave SIGNOFF PASS with 27
+checks passed and the same figures as signoff-19
+(``runs/reports/signoff-20.txt``). The new proof printed::
+
+    ok   flops       13150 cells under the exception
+    ok   function    10 masters: with SE = 1 the next state follows SI and not D
+    ok   select      13083 flops take SE from scan_en through at most 21
+                     buffers and inverters, an even count of inverters on each;
+                     67 with SE elsewhere have D on a constant net
+
+Sign-off still notes the exception as unproved, since it cannot see the
+project's proof. ``signoff run --release`` on cl12's build folder from the
+repository at 8045715, whose build inputs are 5b9792c's, gave SIGNOFF PASS
+with 29 checks passed, lock and record among them
+(``runs/reports/release-4.txt``).
+

@@ -11,7 +11,7 @@ It is one flat block in the ASAP7 kit with 20 SRAM macros and six clocks
 
 ![Final layout of release 1.3 (build cl11, commit eb09fb1), cells coloured by unit by the rule given in the legend: macros dark grey, multipliers red, adder tree orange, response path blue, host interface cyan, sequencer green, row accumulator yellow, clock tree black](doc/images/layout.png)
 
-**Status: release 1.3 signed off. `make signoff` on commit eb09fb1, from a clean checkout (build cl11), printed every part passed, with SIGNOFF PASS on its sign-off run (signoff-19).**
+**Status: release 1.3 signed off. One `make signoff` on a clean checkout of commit 5b9792c with an empty build folder (build cl12) built the block and printed every part passed, with SIGNOFF PASS on its sign-off run (signoff-20); `signoff run --release` on that build gave SIGNOFF PASS with 29 checks passed (release-4).**
 
 ## Releases
 
@@ -20,7 +20,7 @@ It is one flat block in the ASAP7 kit with 20 SRAM macros and six clocks
 | 1.0 | 1edceea | the block as specified; ID 0x54470040 | cl2 | signoff-5 and release-1: SIGNOFF PASS |
 | 1.1 | 7555b5f | 1.0 with ID.REVISION 0x01 and ERROR.READ_ONLY, as an ECO on 1.0's final database | cl3 | signoff-11, signoff-12 and release-2: SIGNOFF PASS |
 | 1.2 | 70e548a | 1.1 with 69 spare cell groups and hold at FF brought to +4.4 ps, as an ECO on 1.1's final database | cl6 | signoff-16 and release-3: SIGNOFF PASS |
-| 1.3 | eb09fb1 | 1.2's function with four faults of the host port, the memory reset and STATUS.PENDING repaired, `scan_en` timed in shift mode and ID.REVISION 0x02 (ID 0x54470240), laid out anew by the flow with the spare groups placed before the clock trees | cl11 | signoff-19 (`make signoff`): SIGNOFF PASS |
+| 1.3 | 5b9792c | 1.2's function with four faults of the host port, the memory reset and STATUS.PENDING repaired, `scan_en` timed in shift mode and ID.REVISION 0x02 (ID 0x54470240), laid out anew by the flow with the spare groups placed before the clock trees | cl11, cl12 | signoff-19 and signoff-20 (`make signoff`) and release-4: SIGNOFF PASS |
 
 Releases 1.0 to 1.2 are built and judged by `make signoff` at commit
 6affede, which records them in `runs/release_1_0.rst`,
@@ -39,8 +39,11 @@ The table gives each target of the specification against the figures
 measured on release 1.3, with the run of each (see `runs/README.rst`). They
 come from commit eb09fb1: build cl11, its sign-off run
 signoff-19 and the project's own reports of the same `make signoff`
-(`runs/reports/make_signoff_cl11.txt`). The figures of the earlier
-releases are in their run records.
+(`runs/reports/make_signoff_cl11.txt`). Build cl12 of commit 5b9792c,
+whose layout inputs are eb09fb1's, rebuilt them from an empty folder with
+the same databases, and its sign-off run signoff-20 and own reports
+(`runs/reports/make_signoff_cl12.txt`) gave every figure below again. The
+figures of the earlier releases are in their run records.
 
 | Target | Specification | Release 1.3 | Run |
 |---|---|---|---|
@@ -119,7 +122,7 @@ part failed.
 Each own check was seen to fail on a bad input (`tests/cases/check_final`,
 `tests/cases/latency`, `tests/cases/scan_shift`, `tests/cases/floorplan_check`,
 `tests/cases/spares`, `tests/cases/shift_select`, `make scan-enable-bad`, and the databases before the
-tree for the clock report). From an empty build folder, the flow to the views took 76 minutes on 8 threads (cl7). The sign-off run takes about 45 minutes, with the own checks beside it (cl10). The stamps hash file contents
+tree for the clock report). From an empty build folder, `make signoff` took 1 hour 54 minutes (cl12): 65 minutes to the GDS on 8 threads, 14 for the views and 35 for the sign-off run with the own checks beside it. The stamps hash file contents
 only, so a kept or copied build folder is not rebuilt (`DEVELOPERS.md`).
 
 Placement and routing repeat exactly only at one thread count. `NUM_CORES`
@@ -193,13 +196,9 @@ cause. The points below are within the limits or outside what the sign-off
 judges, or are work not yet done, and are stated so that nobody mistakes
 them:
 
-- Release 1.3's build folder was built in three steps: the flow to the
-  views from an empty folder at commit b15047f (cl7), the routed ECO, final
-  and view stages again after the ECO script changed (cl10), and the views
-  again after the shift SDC changed (cl11), each step by make with the
-  earlier stages current by their stamps (`runs/release_1_3.rst`). No one
-  make run has built release 1.3 from an empty folder to the sign-off.
-  `signoff run --release` was not run on release 1.3.
+- Placement does not repeat to the byte: cl12's detail-placed database
+  differs from cl7's in one cell's orientation, while every later database
+  is the same (`runs/release_1_3.rst`, section 8).
 - Sign-off notes that the false path to the scan flops' D pins in shift
   mode (`constraints/shift.sdc`) needs the project's proof or assertion.
   The proof is `flow/check_shift_select.tcl` (`make shift-select`, and in
