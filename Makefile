@@ -276,20 +276,28 @@ spare-check:
 	SPARE_ODB=$(SPARE_ODB) SPARE_TABLE=$(SPARE_TABLE) $(RUN_OR) eco/spare_check.tcl > $(LOGS)/spare_check.log 2>&1; \
 	    status=$$?; grep -E '^(ok|FAIL|spare_check)' $(LOGS)/spare_check.log; test $$status -eq 0
 
+# Each case file of folder $(2) is run through a check, $(4), with the case
+# in $$case and the output in $$log. The case's line '# expect: TEXT' names
+# its fault; the check must fail, reach its verdict '$(3): N failed' and
+# print a FAIL line that holds TEXT. $(1) names the target in messages.
+define BAD_CASES
+@mkdir -p $(LOGS)
+@for case in $(2)/*.tcl; do \
+    name=$$(basename $$case .tcl); log=$(LOGS)/$(3)_$$name.log; \
+    expect=$$(sed -n 's/^# expect: //p' $$case); \
+    [ -n "$$expect" ] || { echo "$(1): $$case names no expected fault"; exit 1; }; \
+    $(4) > $$log 2>&1; \
+    status=$$?; \
+    if [ $$status -eq 0 ]; then echo "$(1): $$name was accepted"; exit 1; fi; \
+    if ! grep -q '^$(3): [1-9][0-9]* failed' $$log; then echo "$(1): $$name did not reach the verdict"; tail -5 $$log; exit 1; fi; \
+    if ! grep '^FAIL' $$log | grep -qF "$$expect"; then echo "$(1): $$name failed without '$$expect'"; grep '^FAIL' $$log; exit 1; fi; \
+    echo "$(1): $$name fails as expected ($$expect)"; \
+done
+endef
+
 # Each bad case must fail the spare check with the fault its first line names
 spare-check-bad:
-	@mkdir -p $(LOGS)
-	@for case in tests/cases/spares/*.tcl; do \
-	    name=$$(basename $$case .tcl); log=$(LOGS)/spare_check_$$name.log; \
-	    expect=$$(sed -n 's/^# expect: //p' $$case); \
-	    [ -n "$$expect" ] || { echo "spare-check-bad: $$case names no expected fault"; exit 1; }; \
-	    SPARE_ODB=$(SPARE_ODB) SPARE_TABLE=$(SPARE_TABLE) SPARE_CASE=$$case $(RUN_OR) eco/spare_check.tcl > $$log 2>&1; \
-	    status=$$?; \
-	    if [ $$status -eq 0 ]; then echo "spare-check-bad: $$name was accepted"; exit 1; fi; \
-	    if ! grep -q '^spare_check: [1-9][0-9]* failed' $$log; then echo "spare-check-bad: $$name did not reach the verdict"; tail -5 $$log; exit 1; fi; \
-	    if ! grep '^FAIL' $$log | grep -qF "$$expect"; then echo "spare-check-bad: $$name failed without '$$expect'"; grep '^FAIL' $$log; exit 1; fi; \
-	    echo "spare-check-bad: $$name fails as expected ($$expect)"; \
-	done
+	$(call BAD_CASES,spare-check-bad,tests/cases/spares,spare_check,SPARE_ODB=$(SPARE_ODB) SPARE_TABLE=$(SPARE_TABLE) SPARE_CASE=$$case $(RUN_OR) eco/spare_check.tcl)
 
 # scan_en timed in shift mode on the final database with its parasitics, one
 # corner a session
@@ -312,18 +320,7 @@ shift-select: $(BUILD_DIR)/6_final.odb
 # Each case must fail the proof with the fault its first line names. The
 # spare case needs the spare flops, so the cases run on the final database.
 shift-select-bad: $(BUILD_DIR)/6_final.odb
-	@mkdir -p $(LOGS)
-	@for case in tests/cases/shift_select/*.tcl; do \
-	    name=$$(basename $$case .tcl); log=$(LOGS)/check_shift_select_$$name.log; \
-	    expect=$$(sed -n 's/^# expect: //p' $$case); \
-	    [ -n "$$expect" ] || { echo "shift-select-bad: $$case names no expected fault"; exit 1; }; \
-	    CHECK_ODB=$(BUILD_DIR)/6_final.odb CHECK_EDIT=$$case CORNERS=slow $(RUN_OR) flow/check_shift_select.tcl > $$log 2>&1; \
-	    status=$$?; \
-	    if [ $$status -eq 0 ]; then echo "shift-select-bad: $$name was accepted"; exit 1; fi; \
-	    if ! grep -q '^check_shift_select: [1-9][0-9]* failed' $$log; then echo "shift-select-bad: $$name did not reach the verdict"; tail -5 $$log; exit 1; fi; \
-	    if ! grep '^FAIL' $$log | grep -qF "$$expect"; then echo "shift-select-bad: $$name failed without '$$expect'"; grep '^FAIL' $$log; exit 1; fi; \
-	    echo "shift-select-bad: $$name fails as expected ($$expect)"; \
-	done
+	$(call BAD_CASES,shift-select-bad,tests/cases/shift_select,check_shift_select,CHECK_ODB=$(BUILD_DIR)/6_final.odb CHECK_EDIT=$$case CORNERS=slow $(RUN_OR) flow/check_shift_select.tcl)
 
 # The shift mode with scan_en held high must fail the check
 scan-enable-bad: $(CHECK_ODB)
