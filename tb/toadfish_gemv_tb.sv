@@ -1511,8 +1511,10 @@ module toadfish_gemv_tb;
         final_counters();
     endtask
 
-    // The response port is held until the block stops reading, then opened
-    task automatic hold_until_stopped(output longint held_ps);
+    // The response port is held until the block stops reading, then opened.
+    // stopped_beats is the count of beats delivered on every lane when the
+    // block had stopped.
+    task automatic hold_until_stopped(output longint held_ps, output longint stopped_beats);
         longint start_ps = now_ps();
 
         u_sink.hold_low = 1;
@@ -1525,6 +1527,7 @@ module toadfish_gemv_tb;
                 break;
             end
         end
+        stopped_beats = delivered_beats();
         u_sink.hold_low = 0;
         held_ps = now_ps() - start_ps;
     endtask
@@ -1532,12 +1535,13 @@ module toadfish_gemv_tb;
     task automatic run_stall();
         int     rounds  = 0;
         longint held_ps;
+        longint stopped_beats;
         longint longest = 0;
 
         traffic_full_rate();
         push_case(1);
         while (!bench_idle() && rounds < 40) begin
-            hold_until_stopped(held_ps);
+            hold_until_stopped(held_ps, stopped_beats);
             if (held_ps > longest)
                 longest = held_ps;
             wait_cycles(int'($urandom_range(150, 600)));
@@ -1555,6 +1559,9 @@ module toadfish_gemv_tb;
 
         pending_with_full_queue();
         final_counters();
+
+        stall_one_beat_rows();
+        final_counters();
     endtask
 
     // The case ends with a single job of six flits and a three-pass matrix of
@@ -1563,12 +1570,72 @@ module toadfish_gemv_tb;
     // from buffered beats once the port opens.
     task automatic stall_before_status();
         longint held_ps;
+        longint stopped_beats;
 
         traffic_full_rate();
         u_sink.hold_low = 1;
         push_case_range(job_request(job_count - 4), request_count, 0, 0);
-        hold_until_stopped(held_ps);
+        hold_until_stopped(held_ps, stopped_beats);
         wait_idle("stall before a status");
+    endtask
+
+    // The first job of the passes case with one-beat rows that returns
+    // result flits (a single or last pass) and has at least 128 rows
+    function automatic int one_beat_flit_job();
+        for (int i = 0; i < request_count; i++)
+            if (request_job[i] >= 0 && job_valid[request_job[i]] && case_requests[i][55:48] == 8'd0
+                && (case_requests[i][65:64] == 2'd0 || case_requests[i][65:64] == 2'd3)
+                && case_requests[i][47:32] >= 16'd128)
+                return request_job[i];
+        return -1;
+    endfunction
+
+    // A job of one-beat rows releases a row in every cycle and books a
+    // response entry at every sixteenth, so the block must stop for room at
+    // a flit boundary in mid-job, where the permit for the next row is
+    // worked out as the row before it is released. The passes case runs
+    // with the response port held until the block stops and then opened,
+    // in rounds. A lane buffer holds 128 words, one a beat (design
+    // specification, section 1.3), so a stop with more than 130 beats of the
+    // job's stream delivered, and fewer than its row beats, stopped the
+    // release among the job's rows. The stage fails if no round stopped
+    // there.
+    task automatic stall_one_beat_rows();
+        int     job;
+        int     rounds = 0;
+        int     stops_inside = 0;
+        longint held_ps;
+        longint stopped_beats;
+        longint start_beat;
+        longint row_end_beat;
+
+        switch_case("passes");
+        job = one_beat_flit_job();
+        if (job < 0) begin
+            fail("case passes holds no job of one-beat rows with result flits and 128 rows or more");
+            return;
+        end
+        traffic_full_rate();
+        push_case(0);
+        while (!bench_idle() && rounds < 40) begin
+            start_beat   = -1;
+            row_end_beat = -1;
+            hold_until_stopped(held_ps, stopped_beats);
+            foreach (job_records[i])
+                if (job_records[i].job == job && job_records[i].epoch == mem_epoch) begin
+                    start_beat   = job_records[i].end_beat - 2 * longint'(job_reads[job]);
+                    row_end_beat = job_records[i].row_end_beat;
+                end
+            if (start_beat >= 0 && stopped_beats > start_beat + 130 && stopped_beats < row_end_beat)
+                stops_inside++;
+            wait_cycles(int'($urandom_range(150, 600)));
+            rounds++;
+        end
+        wait_idle("stall among one-beat rows");
+        $display("toadfish_gemv_tb: one-beat rows, response port held %0d times, %0d stops among the rows of job %0d",
+                 rounds, stops_inside, job);
+        if (stops_inside == 0)
+            fail("one-beat rows: no hold of the response port stopped the block among the job's rows, the traffic missed its aim");
     endtask
 
     // One-row jobs finish a few cycles apart and the response port toggles,
