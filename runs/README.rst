@@ -61,6 +61,7 @@ cl7     b15047f detailed route                             0        0   76,386 1
 cl7     b15047f routed ECO       +2 / 0          +50  +221 0        0   77,308 11,618 54.7%
 cl10    c2c1060 routed ECO       +7 / 0          +50  +221 0        0   77,416 11,626 54.7%
 cl12    5b9792c routed ECO       +7 / 0          +50  +221 0        0   77,416 11,626 54.7%
+cl13    b19d658 routed ECO       +7 / 0          +50  +221 0        0   77,416 11,626 54.7%
 ======= ======= ================ =============== ==== ==== ======== === ====== ====== =====
 
 cl1 and cl2 are closure builds, made by make from a clean checkout
@@ -107,7 +108,15 @@ views. cl12 is a clean clone of 5b9792c with an empty build folder, built
 to the sign-off by one ``make signoff``; its databases from synthesis to
 the final GDS equal cl10's, but for one cell's orientation in the
 detail-placed and spare databases, so its stage rows equal cl7's and its
-routed ECO row equals cl10's (release_1_3.rst, section 8).
+routed ECO row equals cl10's (release_1_3.rst, section 8). cl13 is a
+clean clone of b19d658 with an empty build folder, built to the sign-off
+by one ``make signoff`` in 105 minutes with every part passed
+(reports/make_signoff_cl13.txt). Its sources differ from 5b9792c's in the
+testbench and in the Makefile's recipe of the bad-case targets, besides
+documents. cl12's folder was not at hand, so the databases were not
+compared; its synthesis cell count and its stage summaries from detail
+placement to the routed ECO equal cl7's rows and cl12's, and its sign-off
+run signoff-21 printed signoff-20's report lines and figures.
 
 The sign-off runs are listed below.
 
@@ -147,6 +156,8 @@ signoff-19 cl11      none, SIGNOFF PASS, 27 passed (release 1.3, make signoff)  
 signoff-20 cl12      none, SIGNOFF PASS, 27 passed (release 1.3, make signoff      release_1_3.rst
                      from an empty build folder)
 release-4  cl12      SIGNOFF PASS, 29 passed (--release, release 1.3)                                                   release_1_3.rst
+signoff-21 cl13      none, SIGNOFF PASS, 27 passed (make signoff from an empty build   reports/signoff-21.txt
+                     folder, testbench of b19d658)
 ========== ========= ============================================================= =========================================
 
 The records are:

@@ -13,6 +13,8 @@ It is one flat block in the ASAP7 kit with 20 SRAM macros and six clocks
 
 **Status: release 1.3 signed off. One `make signoff` on a clean checkout of commit 5b9792c with an empty build folder (build cl12) built the block and printed every part passed, with SIGNOFF PASS on its sign-off run (signoff-20); `signoff run --release` on that build gave SIGNOFF PASS with 29 checks passed (release-4).**
 
+Commit b19d658, whose sources differ from 5b9792c's in the testbench and the Makefile's bad-case recipe, was built the same way from an empty folder (build cl13), with every part passed and SIGNOFF PASS on signoff-21 with signoff-20's figures.
+
 ## Releases
 
 | Release | Commit | What it is | Build | Sign-off |
