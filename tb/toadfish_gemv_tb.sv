@@ -1512,9 +1512,8 @@ module toadfish_gemv_tb;
     endtask
 
     // The response port is held until the block stops reading, then opened.
-    // stopped_beats is the count of beats delivered on every lane when the
-    // block had stopped.
-    task automatic hold_until_stopped(output longint held_ps, output longint stopped_beats);
+    // The task returns in the time step of the opening.
+    task automatic hold_until_stopped(output longint held_ps);
         longint start_ps = now_ps();
 
         u_sink.hold_low = 1;
@@ -1527,7 +1526,6 @@ module toadfish_gemv_tb;
                 break;
             end
         end
-        stopped_beats = delivered_beats();
         u_sink.hold_low = 0;
         held_ps = now_ps() - start_ps;
     endtask
@@ -1535,13 +1533,12 @@ module toadfish_gemv_tb;
     task automatic run_stall();
         int     rounds  = 0;
         longint held_ps;
-        longint stopped_beats;
         longint longest = 0;
 
         traffic_full_rate();
         push_case(1);
         while (!bench_idle() && rounds < 40) begin
-            hold_until_stopped(held_ps, stopped_beats);
+            hold_until_stopped(held_ps);
             if (held_ps > longest)
                 longest = held_ps;
             wait_cycles(int'($urandom_range(150, 600)));
@@ -1570,12 +1567,11 @@ module toadfish_gemv_tb;
     // from buffered beats once the port opens.
     task automatic stall_before_status();
         longint held_ps;
-        longint stopped_beats;
 
         traffic_full_rate();
         u_sink.hold_low = 1;
         push_case_range(job_request(job_count - 4), request_count, 0, 0);
-        hold_until_stopped(held_ps, stopped_beats);
+        hold_until_stopped(held_ps);
         wait_idle("stall before a status");
     endtask
 
@@ -1620,7 +1616,9 @@ module toadfish_gemv_tb;
         while (!bench_idle() && rounds < 40) begin
             start_beat   = -1;
             row_end_beat = -1;
-            hold_until_stopped(held_ps, stopped_beats);
+            hold_until_stopped(held_ps);
+            // Still the time step of the stop, so the block has not moved
+            stopped_beats = delivered_beats();
             foreach (job_records[i])
                 if (job_records[i].job == job && job_records[i].epoch == mem_epoch) begin
                     start_beat   = job_records[i].end_beat - 2 * longint'(job_reads[job]);
